@@ -1,0 +1,201 @@
+=============================
+Wenatchee-DCC Design Review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and reported the faults R1 to R13. A second review of the
+fixed plan reported S1 to S4. Each fault was fixed in the plan, and the
+Wenatchee-DCC Specification and Wenatchee-DCC Interface hold the fixed rules.
+
+The findings, their fixes and the test or run that covers each are listed
+below. Testbench runs are named as the testbench names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A butterfly can grow a component by 1 + sqrt(2). With a = 16,000 and
+       b = 16,000 + j16,000, both under half range and so unshifted, the
+       twiddle e^(-j pi/4) gives 38,627, which wraps.
+     - high
+     - Each stage shifts 0, 1 or 2 bits by its input block maximum, which
+       keeps outputs under 0.61 of full range, with saturation as a
+       backstop. The split, inverse split and inverse FFT use the same rule
+       (Wenatchee-DCC Specification, section 5.2).
+     - ``bfp`` run: full-scale inputs at 45 degrees equal the model and
+       ``STATUS.saturated`` stays 0.
+   * - R2
+     - A residual delay of half a sample turns bin k by pi k / 512, 0.79
+       rad at bin 128, and at 3.2 samples the cross-power nearly cancels.
+       A bin pair also needs six products, not one multiplier at two cycles.
+     - high
+     - The measured delay is removed in the split pass before the
+       cross-power. The rotator has two multipliers and takes three cycles
+       per pair. The budget is 4,510 cycles at 6 lanes, 3,990 at 8 and
+       5,550 at 4, so ``LANES`` is 6 or 8 (Wenatchee-DCC Specification, sections 6.2 and
+       9.2).
+     - ``delay`` run: residual delays of 0.5 and 3.2 samples equal the
+       model and lie within the phase tolerance. ``workload`` run:
+       ``burst_cycles``.
+   * - R3
+     - A window skipped whenever the previous recursion still runs leaves
+       5,065 cycles per burst instead of 5,600. At 4 lanes every second
+       burst is lost.
+     - medium
+     - A window is skipped only while the ring is held (and, after S1,
+       while the recursion is parked). A recursion starts when its window
+       is complete and the previous template is written (Specification,
+       section 9.3).
+     - ``workload`` run: every burst 5,600 samples apart gives an estimate,
+       and ``burst_cycles`` is printed.
+   * - R4
+     - With the bank taken from the address LSB, span-2 points 0 and 2 both
+       lie in fft0 and need two reads on one port. Seven of the eight
+       stages conflict.
+     - medium
+     - The bank is the XOR of all eight address bits and the word address
+       is {frame, a[7:1]}. Split pairs that share a bank are read on
+       separate cycles (Wenatchee-DCC Specification, section 10.2).
+     - SRAM wrapper assertions, in every run.
+   * - R5
+     - The inverse split and the template write had no memory port and no
+       multiplier, although they read the banks and the table and need a
+       product per pair.
+     - medium
+     - The inverse split runs on the rotator's multipliers and table port
+       0, and the port table lists every user. Passes that share a port run
+       one after another (Wenatchee-DCC Specification, section 10.1).
+     - SRAM wrapper assertions, in every run. ``workload`` run: every
+       frame equals the model.
+   * - R6
+     - Packets had no start marker. A node released from reset while
+       another node's packet passes takes a data byte for a header, can
+       write its own register, and stays out of step with back-to-back
+       packets.
+     - high
+     - Packets are six consecutive valid bytes separated by idle cycles.
+       The byte count restarts on every idle cycle, and after a reset the
+       node frames nothing until it has seen an idle cycle (Interface,
+       section 5.2).
+     - ``ring_reset`` run: release on each of the six byte positions, and a
+       packet in the first cycle after the reset ends.
+   * - R7
+     - In a two-phase handshake a core reset clears the acknowledge while
+       the request is high, and the core applies the last write again after
+       release. In four-phase, the ring side reports a drop while the core
+       still takes the write.
+     - high
+     - Four-phase only. Each reset is brought into the other domain. On a
+       core reset the ring side lowers the request and sets
+       ``write_dropped``, and after its reset the core ignores the request
+       until it has seen it low (Wenatchee-DCC Interface, section 5.5).
+     - ``handshake`` run: each reset asserted in each phase, with no write
+       replayed or half taken and ``write_dropped`` set exactly when a write
+       is dropped.
+   * - R8
+     - With ``spec_tready`` held low the recursion parks, a disable waits
+       for a burst boundary that never comes, and table writes are dropped.
+       Only a core reset recovers, and it cuts the frame.
+     - medium
+     - A disable takes effect at once when idle or parked, abandoning a
+       parked recursion before its accumulate write. Table writes are taken
+       only while disabled and idle. A core reset cutting a frame is
+       specified (Wenatchee-DCC Specification, section 9.4).
+     - ``stall`` run: disable, table load and re-enable after a long stall.
+       ``core_reset`` run: reset in mid-frame.
+   * - R9
+     - ``scan_en`` was held constant in both modes, so its tree to every
+       scan enable pin was never timed.
+     - medium
+     - ``shift`` mode holds only ``scan_mode`` high, and ``scan_en`` is
+       timed at 20 MHz with its 10 ns budget (Wenatchee-DCC Specification, section 11.1).
+     - Early sign-off run in CI, in both modes.
+   * - R10
+     - Each SRAM's met4 supply bars lie on its 397.5 um sides. Rotated in the
+       south row they run parallel to the met5 straps, which land on none of
+       them.
+     - high
+     - The south row gets a macro grid with a met5 strap over each bar and
+       stays rotated (Wenatchee-DCC Specification, section 13).
+     - Floorplan and scan rule script in CI (macro orientation). Full
+       sign-off run, grid check.
+   * - R11
+     - At 48 % the core is 1,946 x 1,216 um and the south gaps are about
+       92 um. The template-fft0 gap had to carry all 73 estimate nets as well
+       as the template and fft0 pins, 156 nets for about 157 tracks.
+     - high
+     - The estimate pins are spread over all three south gaps and both end
+       strips, the gaps are as wide as the row allows, and the outline was
+       corrected (Wenatchee-DCC Specification, section 12).
+     - Global-route congestion map at the south gaps in the trial
+       placement's run record. Floorplan and scan rule script in CI (pin
+       sides, utilization).
+   * - R12
+     - A clock trunk fed from the west edge puts 5 to 10 buffers between the
+       ``adc_`` and ``spec_`` port registers, which are then clocked 1.5 to
+       2.7 ns apart against 300 ps of their mean.
+     - medium
+     - The clock runs unloaded to a root at the die centre, and a balanced
+       tree reaches the whole die (Wenatchee-DCC Specification, section 14).
+     - Full sign-off run, clocks check. The project's own skew and insertion
+       script.
+   * - R13
+     - The SRAM address, mask and control pins carry a 40 ps transition
+       limit. At ss with 6.9 fF of pin load the strongest buffers give about
+       50 ps, so repair cannot meet it.
+     - medium
+     - Strong drivers are placed at the pins and held to 75 ps in the
+       constraints, and each pin is listed in the sign-off configuration
+       with the reason (Wenatchee-DCC Specification, section 15).
+     - Full sign-off run, electrical check.
+   * - S1
+     - After a long host stall, a window captured while the recursion was
+       parked is processed later, when the tracker has already predicted
+       past it for the skipped windows. Its update then uses the wrong
+       prediction.
+     - high
+     - No window is captured while the recursion is parked, even with the
+       ring free, and the tracker predicts through every skipped window
+       (Wenatchee-DCC Specification, section 3.3).
+     - ``skip`` run: windows skipped while parked, estimates of the
+       processed bursts equal the model. ``stall`` run.
+   * - S2
+     - A reset brought into the other domain reaches ordinary logic with an
+       unsynchronized assertion edge, so flops of that domain can leave or
+       enter reset in different cycles.
+     - high
+     - Each reset sets a catch flop asynchronously, followed by two flops of
+       the destination clock that this reset does not clear. Logic uses only
+       their level (Wenatchee-DCC Specification, section 11.2).
+     - ``handshake`` run: each reset in each phase. ``core_reset`` run.
+   * - S3
+     - The four-phase handshake takes up to 8 ring cycles with wire delay,
+       more than the shortest packet spacing of 7. The delay D must also
+       cover a read that waits behind a write.
+     - high
+     - Packets are separated by at least three idle cycles (spacing 9), D
+       is 16, and a packet that finds the handshake busy is dropped with the
+       sticky ``RING_STATUS.overrun`` bit (Wenatchee-DCC Interface, sections 5.4 and
+       5.5).
+     - ``ring_spacing`` run: minimum spacing, a read right behind a write,
+       and a packet too close that sets ``overrun``.
+   * - S4
+     - An asynchronous core reset can change an SRAM's address and chip
+       select near a clock edge, so the plan's promise that a core reset
+       keeps the SRAM contents cannot be kept.
+     - high
+     - The contents are undefined after a core reset, and the host reloads
+       the sine table before it enables the engine (Wenatchee-DCC Specification, section
+       10.3).
+     - ``core_reset`` run: table reloaded and a burst processed correctly
+       after the reset.

@@ -1,0 +1,1104 @@
+=============================
+Wenatchee-DCC Specification
+=============================
+
+1 Design
+========
+
+Wenatchee-DCC is the interferogram correction engine of the dual-comb
+spectrometer chip. It sits between the ADC interface and the host DMA. The
+engine takes 14-bit samples at 80 MS/s, cuts a 512-sample window around each
+predicted centerburst and measures the burst's timing and carrier phase
+against a running template. It then rotates the burst's spectrum onto a
+running average and streams the average to the host. A three-state tracker
+predicts the next window and reports timing, phase and drift to the comb
+servo once per burst. The host configures the engine over the chip's
+register ring.
+
+Each burst is processed as one recursion, because the correlation of burst
+n+1 needs the template made from burst n. The recursion runs these steps:
+
+1. correlation of the window against the template, with the window load and
+   the forward FFT running beside it,
+2. peak search and three-point fit,
+3. real-FFT split, removal of the measured delay, cross-power and phase,
+4. tracker update, estimate output and prediction of the next window,
+5. rotation by the tracked delay and phase, and accumulation into the
+   average,
+6. inverse split, inverse FFT and template write.
+
+The engine is one flat sky130hd partition, module ``dcc``, with seven SRAM
+macros. Its main figures are listed below.
+
+=============================  ============================================
+Item                           Value
+=============================  ============================================
+Core clock                     ``core_clk``, 80 MHz, the ADC sample rate
+Ring clock                     ``ring_clk``, 20 MHz, asynchronous to core
+Sign-off corner for setup      ss, 1.60 V, 100 C
+Recursion length               at most 5,600 core cycles per burst
+Average refresh                14.3 kHz at 5,600 cycles
+Correlator lanes               ``LANES`` = 6 (8 allowed)
+Placed cells                   about 39,000 (estimate)
+SRAM macros                    7
+Outline                        1.6:1, long edges north and south, 48 %
+=============================  ============================================
+
+The ports and registers are specified in the Wenatchee-DCC Interface. This
+document gives the function bit for bit, the schedule, the clocking and the
+physical plan. The reference model implements sections 2 to 8 exactly, and
+the RTL must match it bit for bit.
+
+2 Number formats
+================
+
+2.1 Conventions
+---------------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right,
+which rounds toward minus infinity. No value is rounded unless a rule says
+so. ``sat16(v)`` and ``sat32(v)`` clamp v to the signed 16-bit and 32-bit
+range. "Wrapped to n bits" means modulo 2^n, read as signed unless the
+quantity is stated as unsigned. Angles are kept in turns24, 2^24 units per
+full turn, and wrap.
+
+A twiddle product multiplies a complex value by a table word (section 2.3).
+Each component of the complex product is formed exactly and then shifted by
+``>>> 15``. A sum that follows is formed at full width before the next shift.
+
+2.2 Formats
+-----------
+
+The formats of the values that cross a memory or a port are listed below.
+
+=====================  =======================================================
+Quantity               Format
+=====================  =======================================================
+Sample x[i]            ``adc_data`` as 14-bit signed, sign-extended to 16 bits
+Capture word           sample i in word i[9:1], bits 15:0 for even i and 31:16
+                       for odd i, written alone with byte mask 0011 or 1100
+Complex word           real part in bits 15:0, imaginary part in 31:16, each
+                       16-bit signed (FFT banks and table)
+Template value t[n]    12-bit signed, stored sign-extended to 16 bits, t[2m]
+                       in bits 15:0 and t[2m+1] in bits 31:16 of word m
+Average bin A[k]       real part in word k of ``avg_re``, imaginary part in
+                       word k of ``avg_im``, each 32-bit signed
+Offset m               1/256 sample (Q8), 16-bit signed
+Timing tau             1/256 sample (Q16.8), 24-bit unsigned, position modulo
+                       2^16 samples
+Drift rho              2^-16 sample per burst (Q8.16), 24-bit signed
+Phase phi              turns24, 24-bit unsigned
+Gains and coupling     16-bit signed
+=====================  =======================================================
+
+Bin 0 of the split spectrum and of the average holds two real bins: DC in
+its real part and the Nyquist bin in its imaginary part.
+
+2.3 Sine and cosine table
+-------------------------
+
+The table memory holds 256 complex words. Word k holds e^(-j 2 pi k / 512),
+with the real part round(32767 cos(2 pi k / 512)) and the imaginary part
+round(-32767 sin(2 pi k / 512)). Both are rounded half away from zero, so
+word 0 is (32767, 0) and word 128 is (0, -32767). The host loads the table
+over the ring, and the engine uses whatever was loaded. The contents are
+undefined after a core reset (section 10.3).
+
+The engine extends the table to a full circle through its half-circle
+symmetry. For a 9-bit index i::
+
+    E(i) = table[i]                 for i < 256
+    E(i) = -table[i - 256]          for i >= 256
+
+E(i) equals e^(-j 2 pi i / 512) to the table's rounding. An angle in turns24
+is turned into an index by rounding to the nearest 1/512 turn::
+
+    idx9(angle24) = ((angle24 mod 2^24) + 2^14) >> 15, taken modulo 512
+
+The FFT uses the even words as twiddles, the split uses every word, and the
+delay removal and rotation use E(i).
+
+3 Capture and window
+====================
+
+3.1 Time base
+-------------
+
+``sample_count`` is a 16-bit counter of valid samples. It is cleared by the
+core reset and counts every sample taken with ``adc_valid`` high, whether
+the engine is enabled or not and whether the sample is written or not. The
+sample taken while ``sample_count`` = i has index i. Window positions, the
+tracker's timing and the estimates all use this index, modulo 2^16.
+
+3.2 Capture ring
+----------------
+
+The capture memory is a ring of 1,024 samples. While the ring is not held,
+the sample with index i is written at i mod 1024. A window starts at an even
+index W. Its lag span starts at S = W - 12 (modulo 2^16) and holds the 535
+samples S to S + 534, that is the 512 window samples and 23 more for the 24
+lags. The window is complete when sample S + 534 has been written.
+
+The ring is then held. Valid samples are not written while it is held and
+are counted in ``DROP_COUNT``, and the time base keeps counting them. The
+hold is released when the correlator and the window load have both read the
+span. In the first burst after an enable there is no correlation, and the
+window load alone releases it. While the engine is disabled the ring is not
+held.
+
+3.3 Arming and skipped windows
+------------------------------
+
+The tracker arms the capture with the next lag span start S, at enable and
+after every prediction (section 7.3). When a valid sample with index S
+arrives, the window is skipped if the ring is held or if the recursion is
+parked (section 9.3). Otherwise its capture begins. A window is also skipped
+when S is already in the past at the time of arming, which is the case
+when::
+
+    1 <= (sample_count - S) mod 2^16 < 2^15
+
+``sample_count`` is here the index of the next valid sample. S equal to
+``sample_count`` is captured normally.
+
+A skipped window adds one to ``SKIP_COUNT``, which saturates at 0xFFFF. The
+tracker then predicts once more, one burst period ahead, and the capture is
+armed again. No window is captured while the recursion is parked, even with
+the ring free. A window captured during a park would be processed only after
+the tracker had predicted past it for the skipped windows, and its update
+would use the wrong prediction.
+
+3.4 Window load
+---------------
+
+The window load runs for 256 cycles. For n = 0 to 255 it reads capture word
+(W/2 + n) mod 512, which is the complex point::
+
+    z[n] = x[W + 2n] + j x[W + 2n + 1]
+
+and writes it to FFT point address bitrev8(n) of the forward frame (frame
+0). bitrev8 reverses the order of the eight address bits. The load also
+forms the input block maximum, the largest of abs(re) and abs(im) over the 256
+points, for the first FFT stage.
+
+4 Correlator and peak fit
+=========================
+
+4.1 Correlation
+---------------
+
+The correlator multiplies the upper 12 bits of each sample, x >>> 4, by the
+12-bit template value and sums over the window::
+
+    c[l] = sum over n = 0 .. 511 of (x[S + l + n] >>> 4) * t[n]     l = 0 .. 23
+
+Each c[l] is exact and kept wrapped to 32 bits. Lag 12 aligns the window
+start W with the template start. ``LANES`` lanes each take one lag per
+pass, so the correlation takes 24 / ``LANES`` passes. The samples move from
+lane to lane as a systolic chain, and only the template value is broadcast
+to every lane. The lane accumulator is a one-cycle loop and is kept in
+carry-save form, resolved once per pass. The 12 x 12 product is pipelined
+over two stages.
+
+4.2 Peak and fit
+----------------
+
+The peak p is the lag with the largest c[l] in a signed compare. On a tie
+the lowest lag wins. The fit finds the fraction f of the vertex of the
+parabola through the peak and its two neighbours, in 1/256 sample.
+
+If p = 0 or p = 23 the peak has no outer neighbour, and f = 0. Otherwise,
+with a = c[p-1], b = c[p] and d = c[p+1]::
+
+    num = a - d                     33-bit signed
+    den = 2b - a - d                0 <= den < 2^33
+    q   = min(floor(128 |num| / den), 128)
+    f   = -q  if num > 0,  else  q
+
+f is 0 when den = 0. The vertex lies at p + num / (-2 den), so f is that
+offset times 256, rounded toward zero. The quotient is formed by a restoring
+serial divider. The measured offset of the burst against the template is::
+
+    m = 256 (p - 12) + f            wrapped to 16 bits
+
+A peak at p = 0 or p = 23 is the lost-lock condition that revision B
+records (section 16.3).
+
+The correlation is real-valued, so the peak lies on a carrier fringe of the
+burst and not on its envelope. The template keeps the carrier phase of the
+first burst after the enable, because every later burst is rotated onto it.
+A burst whose carrier phase differs from the template's moves the peak by a
+fraction of a fringe, which reads as a timing change, and a difference near
+half a turn can move it by a whole fringe. The timing is therefore unbiased
+only while the carrier phase stays close to that of the first burst. The
+test vectors keep the change below 0.01 turn per burst over their few
+bursts. Nothing in this revision corrects a larger drift.
+
+5 FFT
+=====
+
+5.1 Transform
+-------------
+
+The FFT is a 256-point complex radix-2 decimation-in-time transform, done in
+place with one pipelined butterfly per cycle. It runs in 8 stages
+s = 0 to 7 with span h = 2^s. Stage s takes the pairs (a, a + h) for every
+point address a with bit s of a clear, in increasing a. The twiddle of a
+pair is table word 2t with::
+
+    t = (a mod h) * (128 / h)
+
+The forward transform uses the table word W, and the inverse transform uses
+its conjugate. The input is in bit-reversed order and the output in natural
+order. The forward transform works on frame 0 and the inverse transform on
+frame 1. At each stage boundary the pipeline drains, so no point is read
+before the previous stage has written it.
+
+5.2 Block floating point
+------------------------
+
+Before each stage the block maximum M of its input is known. M is the
+largest of abs(re) and abs(im) over the 256 points, with abs(-32768) = 32768.
+The first stage takes M from the window load or the inverse split, and each
+later stage takes it from the writes of the stage before. The stage shift
+is::
+
+    s_b = 0   if M < 8192
+    s_b = 1   if 8192 <= M < 16384
+    s_b = 2   if M >= 16384
+
+The butterfly then computes, per component::
+
+    P  = (W * b) >>> 15                 twiddle product
+    A' = sat16((a + P) >>> s_b)         sum in 18 bits before the shift
+    B' = sat16((a - P) >>> s_b)
+
+The block exponent of the transform, ``E_fft``, is the sum of the eight
+stage shifts (0 to 16).
+
+The shift rule keeps every output under 0.61 of full range. A component of
+W b is at most abs(W) abs(b) / 32768 < sqrt(2) M, because every table word has
+a magnitude under 32768 (at most 32767.48). A component of a + P is then
+at most (1 + sqrt(2)) M plus one unit for the floor of the product. The
+shift divides that by 1, 2 or 4, and the thresholds bound M by 8192, 16384
+or 32768 in the three cases, so every output is at most::
+
+    ((1 + sqrt(2)) * 32768 + 1) / 4, rounded up  =  19,778  =  0.6036 of full range
+
+Saturation is therefore a backstop that never acts while the rule holds. It
+is still counted, and a saturated value sets ``STATUS.saturated``
+(Wenatchee-DCC Interface, section 6). The same rule and the same bound hold
+in the split and the inverse split, where the extra bit of shift (sections
+6.1 and 8.2) absorbs their factor of 2.
+
+6 Rotator
+=========
+
+The rotator runs three passes on two complex multipliers. The split pass
+forms the one-sided spectrum, removes the measured delay, forms the
+cross-power and its phase. The rotate pass turns each bin by the tracked
+delay and phase and feeds the average. The inverse split pass prepares the
+inverse FFT (section 8.2).
+
+6.1 Split
+---------
+
+The forward FFT gives Z[k] = FFT256(z), in natural order in frame 0. The
+split turns it into the spectrum X[k] of the 512 real samples, for k = 0 to
+255, and writes X back in place. The split shift is s = s_b(M_Z) + 1, where
+M_Z is the block maximum of Z and s_b is the rule of section 5.2.
+
+For every k from 1 to 255, with the pair element Z[256 - k] and table word
+W_k::
+
+    F = Z[k] + conj(Z[256 - k])
+    G = Z[k] - conj(Z[256 - k])
+    P = (W_k * G) >>> 15                    twiddle product
+    X[k].re = sat16((F.re + P.im) >>> s)
+    X[k].im = sat16((F.im - P.re) >>> s)
+
+This is X[k] = (F - j P) / 2 scaled by 2^-(s - 1). Bin 128 pairs with
+itself. Bin 0 holds DC and Nyquist::
+
+    X[0].re = sat16((Z[0].re + Z[0].im) >>> s)      DC
+    X[0].im = sat16((Z[0].re - Z[0].im) >>> s)      Nyquist
+
+Bin 0 is therefore at half the scale of the other bins, in the average and
+at the spectrum port too. The exponent of the burst is::
+
+    E = E_fft + s
+
+so that X[k] << E is twice the 512-point DFT of the window for k >= 1, and
+the DFT itself for the two halves of bin 0. Z[k] and Z[256 - k] can lie in
+the same FFT bank, so they are read on separate cycles.
+
+6.2 Delay removal
+-----------------
+
+The phase is measured on bins from which the measured delay has been
+removed, because a residual delay of half a sample turns bin k by pi k / 512
+(0.79 rad at bin 128). For each bin k of the band (section 6.3)::
+
+    angle24 = (k * m * 2^7) mod 2^24
+    X'[k]   = (X[k] * conj(E(idx9(angle24)))) >>> 15     per component
+
+A delay of m / 256 samples turns bin k by -k m / 2^17 turn, and the product
+with conj(E) turns it back. X' is formed only
+for the cross-power and is not stored. Its components are kept exactly (17
+bits). In the first burst after an enable, m is taken as 0.
+
+6.3 Cross-power and phase
+-------------------------
+
+The cross-power correlates the burst with the running average over the band
+set in the ``BAND`` register::
+
+    C = sum over k = LO .. HI of X'[k] * conj(A16[k])
+
+A16[k] is the average bin scaled to 16 bits, A >>> pa (section 8.1). Each
+product is exact and each sum is wrapped to 48 bits, which the at most 255
+terms never reach. The sum is empty, and C = 0, when LO > HI, as at reset.
+LO must be at least 1 for a meaningful band. The cross-power is not formed
+in the first burst after an enable, whose measured phase is 0.
+
+The measured phase theta is the angle of C in turns24, found by CORDIC
+vectoring:
+
+1. If C = 0, theta = 0.
+2. Normalize. Let L be the bit length of max(abs(C.re), abs(C.im)). Both
+   components are shifted by the same amount, arithmetically right by L - 23
+   if L > 23 and left by 23 - L otherwise. The larger magnitude then lies
+   in [2^22, 2^23).
+3. Left half-plane. If x < 0, both components are negated and the angle
+   starts at 2^23 (half a turn). Otherwise it starts at 0.
+4. For i = 0 to 23, with x and y updated together from their old values::
+
+       if y >= 0:  x = x + (y >>> i);  y = y - (x >>> i);  angle = angle + a[i]
+       else:       x = x - (y >>> i);  y = y + (x >>> i);  angle = angle - a[i]
+
+5. theta = angle mod 2^24.
+
+The angle table holds a[i] = round(2^24 atan(2^-i) / (2 pi)), rounded half
+away from zero, which gives a[0] = 2,097,152 down to a[22] = 1 and
+a[23] = 0. x and y stay below 2^25 in magnitude, so 26-bit signed registers
+hold them. theta lies within 16 units (6 microradians) of the exact angle.
+
+6.4 Rotation
+------------
+
+The rotate pass turns every bin k = 1 to 255 by the tracked delay d and the
+tracked phase phi of its own burst (section 7.2)::
+
+    angle24  = (phi - k * d * 2^7) mod 2^24
+    X''[k]   = (X[k] * E(idx9(angle24))) >>> 15      per component
+
+The product with E turns bin k by -phi + k d / 2^17 turn, which removes the
+tracked phase and the phase slope of the tracked delay. Bin 0 passes unrotated, X''[0] = X[0]. The rotated bins go straight to the
+average.
+
+6.5 Phase resolution and phase error
+------------------------------------
+
+The angles are kept in turns24, but they act through the 512 entries of E,
+so every applied angle is rounded to 9 bits. The step is 1/512 turn (0.70
+degree). Rounding to the nearest step leaves an error of at most half a
+step::
+
+    1/1024 turn  =  pi/512 rad  =  6.1 mrad  =  0.35 degree
+
+The error is spread evenly over that interval, with an rms of
+1/(1024 sqrt(3)) turn (3.5 mrad). The table's 16-bit rounding adds at most
+0.5 sqrt(2) / 32767 rad (22 microradians) to it. In the average, the error
+lowers the mean amplitude of a bin by a factor of
+sin(pi/512) / (pi/512) = 1 - 6.3e-6, which is negligible.
+
+The measured phase theta takes the same error from the delay removal. Each
+term of C is turned by at most 1/1024 turn, and the angle of a sum lies
+within the span of the angles of its terms, so theta is also in error by at
+most 1/1024 turn, plus the CORDIC's 16 units. A residual delay r of the fit,
+in samples, turns bin k by k r / 512 turn and adds at most HI abs(r) / 512
+turn.
+
+The phase tolerance is 0.02 turn. It applies to a noise-free burst that is
+the template delayed by up to four samples, with the carrier phase
+unchanged, when the fit is within 0.05 sample and HI is at most 190. It is
+the sum 190 x 0.05 / 512 + 1/1024 + 16 / 2^24 = 0.0196 turn, rounded up.
+With K_pp = 0x7FFF and K_pt = K_rt = 0, ``est_phase`` follows theta to
+within 2^-15 of the phase error, and the tolerance applies to it.
+
+7 Tracker
+=========
+
+7.1 State
+---------
+
+The tracker is a three-state Kalman filter with steady-state gains set over
+the ring. Its state is the timing tau (Q16.8), the drift rho (Q8.16) and the
+phase phi (turns24), with the formats of section 2.2. Every sum below is
+wrapped to 24 bits, and each product of a 16-bit gain and a 24-bit value is
+formed exactly before its shift. One multiplier does the multiply-accumulate
+sequentially.
+
+The gains come from the ring registers as signed 16-bit values. K_tt and
+K_pp are fractions in Q1.15. K_rt and K_pt are scaled by the shifts below.
+A_phi couples the drift into the phase.
+
+==========  =====================  ======================================
+Gain        Register               Effect
+==========  =====================  ======================================
+K_tt        GAIN_TIMING 15:0       timing from timing error
+K_rt        GAIN_TIMING 31:16      drift from timing error
+K_pp        GAIN_PHASE 15:0        phase from phase error
+K_pt        GAIN_PHASE 31:16       phase from timing error
+A_phi       PHASE_COUPLING 15:0    phase advance per unit of drift
+P           BURST_PERIOD 15:0      burst period in samples
+==========  =====================  ======================================
+
+7.2 Update
+----------
+
+The update takes the measured offset m (section 4.2), the measured phase
+theta (section 6.3) and the window start W of the burst. With the predicted
+values tau_pred and phi_pred::
+
+    e_tau = (W + 256) * 256 + m - tau_pred          wrapped to 24 bits
+    e_phi = theta - phi_pred                        wrapped to 24 bits
+
+    tau = tau_pred + ((K_tt * e_tau) >>> 15)
+    rho = rho      + ((K_rt * e_tau) >>> 7)
+    phi = phi_pred + ((K_pt * e_tau) >>> 7) + ((K_pp * e_phi) >>> 15)
+
+In the first burst after an enable e_tau = e_phi = 0. The update sends the
+new state to the estimate port, with ``est_valid`` high for one cycle::
+
+    est_timing = tau      est_phase = phi      est_drift = rho
+
+The same update gives the delay for the rotate pass::
+
+    d = tau - (W + 256) * 256                       wrapped to 24 bits
+
+d and phi are held for the rotate pass of this burst. Predictions made
+after the update, for skipped windows too, do not change them.
+
+7.3 Prediction
+--------------
+
+The prediction follows the update at once, so that the capture is armed
+for the next window while the recursion goes on::
+
+    tau_pred = tau + P * 256 + (rho >>> 8)
+    phi_pred = phi + ((A_phi * rho) >>> 8)
+    rho unchanged
+    W_next   = ((tau_pred >> 8) - 256) with bit 0 cleared, modulo 2^16
+    S_next   = W_next - 12
+
+A skipped window (section 3.3) makes one more prediction from the state
+that the last prediction left.
+
+7.4 Enable
+----------
+
+At enable, W0 is ``WINDOW_START`` with bit 0 cleared, and::
+
+    tau_pred = (W0 + 256) * 256      rho = 0      phi_pred = 0      W = W0
+
+The capture is armed with S = W0 - 12. The first window processed after the
+enable initializes the average and the template. It has no correlation and
+no cross-power, its update gives ``est_valid`` with the values above, and
+correlation starts from the second burst.
+
+8 Average and template
+======================
+
+8.1 Accumulate
+--------------
+
+The accumulate pass runs beside the rotate pass. Each component of each bin
+is aligned by the burst's exponent E (section 6.1), so that bursts whose
+block exponents differ are added at one scale::
+
+    v     = X''[k] << E                                   48 bits
+    A_new = sat32(A + ((v - A) >>> AVG_SHIFT))            first burst: sat32(v)
+
+``AVG_SHIFT`` (0 to 15) sets the averaging weight 2^-AVG_SHIFT, and 0 makes
+the average follow the last burst. The pass tracks the block maximum A_max,
+the largest component magnitude of the new average over all 256 bins, bin 0
+included. It gives the shift to 16 bits::
+
+    pa  = max(0, bitlength(A_max) - 14)                   0 .. 18
+    A16 = A >>> pa
+
+A16 lies in [-2^14, 2^14 - 1]. pa and A_max are held until the next
+accumulate pass. They serve the inverse split of this burst and the
+cross-power of the next one.
+
+8.2 Inverse split
+-----------------
+
+The inverse split undoes the split on A16, with the shift
+s_i = s_b(A_max >>> pa) + 1. s_i is 2 when A_max >= 8192 and 1 otherwise.
+For every k from 1 to 255::
+
+    F = A16[k] + conj(A16[256 - k])
+    G = A16[k] - conj(A16[256 - k])
+    Q = (conj(W_k) * G) >>> 15                  twiddle product
+    Z_inv[k].re = sat16((F.re - Q.im) >>> s_i)
+    Z_inv[k].im = sat16((F.im + Q.re) >>> s_i)
+
+Bin 0, with D = A16[0].re and N = A16[0].im, is doubled back to the scale of
+the other bins::
+
+    Z_inv[0].re = sat16((2 (D + N)) >>> s_i)
+    Z_inv[0].im = sat16((2 (D - N)) >>> s_i)
+
+Z_inv[k] is written to point address bitrev8(k) of frame 1. The pass forms
+the block maximum of Z_inv for the first inverse stage. It runs on the
+rotator's multipliers and reads the table through port 0.
+
+8.3 Inverse FFT
+---------------
+
+The inverse FFT is the transform of section 5 on frame 1, with conjugate
+twiddles. It leaves z[n] for n = 0 to 255 in natural order in frame 1. The
+inverse exponent is not used, because the correlation peak does not depend
+on the template's scale.
+
+8.4 Template write
+------------------
+
+The template write reads z[n] and writes template word n::
+
+    t[2n]     = (z[n].re >>> 4) + r_re      r_re = ROUND * z[n].re bit 3
+    t[2n + 1] = (z[n].im >>> 4) + r_im      r_im = ROUND * z[n].im bit 3
+
+ROUND selects the revision. In revision A a kept tie cell holds it at 0, so
+the template is truncated. In revision B it is 1, and the template is
+rounded half up. The inverse FFT output is at most 19,778 in magnitude
+(section 5.2), so t stays within -1,237 to 1,237 and never overflows 12
+bits. Bit 3 of each component stays a register output in revision A so that
+revision B can connect it (section 16.2).
+
+9 Burst schedule
+================
+
+9.1 Recursion
+-------------
+
+A recursion starts when its window is complete, the previous recursion has
+written its template and the engine is enabled. The steps of section 1 run
+in order. Only the window load and the forward FFT overlap the
+correlation. After the tracker update the recursion parks if a spectrum
+frame is still in flight (section 9.3). After the accumulate pass the
+spectrum output sends the new average as one frame from port 0 of the
+average memories.
+
+The configuration registers (``BURST_PERIOD``, ``AVG_SHIFT``, ``BAND``,
+``GAIN_TIMING``, ``GAIN_PHASE``, ``PHASE_COUPLING``) are copied at enable and
+at every recursion start. The recursion and the predictions that follow its
+update use that copy. ``WINDOW_START`` is read at enable only.
+
+9.2 Throughput
+--------------
+
+The limit is 5,600 core cycles per burst, from the start of a recursion to
+the end of its template write. The planned cycle counts are estimates built
+from the pass lengths. The correlation takes 24 / ``LANES`` passes of
+512 + ``LANES`` samples each, with about 7 cycles of pipeline. The split
+pass takes three cycles per bin pair on the two multipliers (six products
+per pair: two split, two delay removals and two cross-powers) for 129
+pairs, plus the CORDIC.
+
+The steps at 6 and 8 lanes are listed below (cycles, estimates).
+
+====================================================  ========  ========
+Step                                                  6 lanes   8 lanes
+====================================================  ========  ========
+Correlation, 4 or 3 passes                               2,100     1,580
+Window load (256) and forward FFT (8 x 137), hidden    (1,360)   (1,360)
+Peak search and fit                                         40        40
+Split, delay removal, cross-power and phase                410       410
+Tracker update and prediction                               60        60
+Rotate and accumulate                                      270       270
+Inverse split                                              270       270
+Inverse FFT                                              1,100     1,100
+Template write                                             260       260
+Total                                                    4,510     3,990
+====================================================  ========  ========
+
+At 4 lanes the correlation takes six passes, about 3,140 cycles, and the
+total is about 5,550. That leaves 50 cycles (0.9 %) for every error in these
+estimates, so 4 lanes is not planned. ``LANES`` is 6 or 8, whichever brings
+the placed cell count nearest 39,000 after the first synthesis. The recursion length is measured by the testbench as
+``FIGURE burst_cycles N``, the largest ``RECURSION_CYCLES`` over the workload
+run.
+
+``RECURSION_CYCLES`` counts the cycles from the cycle in which a recursion
+starts to the cycle in which its template write ends, both included, with
+any time parked. It keeps the largest count since it was last cleared and
+saturates at 0xFFFF. An abandoned recursion is not recorded.
+
+9.3 Skip and park
+-----------------
+
+The capture ring holds a window's span only until the correlation and the
+window load have read it, about 2,100 cycles, so the next window at 5,600
+samples finds it free. With this rule the recursion alone sets the burst
+rate. A window is lost only while the ring is held or the recursion is
+parked (section 3.3).
+
+The spectrum frame of burst n is read from port 0 of the average memories,
+and the accumulate pass of burst n+1 writes that port. If the frame is
+still in flight when the accumulate pass is due, the recursion parks after
+its tracker update and waits. A frame is in flight from its first beat
+until its last beat has been accepted. While parked, every window that
+starts is skipped and the tracker predicts through it. Neither side drops or
+tears a frame while both are out of reset.
+
+9.4 Enable and disable
+----------------------
+
+The engine is disabled at reset. Writing 1 to ``CONTROL.enable`` while the
+engine is idle starts it as section 7.4 gives.
+
+Writing 0 takes effect at once when no recursion is running or when the
+recursion is parked. The capture is disarmed, a held ring is released, and a
+parked recursion is abandoned before its accumulate write, so the average
+and the template keep their previous contents. A frame in flight is sent to
+its end. While a recursion runs, the disable takes effect at the end of its
+template write, and only if ``CONTROL.enable`` is still 0 then. Writing 1
+before that cancels the disable.
+
+``STATUS.busy`` is 1 while a recursion runs or is parked, and
+``STATUS.parked`` while it is parked. The table can be written only while
+the engine is disabled and ``STATUS.busy`` is 0.
+
+10 Memories
+===========
+
+10.1 Macros and ports
+---------------------
+
+Every macro is a sky130 1RW+1R SRAM behind a wrapper. The wrapper ORs the
+requests of its clients, registers them at the macro, and registers the
+read data at the macro, because the macro delivers read data after the
+falling edge. A read requested in cycle t returns its data in cycle t+3, and
+the data holds until the next read on that port completes. The chip select
+is off in every cycle without a request. The macros' clocks are never
+gated.
+
+The instances and the users of each port are listed below.
+
+====================  =========  ===============================  ==============================
+Instance              Words      Port 0 (read or write)           Port 1 (read)
+====================  =========  ===============================  ==============================
+``u_capture_ram``     512 x 32   sample write, window load read   correlator
+``u_template_ram``    256 x 32   template write                   template broadcast
+``u_fft0_ram``,       256 x 32   window load, butterfly, split    butterfly, split, rotate and
+``u_fft1_ram``                   and inverse split writes         template-write reads
+``u_avg_re_ram``,     256 x 32   accumulate write, spectrum       accumulate and inverse split
+``u_avg_im_ram``                 read                             reads
+``u_table_ram``       256 x 32   ring load and read-back,         FFT twiddle, delay removal
+                                 split, rotation and inverse
+                                 split reads
+====================  =========  ===============================  ==============================
+
+The 512 x 32 macro is sky130_sram_2kbyte_1rw1r_32x512_8 and the 256 x 32
+macros are sky130_sram_1kbyte_1rw1r_32x256_8. The passes that share a port
+run one after another, never together. A port serves at most one request
+per cycle, and port 1 never reads the address that port 0 writes in the
+same cycle. Each wrapper asserts both rules in every simulation.
+
+10.2 FFT banks
+--------------
+
+The FFT bank of point address a (8 bits) is the XOR of all eight bits of a,
+and the word address is {frame, a[7:1]}. The two points of a butterfly
+differ in exactly one address bit, so they lie in different banks in every
+stage, and one butterfly reads both banks and writes both banks in one
+cycle. Each bank holds two frames, frame 0 for the forward window and frame
+1 for the inverse input.
+
+10.3 Contents after reset
+-------------------------
+
+An asynchronous core reset can reach an SRAM's address and chip select near
+a clock edge, so no SRAM content is promised after a core reset. The host
+must reload the sine table before it enables the engine again. The
+average, the template and the FFT banks are rebuilt by the first burst
+after the enable. A ring reset alone does not touch the SRAMs.
+
+11 Clocks, resets and modes
+===========================
+
+11.1 Clocks and modes
+---------------------
+
+The engine has two clocks and two modes, listed below.
+
+============  =================  =================  ============================================
+Clock         func               shift              Clocks
+============  =================  =================  ============================================
+core_clk      12.5 ns (80 MHz)   50 ns (20 MHz)     everything but the ring node
+ring_clk      50 ns (20 MHz)     50 ns (20 MHz)     the ring node and its half of the handshake
+============  =================  =================  ============================================
+
+The two clocks are asynchronous. In ``func`` mode ``scan_mode`` and
+``scan_en`` are held low. In ``shift`` mode ``scan_mode`` is held high and
+``scan_en`` is left free, so that its tree to every scan enable pin is timed
+at 20 MHz for both shift and capture.
+
+11.2 Resets
+-----------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
+asynchronously and released through two flops of its own clock, so the
+logic of a domain leaves reset at the second rising edge of its clock after
+the pin rises. The ``adc_valid`` and ``ring_in_valid`` port registers are
+cleared by their domain's reset, so the first sample or ring byte that is
+taken is the one present at the third rising edge after the pin rises.
+
+Each reset is also brought into the other domain. It sets a catch flop
+asynchronously, so that even a pulse shorter than a clock period is seen.
+Two flops of the destination clock follow it, and this reset does not clear
+them. Logic of the destination domain uses only their output level. The
+ring side reads it as ``core_in_reset`` and the core side as
+``ring_in_reset``. In ``shift`` mode every flop's reset comes straight from
+its reset port.
+
+Either reset may be asserted alone at any time. What each port does while
+one domain alone is in reset is listed below.
+
+==================================  ====================================  ===========================
+Port                                Core reset alone                      Ring reset alone
+==================================  ====================================  ===========================
+``adc_data``, ``adc_valid``         ignored, samples are not counted      taken as usual
+``spec_tdata``, ``spec_tvalid``,    low, and a frame in flight is cut     unaffected
+``spec_tlast``                      without ``spec_tlast``
+``spec_tready``                     ignored                               unaffected
+``est_*``                           low                                   unaffected
+``ring_in_*``                       forwarded, with core registers        ignored, and the bytes
+                                    read as 0 and writes to them          are lost
+                                    dropped
+``ring_out_*``                      forwarded after D cycles              low
+==================================  ====================================  ===========================
+
+A core reset clears the engine, its configuration, its counters and the
+tracker, and leaves the SRAM contents undefined (section 10.3). The engine
+comes out of reset disabled. The ring node goes on forwarding, and its
+treatment of core registers while ``core_in_reset`` is high is given in the
+Wenatchee-DCC Interface, section 5.5. A ring reset loses the packets in
+flight and clears ``RING_STATUS``. The core keeps running with its
+configuration. The handshake under each reset is given in the Wenatchee-DCC
+Interface, section 5.5. No port accepts a transfer while the logic behind it
+is in reset.
+
+11.3 Scan
+---------
+
+Full scan uses mux-D scan flops in eight chains, one per ``scan_in`` and
+``scan_out`` bit. Chains 0 to 6 hold ``core_clk`` flops and chain 7 holds
+the ``ring_clk`` flops. No chain mixes clocks. Chains 0 to 6 are balanced to
+within one flop. The SRAM wrappers' registers are in the chains, the macros
+are not. Spare flops sit on the chains (section 16.1).
+
+11.4 Clock gating
+-----------------
+
+Clock gates (sky130_fd_sc_hd__sdlclkp_4 behind ``dcc_clock_gate``) stop each
+correlator lane, the FFT, the rotator, the tracker and the average while they
+are idle. A unit's gate is enabled while it is started or busy, and the unit
+leaves its memory requests at 0 before it drops busy. The test enable of
+every gate is ``scan_mode``, so the gates are open throughout ``shift``
+mode. SRAM clocks are not gated. An idle macro has its chip select off.
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+Utilization is the standard-cell area (taps, spares, clock and repair
+buffers included, fill and decap excluded) over the core area outside the
+macros. The target is 48 %. The first floorplan is sized from the estimates
+below, and the outline is fixed again from the measured area at RTL freeze.
+
+=============================================  ======================
+Quantity                                       Value
+=============================================  ======================
+Standard cells (estimate)                      450,000 um2
+Six 256 x 32 macros, 479.78 x 397.5 um         1,144,276 um2
+One 512 x 32 macro, 683.1 x 416.54 um          284,538 um2
+Core area outside the macros, 450,000 / 0.48   937,500 um2
+Core area                                      2,366,314 um2
+Core, 1.6:1, sqrt(2,366,314 x 1.6) wide        1,945.8 x 1,215.8 um
+Die, 10 um margin each side                    1,965.8 x 1,235.8 um
+=============================================  ======================
+
+The core is 4,230 sites of 0.46 um by 447 rows of 2.72 um, which gives a
+utilization of 48.0 % at the estimated cell area.
+
+12.2 Macro rows
+---------------
+
+The macros stand in two rows along the north and south edges, each row
+ordered west to east along the data flow. A 40 um strip of placement rows
+runs between every macro row and the core edge. Four 256 x 32 macros side by
+side need 2,179 um with their gaps, more than the core width, so the south
+row is rotated. Its macros are 397.5 um wide and 479.78 um high.
+
+The nominal positions of the macros (lower left corner in core coordinates,
+before snapping to the placement grid) are listed below. DEF orientation N
+is unrotated, and W is rotated 90 degrees counterclockwise.
+
+==================  ===========  ========  ========  ===========================
+Instance            Orientation  x (um)    y (um)    Faces
+==================  ===========  ========  ========  ===========================
+``u_capture_ram``   N            40.0      759.3     port 0 south, port 1 north
+``u_table_ram``     N            834.7     778.3     port 0 south, port 1 north
+``u_avg_re_ram``    N            1,426.0   778.3     port 0 south, port 1 north
+``u_template_ram``  W            40.0      40.0      port 0 east, port 1 west
+``u_fft0_ram``      W            529.4     40.0      port 0 east, port 1 west
+``u_fft1_ram``      W            1,018.9   40.0      port 0 east, port 1 west
+``u_avg_im_ram``    W            1,508.3   40.0      port 0 east, port 1 west
+==================  ===========  ========  ========  ===========================
+
+In the north row port 0, with the write data, mask and most address pins,
+faces the channel. In the south row the data faces face the gaps, so every
+gap carries port 0 of one macro and port 1 of the next.
+
+12.3 Channels, halos and blockages
+----------------------------------
+
+The logic lies in the central east-west channel and in the gaps and strips
+around the macros. The dimensions below follow from section 12.2.
+
+==========================================  ======================================
+Region                                      Size
+==========================================  ======================================
+Central channel                             1,945.8 x 239.5 um (y 519.8 to 759.3)
+North gaps (capture-table, table-avg_re)    111.6 um wide
+South gaps (three)                          91.9 um wide
+Outer strips                                40 um
+==========================================  ======================================
+
+Every macro has pins on all four faces, so every face keeps at least 40 um
+of routing room with placement rows. The macros have 10 um halos. The end
+of each gap where it opens into the channel carries a partial placement
+blockage of 50 % over its first 40 um, so that the placer does not choke the
+mouth.
+
+12.4 Unit placement
+-------------------
+
+The units are placed along the data flow:
+
+- The correlator lanes lie in order along the channel between the capture
+  and template memories, with the ADC pins on the west edge at the
+  channel's height. The template broadcast runs along the lanes. Its nets
+  may be built as buffered trees from the height-partition construction of
+  the reference "Cost-radius spanning trees", which bounds total length and
+  source-to-lane delay together.
+- The butterfly lies between and above the two FFT banks, under the table.
+- The tracker lies in the channel centre.
+- The rotator, the average and the spectrum output lie in the east end of
+  the channel, beside the spectrum pins.
+- The ring node lies in the gap between the capture and table memories,
+  under the ring pins.
+
+Every data port register lies within one register stage of its pin.
+
+12.5 Pins
+---------
+
+Pins on the east and west edges are on met3, pins on the north and south
+edges on met2. The pins are grouped as listed below.
+
+======  =============================================  ========================================
+Edge    Pins                                           Place
+======  =============================================  ========================================
+West    ``adc_data[13:0]``, ``adc_valid``,             channel height, y 519.8 to 759.3
+        ``core_clk``, ``core_rst_n``
+East    ``spec_tdata[63:0]``, ``spec_tvalid``,         channel height
+        ``spec_tlast``, ``spec_tready``
+North   ``ring_*``, ``ring_clk``, ``ring_rst_n``       capture-table gap
+North   ``scan_en``, ``scan_mode``, ``scan_in[7:0]``,  table-avg_re gap
+        ``scan_out[7:0]``
+South   ``est_*`` (73 pins)                            spread as the next table gives
+======  =============================================  ========================================
+
+The estimate pins are spread over the three south gaps and both south end
+strips. One gap alone would also carry the template and fft0 port pins and
+run out of tracks (156 nets against about 157 tracks). The gaps next to the
+FFT banks, which carry the most memory nets, take the fewest.
+
+==============================  ==========================================  =====
+Place                           Pins                                        Count
+==============================  ==========================================  =====
+West end strip                  ``est_drift[23:8]``                            16
+Gap template-fft0               ``est_drift[7:0]``, ``est_valid``               9
+Gap fft0-fft1                   ``est_phase[23:12]``                           12
+Gap fft1-avg_im                 ``est_phase[11:0]``, ``est_timing[23:18]``     18
+East end strip                  ``est_timing[17:0]``                           18
+==============================  ==========================================  =====
+
+13 Power grid
+=============
+
+Signals use met1 to met4. The power grid uses met1 rails, met4 stripes and
+met5 straps. The met5 straps cross the whole die and are the block's power
+pins, where the chip's straps land. The grid is listed below.
+
+=================  ==========================================================
+Layer              Use
+=================  ==========================================================
+met1               followpin rails along every row, 0.48 um
+met4               VPWR and VGND stripe pair, 1.2 um each, every 40 um over
+                   the standard-cell area, placed so that every gap and strip
+                   holds at least one pair
+met5               VPWR and VGND strap pair, 3.2 um each, every 60 um across
+                   the die
+met5, south row    macro grid with one 1.6 um strap centred over each met4
+                   supply bar of the rotated macros
+=================  ==========================================================
+
+Each SRAM's supply ring has met4 bars on its two 397.5 um sides. In the north
+row these bars run north to south, and the regular met5 straps cross and
+connect them. In the rotated south row the bars run east to west, parallel
+to the straps, which would land on none of them. That row therefore gets a
+macro grid with a met5 strap over each bar, and the floorplan checks that
+every macro supply pin is connected.
+
+The static drop limit is 2 % of each rail (36 mV at 1.80 V), with 6 mW
+assumed for each SRAM. The drop is estimated below for 42 mW in the SRAMs
+and an estimated 20 mW in the logic and clock tree, 34 mA in all, with
+sheet resistances of about 0.125, 0.047 and 0.0285 ohm per square on met1,
+met4 and met5. The straps are taken as fed at both die edges, which is
+pessimistic.
+
+=====================================================  ==============
+Contribution                                           Drop (estimate)
+=====================================================  ==============
+met5 straps, uniform load, 1,966 um long               3.7 mV
+met5 straps, one SRAM at the die centre                2.2 mV
+met4 stripes between straps                            below 0.1 mV
+met1 rails between stripes                             below 0.1 mV
+Total                                                  about 6 mV
+=====================================================  ==============
+
+The estimate leaves a wide margin for the vias and the macro connections
+that it does not model. The sign-off analysis of the routed block is the
+measure.
+
+14 Clock tree
+=============
+
+``core_clk`` enters on the west edge at the channel's height and runs
+unloaded to a root at the die centre. A balanced tree reaches the whole die
+from there. A trunk fed from the west edge would put 5 to 10 buffers between
+the ``adc_`` and ``spec_`` port registers, about 1,900 um apart, and clock
+them 1.5 to 2.7 ns apart. The central root makes the paths to both edges
+alike.
+
+Clock arrival at the port registers of a clock must lie within 300 ps of
+their mean at every corner. The SRAM clock pins are balanced against their
+wrappers' registers, within 100 ps, because the read data leaves only half
+a cycle. ``ring_clk`` enters in the capture-table gap and has a small tree
+of its own for the ring node. The insertion delay of ``core_clk`` is about
+2 ns at ss (estimate). The project's own script measures skew, insertion
+delay and port-register arrival.
+
+15 Timing budgets
+=================
+
+The budgets for sign-off at ss, 1.60 V, 100 C are listed below. Port delays
+are referred to the mean clock arrival at the port registers, so the
+internal budget is the period less the external delay and the uncertainty,
+less the port register's own skew from the mean.
+
+=========================================  =================================================
+Path                                       Budget
+=========================================  =================================================
+core_clk register to register              12.5 ns less 375 ps uncertainty, 5 % OCV derate
+                                           (10 % on the SRAMs, which have a typical view
+                                           only)
+ring_clk register to register              50 ns less 1.5 ns uncertainty
+SRAM read data to wrapper register         the half cycle after the falling edge
+``adc_*`` inputs, 5.0 ns external          7.125 ns inside
+``spec_tready`` input, 6.25 ns external    5.875 ns inside, to the ``spec_`` output flops
+``spec_*`` outputs, 6.25 ns external       5.875 ns inside, clock to output
+``est_*`` outputs, 5.6 ns external         6.525 ns inside
+``ring_*`` in and out, 20 ns external      28.5 ns inside
+Crossings, reset ports                     set_max_delay 12.5 ns
+SRAM address, mask and control pins        75 ps max transition
+Hold                                       50 ps uncertainty at ss and ff
+Scan shift, every port                     10 ns in and out at 50 ns
+Placed timing before routing               worst slack within -0.625 ns (5 % of the period)
+Synthesized cells                          at most 78,000, twice the estimate
+=========================================  =================================================
+
+The SRAM address, mask and control pins carry a 40 ps limit in the macro
+view that no cell meets at ss. They are driven from strong cells placed at
+the pins, held to 75 ps in the constraints and listed with that reason in
+the sign-off configuration. The input paths have a minimum external delay
+of 0 ns, so at ff they need about the clock insertion delay (about 1 ns,
+estimate) in hold delay, which repair adds. ``spec_tready`` drives the load
+enable of the ``spec_`` output flops through one gate, because the outputs
+must hold exactly until the handshake.
+
+16 Respin provisions
+====================
+
+16.1 Spare cells
+----------------
+
+Spare sets are spread on a grid over the standard-cell area. Each set holds
+one sky130_fd_sc_hd__inv_2, nand2_2, nor2_2, mux2_2 and sdfrtp_1. No
+placement site may lie more than 80 um from the centre of a set. A square
+grid of pitch p leaves at most p / sqrt(2) to the nearest point, so the
+pitch is 110 um (77.8 um). The narrow strips and gaps need sets of their
+own, and about 120 sets (600 cells, 1.5 % of the placed cells) are expected
+(estimate). Spare inputs are tied through metal to tie cells, never through
+li1, so that a respin changes only metal and vias. Each spare flop hangs on
+an existing ``core_clk`` leaf and scan chain, and its reset is connected to
+the core reset like any core flop. Its data input is tied.
+
+16.2 Revision B changes
+-----------------------
+
+Revision A is signed off first. Revision B is made by a script on revision
+A's routed database. It keeps every cell, its place and size, and the clock
+tree, and its base layers (diffusion, poly, li1 and below) must XOR clean
+against revision A. Each change is under 30 gates.
+
+Change 1 makes the template write round to nearest instead of truncating
+(section 8.4). The increment cannot be built from spares, so revision A
+already carries the rounding adder. Its rounding inputs are tied low by a
+kept tie cell, and revision B connects them to bit 3 of each component,
+which revision A keeps as a register output.
+
+Change 2 adds the sticky lost-lock bit, ``STATUS.lost_lock``. Revision A
+reads it as 0 through a kept tie cell. The correlator already forms the
+lost-lock pulse (p = 0 or p = 23 at the end of each fit, section 4.2) as a
+kept register output, and the ``STATUS`` register already has the clearing
+strobe. Revision B builds the bit from one spare set::
+
+    next = lost_lock_pulse  or  (bit  and  not clear)
+
+with the flop, the NOR2 and INV for the OR, and the MUX2 for the clear. The
+read path of ``STATUS`` bit 4 is moved from the tie cell to the flop.
+
+16.3 Revisions
+--------------
+
+The two revisions differ only as listed below.
+
+=============================  ==================  ============================
+Function                       Revision A          Revision B
+=============================  ==================  ============================
+Template write                 truncated, r = 0    rounded half up, r = bit 3
+``STATUS.lost_lock``           reads 0             set by p = 0 or p = 23,
+                                                   cleared by a write to STATUS
+=============================  ==================  ============================
+
+The bit-exact rounding model of revision B awaits the customer's approval.
+Both revisions sign off at the same limits.
