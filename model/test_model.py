@@ -1,0 +1,230 @@
+#!/usr/bin/env python3
+# =============================================================================
+# test_model.py : self-test of the reference model
+# =============================================================================
+
+import math
+import os
+import random
+import sys
+import tempfile
+
+import numpy
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dcc_model
+import generate
+import scenarios
+import stimulus
+
+PHASE_TOLERANCE = 0.02
+TIMING_TOLERANCE = 0.25
+SETTLE_BURSTS = 3
+
+failures = []
+
+
+def check(name, condition, detail=""):
+    print(f"{'pass' if condition else 'FAIL'}  {name}  {detail}")
+    if not condition:
+        failures.append(name)
+
+
+def complex_array(points):
+    return numpy.array([re + 1j * im for re, im in points])
+
+
+def centred_turns(value):
+    value = value % 1.0
+    return value - 1.0 if value >= 0.5 else value
+
+
+def fft_error_bound(trace, exponent):
+    # each stage adds at most 3 LSB per component (product floor, shift floor, table rounding)
+    # and every later stage at most doubles an error, so sum the stages in output LSB
+    bound = 0.0
+    cumulative = 0
+    for stage in trace:
+        cumulative += stage["shift"]
+        bound += 2 ** (7 - stage["stage"]) * 3 * math.sqrt(2) * 2.0 ** (cumulative - exponent)
+    return bound
+
+
+# -----------------------------------------------------------------------------
+# Arithmetic units
+# -----------------------------------------------------------------------------
+
+def test_table():
+    check("table word 0", dcc_model.table_word(0) == (32767, 0))
+    check("table word 64", dcc_model.table_word(64) == (23170, -23170))
+    check("table word 128", dcc_model.table_word(128) == (0, -32767))
+    mirrored = all(dcc_model.table_word(256 - k) == (-dcc_model.table_word(k)[0], dcc_model.table_word(k)[1])
+                   for k in range(1, 256))
+    check("table symmetry", mirrored)
+
+
+def test_fft():
+    generator = random.Random(5)
+    for inverse in (False, True):
+        for trial in range(4):
+            limit = (2000, 8191, 16000, 32767)[trial]
+            natural = [(generator.randint(-limit, limit), generator.randint(-limit, limit)) for _ in range(256)]
+            points = [None] * 256
+            for n in range(256):
+                points[dcc_model.bitrev8(n)] = natural[n]
+            trace = []
+            result, exponent, output_max, saturated = dcc_model.fft256(points, inverse, None, None, trace)
+            signal = complex_array(natural)
+            reference = numpy.fft.ifft(signal) * 256 if inverse else numpy.fft.fft(signal)
+            error = numpy.max(numpy.abs(complex_array(result) * 2 ** exponent - reference)) / 2 ** exponent
+            bound = fft_error_bound(trace, exponent)
+            name = f"{'inverse' if inverse else 'forward'} fft, inputs to {limit}"
+            check(name, error <= bound and not saturated and output_max < 19778,
+                  f"exponent {exponent}, error {error:.1f} LSB, bound {bound:.1f} LSB, max {output_max}")
+
+
+def test_split():
+    generator = random.Random(9)
+    samples = [generator.randint(-8192, 8191) for _ in range(512)]
+    points, input_max = dcc_model.window_load(samples, 0)
+    spectrum, exponent, spectrum_max, _ = dcc_model.fft256(points, False, input_max)
+    values, split_exponent, saturated = dcc_model.split(spectrum, exponent, spectrum_max)
+    reference = numpy.fft.rfft(numpy.array(samples, dtype=float))
+    scaled = complex_array(values) * 2.0 ** (split_exponent - 1)
+    error = numpy.max(numpy.abs(scaled[1:] - reference[1:256])) / 2.0 ** (split_exponent - 1)
+    check("split against real FFT", error < 40 and not saturated, f"error {error:.1f} LSB")
+    dc_error = abs(values[0][0] * 2.0 ** split_exponent - reference[0].real) / 2.0 ** split_exponent
+    nyquist_error = abs(values[0][1] * 2.0 ** split_exponent - reference[256].real) / 2.0 ** split_exponent
+    check("split bin 0 at half scale", dc_error < 40 and nyquist_error < 40,
+          f"errors {dc_error:.1f} and {nyquist_error:.1f} LSB")
+
+    # inverse split and inverse FFT bring the window back
+    average = [(re << split_exponent, im << split_exponent) for re, im in values]
+    average_max = dcc_model.block_max(average)
+    pa = dcc_model.average_shift(average_max)
+    inverse_points, inverse_max, _, inverse_saturated = dcc_model.inverse_split(average, pa, average_max)
+    time_points, _, _, ifft_saturated = dcc_model.fft256(inverse_points, True, inverse_max)
+    restored = numpy.array([part for point in time_points for part in point], dtype=float)
+    correlation = numpy.corrcoef(restored, numpy.array(samples, dtype=float))[0, 1]
+    check("inverse split and inverse FFT restore the window",
+          correlation > 0.9999 and not inverse_saturated and not ifft_saturated, f"correlation {correlation:.6f}")
+
+
+def test_cordic():
+    worst = 0.0
+    generator = random.Random(3)
+    for _ in range(2000):
+        angle = generator.random()
+        magnitude = 10.0 ** generator.uniform(2, 13)
+        c_re = int(round(magnitude * math.cos(2 * math.pi * angle)))
+        c_im = int(round(magnitude * math.sin(2 * math.pi * angle)))
+        if c_re == 0 and c_im == 0:
+            continue
+        exact = math.atan2(c_im, c_re) / (2 * math.pi)
+        measured = dcc_model.cordic_phase(c_re, c_im) / float(dcc_model.TURN)
+        worst = max(worst, abs(centred_turns(measured - exact)))
+    check("cordic against atan2", worst < 2.0 ** -17, f"worst {worst * 2 ** 24:.1f} turns24 units")
+    check("cordic of zero", dcc_model.cordic_phase(0, 0) == 0)
+
+
+def test_peak_fit():
+    correlation = [-(1000 * (lag - 13.3) ** 2) for lag in range(24)]
+    peak, fraction, offset, lost_lock = dcc_model.peak_fit([int(value) for value in correlation])
+    check("parabola vertex", peak == 13 and abs(fraction - 77) <= 1 and not lost_lock,
+          f"p {peak}, f {fraction}, m {offset}")
+    edge = [100 - lag for lag in range(24)]
+    check("lost lock at lag 0", dcc_model.peak_fit(edge) == (0, 0, dcc_model.wrap(-12 * 256, 16), True))
+
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+def test_workload():
+    scenario = scenarios.workload()
+    bursts, skip_count = dcc_model.run_bursts(scenario.configuration, scenario.samples)
+    check("workload processes every burst", len(bursts) == len(scenario.bursts) and skip_count == 0,
+          f"{len(bursts)} estimates")
+    reference_phase = scenario.bursts[0].phase
+    worst_timing = 0.0
+    worst_phase = 0.0
+    for burst in bursts[SETTLE_BURSTS:]:
+        truth = scenario.bursts[burst.window_index]
+        timing, phase, _ = burst.estimate
+        worst_timing = max(worst_timing, abs(timing / 256.0 - truth.position))
+        worst_phase = max(worst_phase, abs(centred_turns(phase / float(dcc_model.TURN)
+                                                         - (truth.phase - reference_phase))))
+    check("workload timing converges", worst_timing < TIMING_TOLERANCE,
+          f"worst {worst_timing:.3f} samples from burst {SETTLE_BURSTS}")
+    check("workload phase tracks", worst_phase < PHASE_TOLERANCE, f"worst {worst_phase:.4f} turn")
+    drift = dcc_model.wrap(bursts[-1].estimate[2], 24) / 65536.0
+    check("workload drift estimate", abs(drift - 0.6) < 0.1, f"{drift:.3f} samples per burst")
+
+
+def test_bfp():
+    scenario = scenarios.bfp()
+    bursts, _ = dcc_model.run_bursts(scenario.configuration, scenario.samples)
+    clipped = [name for burst in bursts for name, value in burst.saturated.items() if value]
+    check("bfp run has no saturation", not clipped, ", ".join(clipped))
+    stage_two = [stage for stage in bursts[0].stages if stage["pass"] == "fft" and stage["stage"] == 2][0]
+    check("bfp run reaches the R1 case", stage_two["input_max"] >= 16000 and stage_two["output_max"] > 19000,
+          f"stage 2 input {stage_two['input_max']}, output {stage_two['output_max']}")
+
+    # the same butterfly without a shift wraps
+    twiddle = dcc_model.TABLE[64]
+    product = dcc_model.twiddle_product((16382, 16382), twiddle)
+    check("R1 butterfly exceeds 16 bits unshifted", 16382 + product[0] > 32767, f"sum {16382 + product[0]}")
+
+
+def test_delay():
+    scenario = scenarios.delay()
+    bursts, _ = dcc_model.run_bursts(scenario.configuration, scenario.samples)
+    check("delay run processes three bursts", len(bursts) == 3)
+    for burst in bursts[1:]:
+        truth = scenario.bursts[burst.window_index]
+        residual = truth.position - (burst.window_start + 256)
+        measured = burst.offset / 256.0
+        phase = centred_turns(burst.estimate[1] / float(dcc_model.TURN))
+        check(f"delay {residual:.1f} measured", abs(measured - residual) < 0.1, f"m {measured:.3f} samples")
+        check(f"delay {residual:.1f} phase", abs(phase) < PHASE_TOLERANCE, f"est_phase {phase:.4f} turn")
+
+
+def test_skip():
+    scenario = scenarios.skip()
+    bursts, skip_count = dcc_model.run_bursts(scenario.configuration, scenario.samples, skipped=scenario.skipped)
+    indices = [burst.window_index for burst in bursts]
+    check("skip run windows", indices == [0, 1, 2, 5, 6] and skip_count == 2, f"processed {indices}")
+    after = bursts[3]
+    error = after.estimate[0] / 256.0 - scenario.bursts[after.window_index].position
+    check("skip run tracks through the gap", abs(error) < 0.5, f"error {error:.3f} samples")
+
+    scenario = scenarios.skip_held()
+    bursts, skip_count = dcc_model.run_bursts(scenario.configuration, scenario.samples, skipped=scenario.skipped)
+    indices = [burst.window_index for burst in bursts]
+    check("late-arm run windows", indices == [0, 1, 3] and skip_count == 1, f"processed {indices}")
+
+
+def test_vectors():
+    root = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    with tempfile.TemporaryDirectory() as folder:
+        for build in scenarios.ALL:
+            scenario = build()
+            generate.generate(scenario, folder)
+            for name in sorted(os.listdir(os.path.join(folder, scenario.name))):
+                fresh = open(os.path.join(folder, scenario.name, name)).read()
+                path = os.path.join(root, scenario.name, name)
+                stored = open(path).read() if os.path.exists(path) else None
+                check(f"vectors {scenario.name}/{name} up to date", fresh == stored)
+
+
+def main():
+    for test in (test_table, test_fft, test_split, test_cordic, test_peak_fit,
+                 test_workload, test_bfp, test_delay, test_skip, test_vectors):
+        test()
+    print(f"{len(failures)} failed" if failures else "all passed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
