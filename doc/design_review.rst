@@ -8,8 +8,10 @@ Wenatchee-DCC Design Review
 The plan was reviewed before design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it and reported the faults R1 to R13. A second review of the
-fixed plan reported S1 to S4. Each fault was fixed in the plan, and the
-Wenatchee-DCC Specification and Wenatchee-DCC Interface hold the fixed rules.
+fixed plan reported S1 to S4. Each of these faults was fixed in the plan,
+and the Wenatchee-DCC Specification and Wenatchee-DCC Interface hold the
+fixed rules. Work on the reference model later found M1, which is open in
+this revision.
 
 The findings, their fixes and the test or run that covers each are listed
 below. Testbench runs are named as the testbench names them.
@@ -41,9 +43,9 @@ below. Testbench runs are named as the testbench names them.
      - high
      - The measured delay is removed in the split pass before the
        cross-power. The rotator has two multipliers and takes three cycles
-       per pair. The budget is 4,510 cycles at 6 lanes, 3,990 at 8 and
-       5,550 at 4, so ``LANES`` is 6 or 8 (Wenatchee-DCC Specification, sections 6.2 and
-       9.2).
+       per pair. Computed from the units' cycle counts, a recursion takes
+       4,442 cycles at 6 lanes, 3,933 at 8 and 5,463 at 4, so ``LANES`` is
+       6 or 8 (Wenatchee-DCC Specification, sections 6.2 and 9.2).
      - ``delay`` run: residual delays of 0.5 and 3.2 samples equal the
        model and lie within the phase tolerance. ``workload`` run:
        ``burst_cycles``.
@@ -52,12 +54,15 @@ below. Testbench runs are named as the testbench names them.
        5,065 cycles per burst instead of 5,600. At 4 lanes every second
        burst is lost.
      - medium
-     - A window is skipped only while the ring is held (and, after S1,
-       while the recursion is parked). A recursion starts when its window
-       is complete and the previous template is written (Specification,
-       section 9.3).
+     - The ring is held only until the correlation and the window load have
+       read it, and a recursion starts when its window is complete and the
+       previous template is written. A window is skipped only when it is
+       armed after its start or, after S1, while the recursion is parked
+       (Wenatchee-DCC Specification, sections 3.3 and 9.3).
      - ``workload`` run: every burst 5,600 samples apart gives an estimate,
-       and ``burst_cycles`` is printed.
+       and ``burst_cycles`` is printed. ``skip_held`` run: a window that
+       starts while the previous recursion runs is captured, and a late
+       window is skipped.
    * - R4
      - With the bank taken from the address LSB, span-2 points 0 and 2 both
        lie in fft0 and need two reads on one port. Seven of the eight
@@ -154,9 +159,10 @@ below. Testbench runs are named as the testbench names them.
        limit. At ss with 6.9 fF of pin load the strongest buffers give about
        50 ps, so repair cannot meet it.
      - medium
-     - Strong drivers are placed at the pins and held to 75 ps in the
-       constraints, and each pin is listed in the sign-off configuration
-       with the reason (Wenatchee-DCC Specification, section 15).
+     - Strong drivers are placed at the pins. The timer takes no limit on
+       a single pin, so the pins are held to the design limit of 0.75 ns,
+       and each pin is listed in the sign-off configuration with the reason
+       (Wenatchee-DCC Specification, section 15).
      - Full sign-off run, electrical check.
    * - S1
      - After a long host stall, a window captured while the recursion was
@@ -199,3 +205,19 @@ below. Testbench runs are named as the testbench names them.
        10.3).
      - ``core_reset`` run: table reloaded and a burst processed correctly
        after the reset.
+   * - M1
+     - The correlation is real-valued and locks to a carrier fringe. A
+       carrier phase change of dphi turn between the template and a burst
+       reads as a timing change of about dphi / 0.235 samples at the test
+       stimulus's carrier, and a change near half a turn moves the peak by
+       a whole fringe. The template keeps the phase of the average, not the
+       predicted phase, so a steady phase drift walks the windows off the
+       bursts.
+     - high
+     - No fix in this revision. Rotating the template by the predicted
+       phase in the inverse split would leave only the prediction error in
+       the timing, but it changes the recursion and needs the same review
+       as the plan. The limitation is stated in the Wenatchee-DCC
+       Specification, section 4.3, and the test vectors keep the drift at
+       0.002 turn per burst or less.
+     - None yet. Open.

@@ -9,8 +9,10 @@ The engine takes samples on its west edge, sends the averaged spectrum to
 the host DMA on its east edge and the estimates to the comb servo on its
 south edge, and joins the chip's register ring on its north edge. Every data
 input is registered in the first flop stage and the outputs come straight
-from flops, except ``spec_tready``, which reaches the load enable of the
-``spec_`` output flops through one gate.
+from flops. The one exception is ``spec_tready``, which acts in the cycle in
+which it is sampled. It passes through gates, without a register, to the
+load enable of the ``spec_`` output flops and to the read control of the
+frame (section 3.1).
 
 The ports are listed below. Budgets are the external delays in ``func``
 mode, referred to the mean clock arrival at the port registers. In
@@ -75,10 +77,14 @@ half the scale of the other bins (Wenatchee-DCC Specification, section
 6.1). ``spec_tlast`` is high on beat 255 and on no other beat.
 
 Once ``spec_tvalid`` is high, it, ``spec_tdata`` and ``spec_tlast`` hold
-until a rising edge at which ``spec_tready`` is high. ``spec_tvalid`` can be
-low between beats. One frame is sent per processed burst, the first burst
-after an enable included, and its first beat follows that burst's
-``est_valid``.
+until a rising edge at which ``spec_tready`` is high. One frame is sent per
+processed burst, the first burst after an enable included, and its first
+beat follows that burst's ``est_valid``.
+
+The frame is read from the average memories into a buffer of three beats
+behind the output register, and a beat is read only when one of these four
+places is free. ``spec_tvalid`` can therefore be low between beats even with
+``spec_tready`` held high, and a frame then takes about 390 cycles.
 
 3.2 Stall, disable and reset
 ----------------------------
@@ -164,11 +170,13 @@ are replaced by the register value, least significant byte first.
 
 Addresses 0x00 (``ID``), 0x01 (``RING_STATUS``) and 0x10 to 0xFF are served
 in the ring domain by the node itself. They do not wait and cannot overrun.
-A read of one of them returns its value at the address byte, and a write is
-applied after the last data byte. Addresses 0x02 to 0x0F are core registers,
+A read of one of them is decoded in the ring cycle after the edge that
+samples its address byte, and returns the value that the register holds in
+that cycle. A write to one of them is applied at the edge after the one that
+samples its last data byte. Addresses 0x02 to 0x0F are core registers,
 reached through the handshake of section 5.4. A read of a core register
-returns the value that the core samples when it takes the request. A write
-takes effect in the core when the core takes the request.
+returns the value that the core samples in the cycle in which it takes the
+request, and a write takes effect in the core in that cycle.
 
 Transfers to core registers are made one at a time, in packet order. A read
 raises its request in the cycle after its address byte, and a write in the
@@ -234,20 +242,25 @@ waiting finds the handshake busy. It is dropped and sets
 passes with its data bytes unchanged. This happens only when packets come
 closer than three idle cycles apart.
 
-While ``RING_STATUS.core_in_reset`` is high, the ring side never waits. It
-lowers a request in flight and watches the acknowledge for two more ring
-cycles. A write that the core has taken stays acknowledged through the core
-reset, so it counts as done. A write that becomes due, or that the core never
-took, is dropped and sets ``RING_STATUS.write_dropped``. The bit is
-therefore set exactly for writes to core registers that were never applied.
-A write that was applied and then cleared by the core reset does not set
-it. A ``TABLE_DATA`` write is acknowledged only when the table SRAM has
-stored it. A read of a core register that is not acknowledged before the
-core reset is seen returns 0. ``core_in_reset`` rises within three ring cycles of
-``core_rst_n`` falling and falls within three ring cycles of the core
-leaving reset. The host must see it low before it writes to the core again.
-After its reset the core ignores the request until it has seen it low, so no
-write is replayed.
+While ``RING_STATUS.core_in_reset`` is high, the ring side never waits. A
+transfer to a core register that becomes due then is not started, and a
+waiting transfer is dropped. A request in flight is lowered. The core's
+acknowledge and its held read data are not cleared by the core reset, so a
+write that the core took just before the reset stays acknowledged. After it
+lowers the request, the ring side watches the acknowledge for two more ring
+cycles. A write that is acknowledged by then counts as done, and every other
+write is dropped. A read that is acknowledged before ``core_in_reset`` is
+seen returns the acknowledged data, and every other read returns 0.
+
+Every dropped write sets ``RING_STATUS.write_dropped``, so the bit is set
+exactly when the core never took a write. A write that the core took and
+that the core reset then cleared does not set it. A ``TABLE_DATA`` write is
+acknowledged in the cycle in which the table SRAM captures it, two core
+cycles after the core takes it, so an acknowledged table write has been
+stored. ``core_in_reset`` rises within three ring cycles of ``core_rst_n``
+falling and falls within three ring cycles of the core leaving reset. The
+host must see it low before it writes to the core again. After its reset the
+core ignores the request until it has seen it low, so no write is replayed.
 
 A ring reset loses the packets in flight, clears ``RING_STATUS`` and holds
 ``ring_out_valid`` and ``ring_out_data`` low. Bytes that arrive during the
@@ -413,11 +426,19 @@ the configuration in sections 6.3, 7.1 and 8.1, ``STATUS.busy`` and
 and ``lost_lock`` in section 16.3. The sticky bits are set as follows:
 
 - ``table_error`` by a ``TABLE_DATA`` access that is dropped,
-- ``saturated`` by any value that a saturation clips in the FFT, the split,
-  the inverse split or the average,
-- ``write_dropped`` by a write to a core register that is dropped while the
-  core is in reset,
+- ``saturated`` by a clip in the FFT, the split, the rotation, the inverse
+  split or the average, each reported as a single-cycle event
+  (Wenatchee-DCC Specification, section 8.5),
+- ``write_dropped`` by a write to a core register that the core never took
+  (section 5.5),
 - ``overrun`` by a packet dropped because the handshake was busy.
+
+A write to ``STATUS`` clears its sticky bits in the core cycle in which the
+core takes the write. A write to ``RING_STATUS`` clears its sticky bits at
+the ring edge given in section 5.3. An event in that cycle, or later, sets
+the bit again. A write to a counter clears it in the core cycle after the
+core takes the write. Events up to and including the cycle of the take are
+cleared, and an event in the cycle of the clear or later is counted.
 
 ``TABLE_DATA`` is accessed through ``TABLE_INDEX``. A write stores the data
 in table word ``TABLE_INDEX``, and a read returns that word. Each access
@@ -445,9 +466,14 @@ listed below. Where the order is free, the table says so.
      - The recursion parks before the accumulate pass until the last beat
        is accepted. Windows that start while it is parked are skipped and
        counted in ``SKIP_COUNT``.
-   * - Window start while the ring is held
-     - The window is skipped and counted, and the tracker predicts through
-       it.
+   * - Window armed after its start has passed (late window)
+     - The window is skipped and counted in ``SKIP_COUNT``, and the tracker
+       predicts through it (Wenatchee-DCC Specification, section 3.3).
+   * - Window start while the ring is held or another window is in capture
+     - Cannot occur, because a window is armed only after the previous
+       window is complete and the ring has been released (Wenatchee-DCC
+       Specification, section 3.3). The capture would skip the window and
+       count it.
    * - Table write or read while enabled or busy
      - Dropped as section 6 gives, with ``STATUS.table_error`` set.
    * - Configuration write while a recursion runs
@@ -457,8 +483,8 @@ listed below. Where the order is free, the table says so.
    * - ``WINDOW_START`` write while enabled
      - Used at the next enable only.
    * - Disable while idle (enabled, no recursion)
-     - Takes effect at once. The capture is disarmed and a held ring is
-       released.
+     - Takes effect at once. The capture is disarmed, a capture in progress
+       is abandoned and a held ring is released.
    * - Disable while parked
      - Takes effect at once. The parked recursion is abandoned before its
        accumulate write, so the average and the template keep their
@@ -466,6 +492,8 @@ listed below. Where the order is free, the table says so.
    * - Disable while a recursion runs
      - Takes effect at the end of its template write, if ``CONTROL.enable``
        is still 0 then. A write of 1 before that cancels it.
+   * - Disable pending when the running recursion has to park
+     - Takes effect when it parks, as a disable while parked.
    * - Enable while already enabled
      - No effect.
    * - Core reset in the middle of a frame
@@ -485,10 +513,10 @@ listed below. Where the order is free, the table says so.
        value. A write after a read leaves the read value as it was.
    * - Write to ``STATUS`` or ``RING_STATUS`` in the cycle in which a sticky
        bit is set
-     - The set wins, and the bit reads 1.
+     - The set wins, and the bit reads 1 (section 6).
    * - Clearing write to a counter in the cycle of an event
-     - The clear is applied first and the event is then counted.
-       ``RECURSION_CYCLES`` then holds the recursion that ended in that
+     - The clear is applied first and the event is then counted (section
+       6). ``RECURSION_CYCLES`` then holds the recursion that ended in that
        cycle.
    * - ``TABLE_DATA`` reads and writes in sequence
      - Each access that is taken uses the current ``TABLE_INDEX`` and then
@@ -501,7 +529,7 @@ listed below. Where the order is free, the table says so.
      - The packet is dropped and ``RING_STATUS.overrun`` is set.
    * - Access to a core register while the core is in reset
      - A write is dropped with ``RING_STATUS.write_dropped``, and a read
-       returns 0.
+       returns 0 (section 5.5).
    * - ``est_valid`` of burst n+1 and the end of frame n
      - The order is free. ``est_valid`` of burst n always comes before the
        first beat of frame n.

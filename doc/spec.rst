@@ -46,8 +46,10 @@ Outline                        1.6:1, long edges north and south, 48 %
 
 The ports and registers are specified in the Wenatchee-DCC Interface. This
 document gives the function bit for bit, the schedule, the clocking and the
-physical plan. The reference model implements sections 2 to 8 exactly, and
-the RTL must match it bit for bit.
+physical plan. The reference model implements sections 2 to 8 exactly,
+except the saturation of the rotation (section 6.4), which it leaves out and
+which cannot act while every table word lies inside the unit circle. The RTL
+must match the model bit for bit.
 
 2 Number formats
 ================
@@ -139,34 +141,50 @@ index W. Its lag span starts at S = W - 12 (modulo 2^16) and holds the 535
 samples S to S + 534, that is the 512 window samples and 23 more for the 24
 lags. The window is complete when sample S + 534 has been written.
 
-The ring is then held. Valid samples are not written while it is held and
-are counted in ``DROP_COUNT``, and the time base keeps counting them. The
-hold is released when the correlator and the window load have both read the
-span. In the first burst after an enable there is no correlation, and the
-window load alone releases it. While the engine is disabled the ring is not
-held.
+The ring is then held from the next valid sample on. Valid samples are not
+written while it is held and are counted in ``DROP_COUNT``, and the time base
+keeps counting them. The hold is released when the correlator and the window
+load have both read the span (section 9.3 gives the cycle). In the first
+burst after an enable there is no correlation, and the window load alone
+releases it. While the engine is disabled the ring is not held.
 
 3.3 Arming and skipped windows
 ------------------------------
 
-The tracker arms the capture with the next lag span start S, at enable and
-after every prediction (section 7.3). When a valid sample with index S
-arrives, the window is skipped if the ring is held or if the recursion is
-parked (section 9.3). Otherwise its capture begins. A window is also skipped
-when S is already in the past at the time of arming, which is the case
-when::
+The tracker arms the capture with the lag span start S of the next window,
+at enable and after every prediction (section 7.3). The capture then waits
+for the valid sample with index S. The window's capture begins with that
+sample unless the ring is held, an earlier window is still being captured
+or the recursion is parked (section 9.3), and in those cases the window is
+skipped. A window is also skipped when its start has already passed at the
+time of arming. Such a late window is one for which::
 
     1 <= (sample_count - S) mod 2^16 < 2^15
 
-``sample_count`` is here the index of the next valid sample. S equal to
-``sample_count`` is captured normally.
+``sample_count`` is here the index of the next valid sample, so a start S
+equal to ``sample_count`` is not late and is captured normally.
 
 A skipped window adds one to ``SKIP_COUNT``, which saturates at 0xFFFF. The
 tracker then predicts once more, one burst period ahead, and the capture is
-armed again. No window is captured while the recursion is parked, even with
-the ring free. A window captured during a park would be processed only after
-the tracker had predicted past it for the skipped windows, and its update
-would use the wrong prediction.
+armed again.
+
+The order in which windows are armed leaves only two causes of a skip.
+Window k + 1 is armed by the prediction that follows the update of burst k.
+By then the correlation and the window load of burst k have released the
+ring, and window k was complete before its recursion started. The ring is
+therefore free, and no other window is in capture, whenever an armed start
+arrives. Every skip is either a late window or a start while the recursion
+is parked. The capture also skips a start on a held ring or during another
+capture, but nothing at the ports can bring either about.
+
+No window is captured while the recursion is parked, even with the ring
+free. A window captured during a park would be processed only after the
+tracker had predicted past it for the skipped windows, and its update would
+use the wrong prediction.
+
+When a disable takes effect (section 9.4), the capture is disarmed. A
+capture in progress is abandoned, a held ring is released, and no window is
+armed again until the next enable.
 
 3.4 Window load
 ---------------
@@ -224,15 +242,33 @@ serial divider. The measured offset of the burst against the template is::
 A peak at p = 0 or p = 23 is the lost-lock condition that revision B
 records (section 16.3).
 
-The correlation is real-valued, so the peak lies on a carrier fringe of the
-burst and not on its envelope. The template keeps the carrier phase of the
-first burst after the enable, because every later burst is rotated onto it.
-A burst whose carrier phase differs from the template's moves the peak by a
-fraction of a fringe, which reads as a timing change, and a difference near
-half a turn can move it by a whole fringe. The timing is therefore unbiased
-only while the carrier phase stays close to that of the first burst. The
-test vectors keep the change below 0.01 turn per burst over their few
-bursts. Nothing in this revision corrects a larger drift.
+4.3 Known limitations
+---------------------
+
+The correlation is real-valued, so the peak and the fit lock to a carrier
+fringe of the burst and not to its envelope. A change of the carrier phase
+between the template and a burst therefore reads as a timing change. A
+change of dphi turn moves the measured offset by about dphi / f_c samples,
+where f_c is the carrier frequency in cycles per sample. At the carrier of
+the test stimulus (0.235 cycle per sample) that is about 4.3 samples per
+turn, and a change near half a turn can move the peak by a whole fringe.
+
+The template is made from the average, and every burst joins the average
+after its rotation by the tracked phase (section 6.4). The template
+therefore keeps the phase of the average and not the predicted phase of the
+next burst, and the tracker's phase prediction does not reduce the effect.
+A steady carrier phase drift of d turn per burst is taken up by the timing,
+and the windows move off the bursts by about d / f_c samples per burst until
+a burst leaves its window. The timing is unbiased only while the carrier
+phase stays close to that of the average. The test vectors keep the drift
+at 0.002 turn per burst or less, which moves the windows by less than 0.1
+sample over the eight bursts of the longest run.
+
+Rotating the template by the predicted phase in the inverse split, one more
+product per bin on the rotator's multipliers, would leave only the error of
+the prediction in the timing. This remedy is not built in this revision,
+because it changes the recursion and needs the same review as the plan
+(Wenatchee-DCC Design Review, finding M1).
 
 5 FFT
 =====
@@ -286,10 +322,9 @@ or 32768 in the three cases, so every output is at most::
     ((1 + sqrt(2)) * 32768 + 1) / 4, rounded up  =  19,778  =  0.6036 of full range
 
 Saturation is therefore a backstop that never acts while the rule holds. It
-is still counted, and a saturated value sets ``STATUS.saturated``
-(Wenatchee-DCC Interface, section 6). The same rule and the same bound hold
-in the split and the inverse split, where the extra bit of shift (sections
-6.1 and 8.2) absorbs their factor of 2.
+is still reported, and a clip sets ``STATUS.saturated`` (section 8.5). The
+same rule and the same bound hold in the split and the inverse split, where
+the extra bit of shift (sections 6.1 and 8.2) absorbs their factor of 2.
 
 6 Rotator
 =========
@@ -390,11 +425,18 @@ The rotate pass turns every bin k = 1 to 255 by the tracked delay d and the
 tracked phase phi of its own burst (section 7.2)::
 
     angle24  = (phi - k * d * 2^7) mod 2^24
-    X''[k]   = (X[k] * E(idx9(angle24))) >>> 15      per component
+    X''[k]   = sat16((X[k] * E(idx9(angle24))) >>> 15)      per component
 
 The product with E turns bin k by -phi + k d / 2^17 turn, which removes the
-tracked phase and the phase slope of the tracked delay. Bin 0 passes unrotated, X''[0] = X[0]. The rotated bins go straight to the
-average.
+tracked phase and the phase slope of the tracked delay. Bin 0 passes
+unrotated, X''[0] = X[0]. The rotated bins go straight to the average as
+16-bit values.
+
+The saturation cannot act while every table word lies inside the unit
+circle. A component of X is at most 19,778 (section 5.2), so a component of
+X'' is at most 19,778 sqrt(2) < 27,971. Only a loaded table with words of
+magnitude above about 38,400 can make it act, and a clip then sets
+``STATUS.saturated`` (section 8.5).
 
 6.5 Phase resolution and phase error
 ------------------------------------
@@ -575,8 +617,36 @@ ROUND selects the revision. In revision A a kept tie cell holds it at 0, so
 the template is truncated. In revision B it is 1, and the template is
 rounded half up. The inverse FFT output is at most 19,778 in magnitude
 (section 5.2), so t stays within -1,237 to 1,237 and never overflows 12
-bits. Bit 3 of each component stays a register output in revision A so that
-revision B can connect it (section 16.2).
+bits. Revision A already contains the rounding logic, so revision B changes
+only the tie (section 16.2).
+
+8.5 Saturation
+--------------
+
+Five steps of the data path saturate. Each reports a clip as a single-cycle
+event, and the events of all five set ``STATUS.saturated``. The steps and
+the time of their report are listed below.
+
+=================================  ==========  =================================
+Step                               Saturation  Reported
+=================================  ==========  =================================
+FFT, forward and inverse (5.2)     sat16       in the last cycle of the transform
+Split (6.1)                        sat16       in the last cycle of the split pass
+Rotation (6.4)                     sat16       in the last cycle of the rotate pass
+Inverse split (8.2)                sat16       in the last cycle of the pass
+Accumulate (8.1)                   sat32       at the bin that clipped
+=================================  ==========  =================================
+
+The bit is set only by these events, so a write to ``STATUS`` after a
+report clears it until the next clip. The FFT, the split and the inverse
+split cannot clip with any table, because no table word exceeds
+sqrt(2) x 32768 in magnitude and each step takes its shift from the exact
+block maximum of its input. The rotation can clip only with table words
+above about 38,400 in magnitude (section 6.4). While every table word lies
+inside the unit circle, an aligned bin v stays close to twice the 512-point
+DFT of a window of 14-bit samples, under 2^24 in magnitude, and the average
+cannot clip either. ``STATUS.saturated`` therefore stays 0 unless the host
+loads a table with larger words.
 
 9 Burst schedule
 ================
@@ -601,58 +671,78 @@ update use that copy. ``WINDOW_START`` is read at enable only.
 --------------
 
 The limit is 5,600 core cycles per burst, from the start of a recursion to
-the end of its template write. The planned cycle counts are estimates built
-from the pass lengths. The correlation takes 24 / ``LANES`` passes of
-512 + ``LANES`` samples each, with about 7 cycles of pipeline. The split
-pass takes three cycles per bin pair on the two multipliers (six products
-per pair: two split, two delay removals and two cross-powers) for 129
-pairs, plus the CORDIC.
+the end of its template write. The schedule below is computed from the
+cycle counts of the units and the hand-offs of the sequencer. It has not yet
+been measured on the whole engine. Cycle 0 is the cycle in which the window
+load and the correlation start. Each later step starts in the cycle after
+the step before it ends, and the split and the inverse split start two
+cycles after the later of the two steps that they wait for. The forward FFT
+starts in the cycle after the window load ends.
 
-The steps at 6 and 8 lanes are listed below (cycles, estimates).
+The steps are listed below with their length and the cycle in which each
+ends, at 6 and 8 lanes.
 
-====================================================  ========  ========
-Step                                                  6 lanes   8 lanes
-====================================================  ========  ========
-Correlation, 4 or 3 passes                               2,100     1,580
-Window load (256) and forward FFT (8 x 137), hidden    (1,360)   (1,360)
-Peak search and fit                                         40        40
-Split, delay removal, cross-power and phase                410       410
-Tracker update and prediction                               60        60
-Rotate and accumulate                                      270       270
-Inverse split                                              270       270
-Inverse FFT                                              1,100     1,100
-Template write                                             260       260
-Total                                                    4,510     3,990
-====================================================  ========  ========
+===============================================  =========  ========  ========
+Step                                             Cycles     6 lanes   8 lanes
+===============================================  =========  ========  ========
+Window load                                            263       263       263
+Forward FFT                                          1,091     1,355     1,355
+Correlation, peak search and fit                 2,102 (6)     2,102     1,593
+                                                 1,593 (8)
+Split, delay removal, cross-power and phase            429     2,533     2,024
+Tracker update, with ``est_valid``                      11     2,545     2,036
+Rotate pass                                            263     2,809     2,300
+End of the accumulate pass                               7     2,816     2,307
+Inverse split                                          268     3,086     2,577
+Inverse FFT                                          1,091     4,178     3,669
+Template write                                         263     4,442     3,933
+===============================================  =========  ========  ========
 
-At 4 lanes the correlation takes six passes, about 3,140 cycles, and the
-total is about 5,550. That leaves 50 cycles (0.9 %) for every error in these
-estimates, so 4 lanes is not planned. ``LANES`` is 6 or 8, whichever brings
-the placed cell count nearest 39,000 after the first synthesis. The recursion length is measured by the testbench as
-``FIGURE burst_cycles N``, the largest ``RECURSION_CYCLES`` over the workload
-run.
+A recursion therefore takes 4,442 cycles at 6 lanes and 3,933 at 8, which
+is 1,158 cycles (21 %) and 1,667 cycles (30 %) under the limit. The first
+recursion after an enable has no correlation and no CORDIC, so its split
+ends 402 cycles after it starts, and it takes 3,668 cycles at either lane
+count. The correlation takes (24 / ``LANES``)(512 + ``LANES``) +
+1.5 ``LANES`` + 21 cycles. At 4 lanes that gives 3,123 cycles and a
+recursion of 5,463, only 2.4 % under the limit, so 4 lanes is not planned.
+``LANES`` is 6 or 8, whichever brings the placed cell count nearest 39,000
+after the first synthesis.
 
-``RECURSION_CYCLES`` counts the cycles from the cycle in which a recursion
-starts to the cycle in which its template write ends, both included, with
-any time parked. It keeps the largest count since it was last cleared and
-saturates at 0xFFFF. An abandoned recursion is not recorded.
+``RECURSION_CYCLES`` gives the number of the cycle in which the template
+write ends, counted as in the table above (4,442 for a recursion at 6 lanes
+that does not park). Time spent parked is included. The register keeps the
+largest value since it was last cleared and saturates at 0xFFFF. An
+abandoned recursion is not recorded. The testbench reports the largest
+``RECURSION_CYCLES`` of the workload run as ``FIGURE burst_cycles N``.
 
 9.3 Skip and park
 -----------------
 
 The capture ring holds a window's span only until the correlation and the
-window load have read it, about 2,100 cycles, so the next window at 5,600
-samples finds it free. With this rule the recursion alone sets the burst
-rate. A window is lost only while the ring is held or the recursion is
-parked (section 3.3).
+window load have read it. It is free again from cycle 2,104 of the
+recursion at 6 lanes, from cycle 1,595 at 8 lanes and from cycle 264 in the
+first recursion after an enable. The prediction starts in the cycle after
+the update ends and takes five cycles, and the capture is armed for the next
+window in the cycle after it ends. That is cycle 2,552 at 6 lanes, 2,043 at
+8 lanes and 1,778 in the first recursion.
+
+With one valid sample per cycle, a recursion that does not wait for the
+previous template starts with sample S + 537, S being the start of its lag
+span. The next window is then armed with sample S + 3,089 at 6 lanes,
+S + 2,580 at 8 lanes and S + 2,315 after the first burst. A next start
+before that sample is late (section 3.3), and a start on that sample is
+captured. At a burst period of 5,600 samples no window is late, and the
+recursion alone sets the burst rate. A recursion that has to wait for the
+previous template arms the next window later by the same wait.
 
 The spectrum frame of burst n is read from port 0 of the average memories,
 and the accumulate pass of burst n+1 writes that port. If the frame is
 still in flight when the accumulate pass is due, the recursion parks after
-its tracker update and waits. A frame is in flight from its first beat
-until its last beat has been accepted. While parked, every window that
-starts is skipped and the tracker predicts through it. Neither side drops or
-tears a frame while both are out of reset.
+its tracker update and waits. A frame is in flight from the end of the
+accumulate pass that made it until its last beat has been accepted. While
+parked, every window that starts is skipped and the tracker predicts
+through it. Neither side drops or tears a frame while both are out of
+reset.
 
 9.4 Enable and disable
 ----------------------
@@ -666,7 +756,8 @@ parked recursion is abandoned before its accumulate write, so the average
 and the template keep their previous contents. A frame in flight is sent to
 its end. While a recursion runs, the disable takes effect at the end of its
 template write, and only if ``CONTROL.enable`` is still 0 then. Writing 1
-before that cancels the disable.
+before that cancels the disable. A running recursion that has to park while
+the disable is pending is abandoned when it parks.
 
 ``STATUS.busy`` is 1 while a recursion runs or is parked, and
 ``STATUS.parked`` while it is parked. The table can be written only while
@@ -955,18 +1046,19 @@ met1               followpin rails along every row, 0.48 um
 met4               VPWR and VGND stripe pair, 1.2 um each, every 40 um over
                    the standard-cell area, placed so that every gap and strip
                    holds at least one pair
-met5               VPWR and VGND strap pair, 3.2 um each, every 60 um across
-                   the die
-met5, south row    macro grid with one 1.6 um strap centred over each met4
-                   supply bar of the rotated macros
+met5               VPWR and VGND strap pair, 3.2 um each, every 58.99 um
+                   across the die, spaced so that the supply bars of the
+                   south row fall between straps
+met5, south row    one 1.6 um strap across the core centred over each met4
+                   supply bar of the rotated macros, with its own vias
 =================  ==========================================================
 
 Each SRAM's supply ring has met4 bars on its two 397.5 um sides. In the north
 row these bars run north to south, and the regular met5 straps cross and
 connect them. In the rotated south row the bars run east to west, parallel
 to the straps, which would land on none of them. That row therefore gets a
-macro grid with a met5 strap over each bar, and the floorplan checks that
-every macro supply pin is connected.
+met5 strap over each bar, laid after the regular grid, and the floorplan
+checks that every macro supply pin is connected.
 
 The static drop limit is 2 % of each rail (36 mV at 1.80 V), with 6 mW
 assumed for each SRAM. The drop is estimated below for 42 mW in the SRAMs
@@ -1025,11 +1117,12 @@ ring_clk register to register              50 ns less 1.5 ns uncertainty
 SRAM read data to wrapper register         the half cycle after the falling edge
 ``adc_*`` inputs, 5.0 ns external          7.125 ns inside
 ``spec_tready`` input, 6.25 ns external    5.875 ns inside, to the ``spec_`` output flops
+                                           and the frame's read control
 ``spec_*`` outputs, 6.25 ns external       5.875 ns inside, clock to output
 ``est_*`` outputs, 5.6 ns external         6.525 ns inside
 ``ring_*`` in and out, 20 ns external      28.5 ns inside
 Crossings, reset ports                     set_max_delay 12.5 ns
-SRAM address, mask and control pins        75 ps max transition
+SRAM address, mask and control pins        0.75 ns max transition, the design limit
 Hold                                       50 ps uncertainty at ss and ff
 Scan shift, every port                     10 ns in and out at 50 ns
 Placed timing before routing               worst slack within -0.625 ns (5 % of the period)
@@ -1038,12 +1131,15 @@ Synthesized cells                          at most 78,000, twice the estimate
 
 The SRAM address, mask and control pins carry a 40 ps limit in the macro
 view that no cell meets at ss. They are driven from strong cells placed at
-the pins, held to 75 ps in the constraints and listed with that reason in
-the sign-off configuration. The input paths have a minimum external delay
-of 0 ns, so at ff they need about the clock insertion delay (about 1 ns,
-estimate) in hold delay, which repair adds. ``spec_tready`` drives the load
-enable of the ``spec_`` output flops through one gate, because the outputs
-must hold exactly until the handshake.
+the pins. The timer takes no transition limit on a single pin, so these pins
+are held to the design limit of 0.75 ns, the macro view used by the flow
+carries no limit of its own on them, and each pin is listed with that
+reason in the sign-off configuration. The input paths have a minimum
+external delay of 0 ns, so at ff they need about the clock insertion delay
+(about 1 ns, estimate) in hold delay, which repair adds. ``spec_tready`` is
+not registered at the port, because the outputs must hold exactly until the
+handshake. Its path ends at the ``spec_`` output flops and at the read
+control of the frame.
 
 16 Respin provisions
 ====================
@@ -1072,9 +1168,12 @@ against revision A. Each change is under 30 gates.
 
 Change 1 makes the template write round to nearest instead of truncating
 (section 8.4). The increment cannot be built from spares, so revision A
-already carries the rounding adder. Its rounding inputs are tied low by a
-kept tie cell, and revision B connects them to bit 3 of each component,
-which revision A keeps as a register output.
+already carries the rounding adders and the gates that add bit 3 of each
+component, with bit 3 taken from a register. Their enable (ROUND) comes
+from the low output of a kept tie cell, ``u_round_tie``, and revision B
+moves that net to the high output of the same cell, a change of metal
+only. Synthesis must keep the tie cell opaque, or it removes the rounding
+logic of revision A as constant.
 
 Change 2 adds the sticky lost-lock bit, ``STATUS.lost_lock``. Revision A
 reads it as 0 through a kept tie cell. The correlator already forms the
