@@ -44,7 +44,7 @@ below. Testbench runs are named as the testbench names them.
      - The measured delay is removed in the split pass before the
        cross-power. The rotator has two multipliers and takes three cycles
        per pair. Computed from the units' cycle counts, a recursion takes
-       4,442 cycles at 6 lanes, 3,933 at 8 and 5,463 at 4, so ``LANES`` is
+       4,443 cycles at 6 lanes, 3,934 at 8 and 5,464 at 4, so ``LANES`` is
        6 or 8 (Wenatchee-DCC Specification, sections 6.2 and 9.2).
      - ``delay`` run: residual delays of 0.5 and 3.2 samples equal the
        model and lie within the phase tolerance. ``workload`` run:

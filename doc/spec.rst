@@ -692,24 +692,24 @@ Correlation, peak search and fit                 2,102 (6)     2,102     1,593
 Split, delay removal, cross-power and phase            429     2,533     2,024
 Tracker update, with ``est_valid``                      11     2,545     2,036
 Rotate pass                                            263     2,809     2,300
-End of the accumulate pass                               7     2,816     2,307
-Inverse split                                          268     3,086     2,577
-Inverse FFT                                          1,091     4,178     3,669
-Template write                                         263     4,442     3,933
+End of the accumulate pass                               8     2,817     2,308
+Inverse split                                          268     3,087     2,578
+Inverse FFT                                          1,091     4,179     3,670
+Template write                                         263     4,443     3,934
 ===============================================  =========  ========  ========
 
-A recursion therefore takes 4,442 cycles at 6 lanes and 3,933 at 8, which
-is 1,158 cycles (21 %) and 1,667 cycles (30 %) under the limit. The first
+A recursion therefore takes 4,443 cycles at 6 lanes and 3,934 at 8, which
+is 1,157 cycles (21 %) and 1,666 cycles (30 %) under the limit. The first
 recursion after an enable has no correlation and no CORDIC, so its split
-ends 402 cycles after it starts, and it takes 3,668 cycles at either lane
+ends 402 cycles after it starts, and it takes 3,669 cycles at either lane
 count. The correlation takes (24 / ``LANES``)(512 + ``LANES``) +
 1.5 ``LANES`` + 21 cycles. At 4 lanes that gives 3,123 cycles and a
-recursion of 5,463, only 2.4 % under the limit, so 4 lanes is not planned.
+recursion of 5,464, only 2.4 % under the limit, so 4 lanes is not planned.
 ``LANES`` is 6 or 8, whichever brings the placed cell count nearest 39,000
 after the first synthesis.
 
 ``RECURSION_CYCLES`` gives the number of the cycle in which the template
-write ends, counted as in the table above (4,442 for a recursion at 6 lanes
+write ends, counted as in the table above (4,443 for a recursion at 6 lanes
 that does not park). Time spent parked is included. The register keeps the
 largest value since it was last cleared and saturates at 0xFFFF. An
 abandoned recursion is not recorded. The testbench reports the largest
