@@ -157,7 +157,7 @@ module dcc #(
   logic [23:0] delay;
   logic [23:0] phase_track;
 
-  // Kept for the next revision or for the scan stitch, with no load here.
+  // outputs with no load in this revision
   /* verilator lint_off UNUSEDSIGNAL */
   logic        capture_held;
   logic        correlator_busy;

@@ -220,7 +220,7 @@ module dcc_average (
   end
 
   // --------------------------------------------------------------------------
-  // Block maximum and shifts for the rotator
+  // Block maximum and shift for the rotator
   // --------------------------------------------------------------------------
 
   // The OR of all magnitudes stands in for their maximum. It has the same

@@ -95,19 +95,19 @@ module dcc_sequencer (
     WINDOW_CAPTURED
   } window_t;
 
-  recursion_t recursion;
-  window_t    window;
-  logic       pending;
-  logic       correlation_finished;
-  logic       fft_finished;
-  logic       rotator_finished;
-  logic       accumulate_finished;
-  logic       recursion_start;
-  logic       recursion_end;
-  logic       shut_down;
-  logic       accumulate_begin;
-  logic       enable_start;
-  logic       predict_after_update;
+  recursion_t  recursion;
+  window_t     window;
+  logic        pending;
+  logic        correlation_finished;
+  logic        fft_finished;
+  logic        rotator_finished;
+  logic        accumulate_finished;
+  logic        recursion_start;
+  logic        recursion_end;
+  logic        shut_down;
+  logic        accumulate_begin;
+  logic        enable_start;
+  logic        predict_after_update;
   logic [15:0] cycle_count;
 
   // --------------------------------------------------------------------------
@@ -141,12 +141,12 @@ module dcc_sequencer (
       first           <= 1'b0;
       arm             <= 1'b0;
       arm_start       <= 16'd0;
-      disarm           <= 1'b0;
+      disarm          <= 1'b0;
       tracker_init    <= 1'b0;
       tracker_predict <= 1'b0;
     end else begin
       arm             <= 1'b0;
-      disarm           <= 1'b0;
+      disarm          <= 1'b0;
       tracker_init    <= 1'b0;
       tracker_predict <= 1'b0;
 
@@ -160,7 +160,7 @@ module dcc_sequencer (
       if (shut_down) begin
         window  <= WINDOW_OFF;
         pending <= 1'b0;
-        disarm   <= 1'b1;
+        disarm  <= 1'b1;
       end else begin
         case (window)
           WINDOW_OFF: begin
