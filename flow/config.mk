@@ -1,0 +1,118 @@
+# =============================================================================
+# config.mk : layout settings for dcc on sky130hd
+# =============================================================================
+
+export DCC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+DCC_BUILD       ?= $(DCC_ROOT)/build/flow
+
+export DESIGN_NAME     = dcc
+export DESIGN_NICKNAME = dcc
+export PLATFORM        = sky130hd
+export NUM_CORES      ?= 4
+
+# -----------------------------------------------------------------------------
+# Libraries and views
+# -----------------------------------------------------------------------------
+
+DCC_LIB_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+DCC_SRAM_DIR  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+DCC_SRAM_LIBS = $(DCC_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+                $(DCC_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+export ADDITIONAL_LEFS = $(DCC_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+                         $(DCC_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+export ADDITIONAL_LIBS = $(DCC_SRAM_LIBS)
+export ADDITIONAL_GDS  = $(DCC_SRAM_DIR)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+                         $(DCC_SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+# Both corners are loaded, so that repair sees setup at ss and hold at ff.
+# The SRAMs have a typical view only, which serves both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(DCC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(DCC_SRAM_LIBS)
+export FAST_LIB_FILES = $(DCC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(DCC_SRAM_LIBS)
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+# Hooks read the constraints again after steps that rebuild registers, and
+# the flow unsets SDC_FILE after synthesis, so the path has a name of its own.
+export SDC_FILE     = $(DCC_ROOT)/constraints/dcc_layout.sdc
+export DCC_SDC_FILE = $(DCC_ROOT)/constraints/dcc_layout.sdc
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# outline.py derives a 1.6:1 outline from the cell area, with the standard
+# cells at 48% of the core area outside the macros.
+DCC_OUTLINE ?= $(DCC_BUILD)/outline.mk
+include $(DCC_OUTLINE)
+
+# The placed design, before the clock tree and hold repair, must lie in this
+# band for the final layout to reach 48%.
+export DCC_PLACED_UTILIZATION = 40 48
+
+export DCC_MACRO_STRIP        = 40
+export DCC_MACRO_HALO         = 10
+export DCC_MOUTH_DEPTH        = 40
+export DCC_TRACK_PITCH        = 6.9
+export DCC_TOP_OFFSET         = 0.8
+
+# The flow's macro placer runs after macro_place.tcl. With no halo of its own
+# it leaves the fixed macros alone, and keepouts.tcl sets the halos after it.
+export MACRO_PLACEMENT_TCL    = $(DCC_ROOT)/flow/macro_place.tcl
+export MACRO_PLACE_HALO       = 0 0
+export MACRO_ROWS_HALO_X      = $(DCC_MACRO_HALO)
+export MACRO_ROWS_HALO_Y      = $(DCC_MACRO_HALO)
+export POST_MACRO_PLACE_TCL   = $(DCC_ROOT)/flow/after_macro_place.tcl
+export TAPCELL_TCL            = $(DCC_ROOT)/flow/tapcell.tcl
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+export PDN_TCL                = $(DCC_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL           = $(DCC_ROOT)/flow/pdn_bars.tcl
+export PWR_NETS_VOLTAGES      = VPWR 1.8
+export GND_NETS_VOLTAGES      = VGND 0.0
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+export POST_FLOORPLAN_TCL     = $(DCC_ROOT)/flow/scan_replace.tcl
+export DCC_CORE_CHAINS        = 7
+export DCC_SYNC_STAGES        = *stage1* *caught*
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_TCL  = $(DCC_ROOT)/flow/after_global_place.tcl
+export POST_RESIZE_TCL        = $(DCC_ROOT)/flow/after_resize.tcl
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SETUP_SLACK_MARGIN     = 0.0
+export HOLD_SLACK_MARGIN      = 0.1
+
+export DCC_SPARE_PITCH        = 110
+export DCC_SPARE_REACH        = 80
+
+# -----------------------------------------------------------------------------
+# Legalization
+# -----------------------------------------------------------------------------
+
+export PRE_DETAIL_PLACE_TCL   = $(DCC_ROOT)/flow/padding.tcl
+export PRE_CTS_TCL            = $(DCC_ROOT)/flow/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL   = $(DCC_ROOT)/flow/padding.tcl
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Signals stay on met1 to met4, and met5 carries only the supply straps.
+export MIN_ROUTING_LAYER      = met1
+export MIN_CLK_ROUTING_LAYER  = met3
+export MAX_ROUTING_LAYER      = met4

@@ -1,0 +1,6 @@
+# =============================================================================
+# padding.tcl : placement padding before each legalization
+# =============================================================================
+
+# A tie cell that abuts some cells breaks npc.2, so it gets a site each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
