@@ -326,7 +326,11 @@ def remove_delay(value, k, offset, table=None):
 
 
 def rotate(value, k, delay, phase, table=None):
-    return twiddle_product(value, table_exp(rotation_index(k, delay, phase), table))
+    """Returns (X''[k], saturated) with each component clamped to 16 bits."""
+    product_re, product_im = twiddle_product(value, table_exp(rotation_index(k, delay, phase), table))
+    re, clip_re = sat16(product_re)
+    im, clip_im = sat16(product_im)
+    return (re, im), clip_re or clip_im
 
 
 def cross_power(spectrum, average_values, offset, band_low, band_high, table=None):
@@ -342,10 +346,14 @@ def cross_power(spectrum, average_values, offset, band_low, band_high, table=Non
 
 
 def rotate_pass(spectrum, delay, phase, table=None):
+    """Returns (X'', saturated). Bin 0 passes unrotated."""
     result = [spectrum[0]]
+    saturated = False
     for k in range(1, POINTS):
-        result.append(rotate(spectrum[k], k, delay, phase, table))
-    return result
+        value, clipped = rotate(spectrum[k], k, delay, phase, table)
+        result.append(value)
+        saturated |= clipped
+    return result, saturated
 
 
 # -----------------------------------------------------------------------------
@@ -560,6 +568,7 @@ class Burst:
     template: list
     saturated: dict
     stages: list
+    rotation_max: int
 
 
 def run_bursts(configuration, samples, skipped=(), window_count=None):
@@ -632,7 +641,7 @@ def run_bursts(configuration, samples, skipped=(), window_count=None):
         state = tracker_predict(state, configuration.burst_period, gains.coupling)
 
         # rotate and accumulate
-        rotated = rotate_pass(split_values, delay, phase_track, table)
+        rotated, rotation_saturated = rotate_pass(split_values, delay, phase_track, table)
         average, average_max, pa, average_saturated = accumulate(
             average, rotated, exponent, configuration.avg_shift, first)
         frame = spectrum_words(average)
@@ -650,9 +659,10 @@ def run_bursts(configuration, samples, skipped=(), window_count=None):
             peak=peak, fraction=fraction, offset=offset, lost_lock=lost_lock,
             cross_power=power, phase=phase, timing_error=timing_error, phase_error=phase_error,
             estimate=estimate, delay=delay, exponent=exponent, pa=pa, frame=frame,
-            template=template_words(template),
-            saturated={"fft": fft_saturated, "split": split_saturated, "average": average_saturated,
-                       "inverse_split": inverse_split_saturated, "ifft": ifft_saturated},
+            template=template_words(template), rotation_max=block_max(rotated),
+            saturated={"fft": fft_saturated, "split": split_saturated, "rotation": rotation_saturated,
+                       "average": average_saturated, "inverse_split": inverse_split_saturated,
+                       "ifft": ifft_saturated},
             stages=stages))
         first = False
         position += unsigned(state.window - window, 16)

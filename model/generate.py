@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import math
 import os
 import sys
 
@@ -128,6 +129,23 @@ def describe(scenario, bursts, skip_count, window_total):
                      f"  {stage['shift']:>5}  {stage['output_max']:>10}  {'yes' if stage['saturated'] else 'no':>9}")
     saturated = any(any(burst.saturated.values()) for burst in bursts)
     lines += ["", f"Saturation in any pass of any burst: {'yes' if saturated else 'no'}.", ""]
+
+    # clamp margins of a loaded table
+    if configuration.table != dcc_model.TABLE:
+        largest = max(math.hypot(re, im) for re, im in configuration.table)
+        lines += [f"The sine table is not the standard one. Its largest word has a magnitude of {largest:,.0f}.",
+                  "Largest component of each step per burst, against clamps at 32,767 (16 bits)",
+                  "and 2,147,483,647 (average):", "",
+                  "  window  split  rotation  inverse_split       average  clipped"]
+        for burst in bursts:
+            split_max = [stage for stage in burst.stages if stage["pass"] == "split"][0]["output_max"]
+            inverse_max = [stage for stage in burst.stages if stage["pass"] == "inverse_split"][0]["output_max"]
+            average_max = max(max(abs(dcc_model.wrap(word, 32)), abs(dcc_model.wrap(word >> 32, 32)))
+                              for word in burst.frame)
+            clipped = ", ".join(name for name, value in burst.saturated.items() if value) or "none"
+            lines.append(f"  {burst.window_index:>6}  {split_max:>5}  {burst.rotation_max:>8}  {inverse_max:>13}"
+                         f"  {average_max:>12}  {clipped}")
+        lines.append("")
     return "\n".join(lines)
 
 

@@ -2,6 +2,7 @@
 # scenarios.py : stimulus and configuration of each testbench run
 # =============================================================================
 
+import math
 from dataclasses import dataclass, field
 
 import dcc_model
@@ -149,4 +150,45 @@ def skip_held():
                "held ring cannot arise in sequence, and this run covers the late arm that takes its place."])
 
 
-ALL = [workload, bfp, delay, skip, skip_held]
+# -----------------------------------------------------------------------------
+# Oversized table at full scale
+# -----------------------------------------------------------------------------
+
+def oversized_table():
+    scale = math.sqrt(2.0)
+    return [(dcc_model.sat16(dcc_model.round_half_away(re * scale))[0],
+             dcc_model.sat16(dcc_model.round_half_away(im * scale))[0]) for re, im in dcc_model.TABLE]
+
+
+def saturation():
+    count = 5
+    phase_step = 0.21
+    bursts = [stimulus.Centerburst(position=WINDOW_START + 256 + n * BURST_PERIOD, phase=0.1 + n * phase_step,
+                                   amplitude=24000.0, width=2.5, carrier=0.15)
+              for n in range(count)]
+    configuration = dcc_model.Configuration(
+        window_start=WINDOW_START, burst_period=BURST_PERIOD, avg_shift=1,
+        band_low=200, band_high=255, gains=tracking_gains(0), table=oversized_table())
+    samples = stimulus.interferogram(stream_length(count, 0.0), bursts, seed=53)
+    return Scenario(
+        name="saturation",
+        description="Five overdriven centerbursts through a sine table of words up to sqrt 2 times full scale.",
+        configuration=configuration, samples=samples, bursts=bursts,
+        notes=["The table holds the standard words times sqrt 2, rounded and clamped to 16 bits, so its "
+               "words lie on a square. Their magnitude runs from 32,767 on the axes to 46,340 on the "
+               "diagonals, and 190 words hold a component of -32768 from the clamp. The engine negates and "
+               "conjugates these words exactly, so E(i) and the inverse twiddles also carry +32768.",
+               "The bursts are 24,000 peak and are clipped at the 14-bit limits, so every window holds "
+               "both 8191 and -8192 and the first FFT stage shifts. Their carrier phase advances 0.21 turn "
+               "a burst, which puts the phases measured over BAND 200 to 255 in four different "
+               "quadrants. spec_tready stays high.",
+               "Expected STATUS.saturated is 0. No step can clip at the ports with this or any other "
+               "table, because each step takes its shift from the exact block maximum M of its input. "
+               "Each FFT stage at most triples the block, and a split output has abs(re) + abs(im) of "
+               "at most 6 M / 2^s (24,576, and one more for the floor), so every rotated component stays "
+               "within 24,577 whatever E holds. The aligned average stays under 2^13 x 3^8 x 6 < 2^29. "
+               "The run checks that no clamp fires on oversized words and that the arithmetic around "
+               "them is exact."])
+
+
+ALL = [workload, bfp, delay, skip, skip_held, saturation]

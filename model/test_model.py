@@ -3,6 +3,7 @@
 # test_model.py : self-test of the reference model
 # =============================================================================
 
+import itertools
 import math
 import os
 import random
@@ -111,6 +112,47 @@ def test_split():
           correlation > 0.9999 and not inverse_saturated and not ifft_saturated, f"correlation {correlation:.6f}")
 
 
+def test_rotation():
+    # clamp and report
+    square = [(32767, 32767)] * 256
+    high = dcc_model.rotate((30000, -30000), 1, 0, 0, square)
+    low = dcc_model.rotate((-30000, 30000), 1, 0, 0, square)
+    check("rotation clamps to 16 bits", high == ((32767, 0), True) and low == ((-32768, 0), True),
+          f"{high}, {low}")
+    rotated, saturated = dcc_model.rotate_pass([(30000, -30000)] * 256, 0, 0, square)
+    check("rotate pass reports the clamp", saturated and rotated[0] == (30000, -30000) and rotated[1] == (32767, 0))
+
+    # standard table at the split bound
+    in_range = True
+    for index in range(512):
+        for value in ((19778, 19778), (19778, -19778), (-19778, 19778), (-19778, -19778)):
+            exact = dcc_model.twiddle_product(value, dcc_model.table_exp(index))
+            in_range &= dcc_model.rotate(value, 1, 0, index << 15) == (exact, False)
+    check("rotation exact for the standard table", in_range)
+
+    # Corner twiddles and corner inputs at the top of each shift range give the largest split
+    # outputs for any table, because the split is linear in both.
+    worst_sum = 0
+    worst_rotation = 0
+    clipped = False
+    for word in itertools.product((32767, -32768), repeat=2):
+        table = [word] * 256
+        for maximum in (8191, 16383, 32768):
+            parts = (min(maximum, 32767), -maximum)
+            for a_re, a_im, b_re, b_im in itertools.product(parts, repeat=4):
+                spectrum = [(a_re, a_im)] * 129 + [(b_re, b_im)] * 127
+                values, _, split_clipped = dcc_model.split(spectrum, 0, maximum, table)
+                clipped |= split_clipped
+                worst_sum = max(worst_sum, max(abs(re) + abs(im) for re, im in values[1:]))
+                for phase in (0, 256 << 15):
+                    rotated, rotation_clipped = dcc_model.rotate_pass(values, 0, phase, table)
+                    clipped |= rotation_clipped
+                    worst_rotation = max(worst_rotation, dcc_model.block_max(rotated))
+    check("split output keeps the rotation in range for any table",
+          worst_sum <= 24577 and worst_rotation <= 24577 and not clipped,
+          f"abs(re) + abs(im) up to {worst_sum}, rotated up to {worst_rotation}")
+
+
 def test_cordic():
     worst = 0.0
     generator = random.Random(3)
@@ -205,6 +247,40 @@ def test_skip():
     check("late-arm run windows", indices == [0, 1, 3] and skip_count == 1, f"processed {indices}")
 
 
+def test_saturation():
+    scenario = scenarios.saturation()
+    table = scenario.configuration.table
+    magnitude = max(math.hypot(re, im) for re, im in table)
+    clamped = sum(1 for word in table if -32768 in word)
+    check("saturation run table is oversized", magnitude > 46000 and clamped > 0,
+          f"largest word {magnitude:.0f}, {clamped} words with -32768")
+
+    bursts, skip_count = dcc_model.run_bursts(scenario.configuration, scenario.samples)
+    check("saturation run processes every burst", len(bursts) == len(scenario.bursts) and skip_count == 0,
+          f"{len(bursts)} estimates")
+    full_scale = all(min(scenario.samples[burst.window_start:burst.window_start + 512]) == -8192
+                     and max(scenario.samples[burst.window_start:burst.window_start + 512]) == 8191
+                     for burst in bursts)
+    first_stage = bursts[0].stages[0]
+    check("saturation run windows reach both limits", full_scale
+          and first_stage["input_max"] == 8192 and first_stage["shift"] == 1)
+    quadrants = sorted(burst.phase >> 22 for burst in bursts[1:])
+    check("saturation run phases in every quadrant", quadrants == [0, 1, 2, 3],
+          " ".join(f"{burst.phase / float(dcc_model.TURN):.3f}" for burst in bursts[1:]))
+
+    # every source of STATUS.saturated, none of which fires
+    sources = {"fft", "split", "rotation", "inverse_split", "ifft", "average"}
+    listed = all(set(burst.saturated) == sources for burst in bursts)
+    clipped = [name for burst in bursts for name, value in burst.saturated.items() if value]
+    check("saturation run reports every source", listed, ", ".join(sorted(sources)))
+    check("saturation run expects STATUS.saturated 0", not clipped, ", ".join(clipped))
+    average_max = max(max(abs(dcc_model.wrap(word, 32)), abs(dcc_model.wrap(word >> 32, 32)))
+                      for burst in bursts for word in burst.frame)
+    rotation_max = max(burst.rotation_max for burst in bursts)
+    check("saturation run stays inside the clamps", rotation_max <= 24577 and average_max < 2 ** 29,
+          f"rotated up to {rotation_max}, average up to {average_max}")
+
+
 def test_vectors():
     root = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     with tempfile.TemporaryDirectory() as folder:
@@ -219,8 +295,8 @@ def test_vectors():
 
 
 def main():
-    for test in (test_table, test_fft, test_split, test_cordic, test_peak_fit,
-                 test_workload, test_bfp, test_delay, test_skip, test_vectors):
+    for test in (test_table, test_fft, test_split, test_rotation, test_cordic, test_peak_fit,
+                 test_workload, test_bfp, test_delay, test_skip, test_saturation, test_vectors):
         test()
     print(f"{len(failures)} failed" if failures else "all passed")
     return 1 if failures else 0
