@@ -46,10 +46,8 @@ Outline                        1.6:1, long edges north and south, 48 %
 
 The ports and registers are specified in the Wenatchee-DCC Interface. This
 document gives the function bit for bit, the schedule, the clocking and the
-physical plan. The reference model implements sections 2 to 8 exactly,
-except the saturation of the rotation (section 6.4), which it leaves out and
-which cannot act while every table word lies inside the unit circle. The RTL
-must match the model bit for bit.
+physical plan. The reference model implements sections 2 to 8 exactly, and
+the RTL must match the model bit for bit.
 
 2 Number formats
 ================
@@ -432,11 +430,10 @@ tracked phase and the phase slope of the tracked delay. Bin 0 passes
 unrotated, X''[0] = X[0]. The rotated bins go straight to the average as
 16-bit values.
 
-The saturation cannot act while every table word lies inside the unit
-circle. A component of X is at most 19,778 (section 5.2), so a component of
-X'' is at most 19,778 sqrt(2) < 27,971. Only a loaded table with words of
-magnitude above about 38,400 can make it act, and a clip then sets
-``STATUS.saturated`` (section 8.5).
+The saturation cannot act with any loaded table. A split output has
+abs(re) + abs(im) of at most 24,577, and a table word has components of at
+most 32,768 in magnitude, so a component of X'' is at most 24,577. A clip
+would set ``STATUS.saturated`` (section 8.5).
 
 6.5 Phase resolution and phase error
 ------------------------------------
@@ -641,12 +638,11 @@ The bit is set only by these events, so a write to ``STATUS`` after a
 report clears it until the next clip. The FFT, the split and the inverse
 split cannot clip with any table, because no table word exceeds
 sqrt(2) x 32768 in magnitude and each step takes its shift from the exact
-block maximum of its input. The rotation can clip only with table words
-above about 38,400 in magnitude (section 6.4). While every table word lies
-inside the unit circle, an aligned bin v stays close to twice the 512-point
-DFT of a window of 14-bit samples, under 2^24 in magnitude, and the average
-cannot clip either. ``STATUS.saturated`` therefore stays 0 unless the host
-loads a table with larger words.
+block maximum of its input. The rotation cannot clip either (section 6.4).
+An aligned bin v stays under 2^29 in magnitude, so the average cannot clip.
+``STATUS.saturated`` therefore stays 0 with any loaded table and any
+samples. The saturation logic is kept as a backstop against a fault in the
+block-maximum path, and its set path cannot be reached from the ports.
 
 9 Burst schedule
 ================
