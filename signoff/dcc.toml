@@ -6,7 +6,7 @@ include = "signoff/dcc.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/synth/dcc.v"
+synth = "build/dcc/synth/dcc.v"
 def   = "build/dcc/final/dcc.def"
 gds   = "build/dcc/final/dcc.gds"
 
