@@ -52,4 +52,5 @@ mutants:
 # The landing check: model, testbench and mutants, then the flow through
 # global placement with its own rules, equivalence and the early sign-off.
 .PHONY: check
-check: docs model mutants place check-placed check-floorplan equivalence early
+check: docs model mutants place check-placed check-placed-selftest check-floorplan \
+       check-floorplan-fails equivalence equivalence-selftest early checks-selftest
