@@ -893,8 +893,9 @@ are not. Spare flops sit on the chains (section 16.1).
 
 Clock gates (sky130_fd_sc_hd__sdlclkp_4 behind ``dcc_clock_gate``) stop each
 correlator lane, the FFT, the rotator, the tracker and the average while they
-are idle. A unit's gate is enabled while it is started or busy, and the unit
-leaves its memory requests at 0 before it drops busy. The test enable of
+are idle. A unit's gate is enabled while it is started or busy, and while
+the core is in reset, so that every gated flop sees clock edges during reset.
+The unit leaves its memory requests at 0 before it drops busy. The test enable of
 every gate is ``scan_mode``, so the gates are open throughout ``shift``
 mode. SRAM clocks are not gated. An idle macro has its chip select off.
 

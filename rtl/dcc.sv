@@ -301,6 +301,8 @@ module dcc #(
     .source_in_reset (ring_in_reset)
   );
 
+  // The handshake synchronizers are not reset. After its own reset each side
+  // waits for the other's level to be low before it acts on it.
   dcc_sync #(.WIDTH(1)) u_request_sync (
     .clk      (core_clk),
     .data_in  (ring_request),

@@ -356,11 +356,13 @@ module dcc_capture (
     end
   end
 
-  // Load reads share port 0 with the sample writes.
-  always_ff @(posedge clk) begin
-    if (load_start && !disarm) begin
-      assert (held && !loading) else $error("dcc_capture: window load started while the ring is free");
-    end
-  end
+  // Load reads share port 0 with the sample writes. The check waits for the
+  // reset, because the sequencer's flops hold their power-up values until its
+  // first edge.
+  /* verilator lint_off SYNCASYNCNET */
+  load_while_held : assert property (@(posedge clk) disable iff (!rst_n)
+    load_start && !disarm |-> held && !loading)
+    else $error("dcc_capture: window load started while the ring is free");
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

@@ -218,7 +218,9 @@ module dcc_correlator #(
   logic        [31:0] chain_result [LANES];
   logic               result_shift;
 
-  // Lane clocks open one lane per cycle, following the sample stream.
+  // Lane clocks open one lane per cycle, following the sample stream. They
+  // are also open while the core is in reset, as the units' clocks are, so
+  // that the lane flags are cleared at an edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_enable <= '0;
@@ -238,7 +240,7 @@ module dcc_correlator #(
 
     dcc_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (lane_enable[lane]),
+      .enable      (lane_enable[lane] | ~rst_n),
       .test_enable (scan_mode),
       .gated_clk   (lane_clk[lane])
     );

@@ -138,7 +138,8 @@ module dcc_registers (
   // The acknowledge is not reset. A write taken just before a core reset
   // stays acknowledged until the ring side lowers its request, so the ring
   // side learns of every write that was applied. A table write is
-  // acknowledged only once the memory has captured it.
+  // acknowledged only once the memory has captured it. Its power-up value is
+  // cleared in WAIT_LOW, at the first edge that sees the request low.
   always_ff @(posedge clk) begin
     if (take && !table_start) begin
       acknowledge <= 1'b1;

@@ -184,6 +184,7 @@ module dcc_ring_node #(
     end
   end
 
+  // The waiting fields are read only while waiting is set.
   always_ff @(posedge clk) begin
     if (queue_due) begin
       waiting_write   <= due_write;

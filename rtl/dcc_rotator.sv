@@ -292,6 +292,8 @@ module dcc_rotator (
     end
   end
 
+  // An index is used only where its token_valid bit is set, so the line of
+  // indices needs no reset.
   always_ff @(posedge clk) begin
     token_index[0] <= issue_item;
     for (int stage = 1; stage < STAGES; stage++) begin

@@ -387,9 +387,13 @@ module dcc_sequencer (
   // Clock-gate enables
   // --------------------------------------------------------------------------
 
-  assign fft_clock_enable     = fft_start || fft_busy;
-  assign rotator_clock_enable = rotator_start || rotator_busy;
-  assign tracker_clock_enable = tracker_init || tracker_update || tracker_predict || tracker_busy;
-  assign average_clock_enable = start_accumulate || start_template || average_busy;
+  // Every gate is open while the core is in reset, so that the units' flops
+  // see clock edges with their reset asserted. A simulation that starts from
+  // random states clears a flop only at an edge, and the reset can be low
+  // from time zero without one.
+  assign fft_clock_enable     = fft_start || fft_busy || !rst_n;
+  assign rotator_clock_enable = rotator_start || rotator_busy || !rst_n;
+  assign tracker_clock_enable = tracker_init || tracker_update || tracker_predict || tracker_busy || !rst_n;
+  assign average_clock_enable = start_accumulate || start_template || average_busy || !rst_n;
 
 endmodule

@@ -80,6 +80,8 @@ module dcc_sram_256x32 #(
     end
   end
 
+  // Only the selects are reset. The macro ignores its other pins while the
+  // select of the port is off.
   always_ff @(posedge clk) begin
     write0_n <= ~request0_we;
     mask0    <= request0_mask;
