@@ -67,10 +67,13 @@
       "+test=bfp",
       "+test=delay",
       "+test=skip",
-      "+test=ring_reset",
-      "+test=handshake",
+      "+test=skip_held",
+      "+test=saturation",
       "+test=stall",
       "+test=core_reset",
+      "+test=ring_midrun",
+      "+test=ring_reset",
+      "+test=handshake",
       "+test=ring_spacing"
     ]
   },
