@@ -837,10 +837,12 @@ at 20 MHz for both shift and capture.
 11.2 Resets
 -----------
 
-``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
-asynchronously and released through two flops of its own clock, so the
-logic of a domain leaves reset at the second rising edge of its clock after
-the pin rises. The ``adc_valid`` and ``ring_in_valid`` port registers are
+``core_rst_n`` and ``ring_rst_n`` are active low. Each clears both flops of
+its own synchronizer asynchronously, and the second flop resets the domain,
+so every output that the table below gives as low is low before the next
+clock edge. The reset is released through the two flops, so the logic of a
+domain leaves reset at the second rising edge of its clock after the pin
+rises. The ``adc_valid`` and ``ring_in_valid`` port registers are
 cleared by their domain's reset, so the first sample or ring byte that is
 taken is the one present at the third rising edge after the pin rises.
 

@@ -22,9 +22,9 @@ module dcc_reset_sync (
     end
   end
 
-  // The port asserts the output directly, without waiting for the stages to
-  // clear, and the second stage releases it. In scan mode the flops take
-  // their reset straight from the port.
-  assign sync_rst_n = scan_mode ? rst_n : stage2 & rst_n;
+  // The port clears both stages at once, so the second stage alone asserts
+  // and releases the output and the raw reset reaches no other flop. In scan
+  // mode the flops take their reset straight from the port.
+  assign sync_rst_n = scan_mode ? rst_n : stage2;
 
 endmodule
