@@ -2,6 +2,10 @@
 # config.mk : layout settings for dcc on sky130hd
 # =============================================================================
 
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
 export DCC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 DCC_BUILD       ?= $(DCC_ROOT)/build/flow
 
@@ -59,6 +63,8 @@ export DCC_MOUTH_DEPTH        = 40
 export DCC_TRACK_PITCH        = 6.9
 export DCC_TOP_OFFSET         = 0.8
 
+export PRE_FLOORPLAN_TCL      = $(DCC_ROOT)/flow/keep_ties.tcl
+
 # The flow's macro placer runs after macro_place.tcl. With no halo of its own
 # it leaves the fixed macros alone, and keepouts.tcl sets the halos after it.
 export MACRO_PLACEMENT_TCL    = $(DCC_ROOT)/flow/macro_place.tcl
@@ -89,13 +95,22 @@ export DCC_SYNC_STAGES        = *stage1* *caught*
 # Placement
 # -----------------------------------------------------------------------------
 
-export POST_GLOBAL_PLACE_TCL  = $(DCC_ROOT)/flow/after_global_place.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DCC_ROOT)/flow/strip_density.tcl
+export POST_GLOBAL_PLACE_TCL  = $(DCC_ROOT)/flow/global_place_done.tcl
 export POST_RESIZE_TCL        = $(DCC_ROOT)/flow/after_resize.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN     = 0.0
 export HOLD_SLACK_MARGIN      = 0.1
+
+# Repair keeps 30% of every slew limit in hand. On a 550 um net the router's
+# own extraction stayed under the 0.75 ns limit where sign-off's read 1.3 ns.
+export SLEW_MARGIN            = 30
+
+# Highest cell density, in percent, in the end strips and in the south gap
+# under the die centre.
+export DCC_STRIP_DENSITY      = 20
 
 export DCC_SPARE_PITCH        = 110
 export DCC_SPARE_REACH        = 80
@@ -104,15 +119,65 @@ export DCC_SPARE_REACH        = 80
 # Legalization
 # -----------------------------------------------------------------------------
 
+# The clock tree and global route hooks source padding.tcl themselves.
 export PRE_DETAIL_PLACE_TCL   = $(DCC_ROOT)/flow/padding.tcl
-export PRE_CTS_TCL            = $(DCC_ROOT)/flow/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL   = $(DCC_ROOT)/flow/padding.tcl
 
 # -----------------------------------------------------------------------------
-# Routing
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# clock_tree.tcl puts the core_clk root at the die centre and takes the SRAM
+# clock pins off before the tree is built. after_clock_tree.tcl joins them to
+# the tree and repairs timing against the constraints read again.
+export DCC_TOOLS             ?= $(DCC_ROOT)/tools
+export PRE_CTS_TCL            = $(DCC_ROOT)/flow/clock_tree.tcl
+export POST_CTS_TCL           = $(DCC_ROOT)/flow/after_clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export DCC_CLOCK_ROOT_CELL    = sky130_fd_sc_hd__clkbuf_16
+export DCC_CLOCK_SKEW         = 0.15
+export DCC_SRAM_CLOCK_REACH   = 300
+export DCC_SRAM_CLOCK_OFFSET  = 0.08
+export DCC_PORT_BUFFER_CELL   = sky130_fd_sc_hd__buf_4
+
+# -----------------------------------------------------------------------------
+# Routing layers
 # -----------------------------------------------------------------------------
 
 # Signals stay on met1 to met4, and met5 carries only the supply straps.
 export MIN_ROUTING_LAYER      = met1
 export MIN_CLK_ROUTING_LAYER  = met3
 export MAX_ROUTING_LAYER      = met4
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+export DCC_LAYER_ADJUSTMENTS  = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+
+# Antennas are repaired in after_global_route.tcl with a 30% ratio margin,
+# in place of the flow's own call.
+export PRE_GLOBAL_ROUTE_TCL   = $(DCC_ROOT)/flow/before_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(DCC_ROOT)/flow/after_global_route.tcl
+export SKIP_ANTENNA_REPAIR    = 1
+
+# -----------------------------------------------------------------------------
+# Detailed route and finishing
+# -----------------------------------------------------------------------------
+
+export USE_FILL               = 1
+export POST_FINAL_REPORT_TCL  = $(DCC_ROOT)/flow/final_figures.tcl
+
+# The final report extracts with the kit's maximum rules, as sign-off does
+# at the slow corner.
+DCC_RULES_DIR                 = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_RULES              = $(DCC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+
+# -----------------------------------------------------------------------------
+# ECO on the routed design
+# -----------------------------------------------------------------------------
+
+export DCC_RCX_RULES          = slow $(DCC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+                                fast $(DCC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+export DCC_CUT_RESISTANCE     = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+export DCC_ECO_SLEW_MARGIN    = 10
+export DCC_ECO_CAP_MARGIN     = 10

@@ -102,7 +102,8 @@ dict set chains $ring_chain [chain_order [dict get $flops ring_clk]]
 
 # A chain never ends on a synchronizer's first stage, whose output must reach
 # only the next stage, nor on a flop that already drives a port, perhaps
-# through the port's buffer.
+# through the port's buffer. It ends on a flop with a reset, so that its scan
+# output is known once reset has acted.
 proc reaches_port {net} {
     if {$net eq "NULL"} { return 0 }
     if {[llength [$net getBTerms]]} { return 1 }
@@ -122,7 +123,9 @@ proc fit_to_end {block names} {
         foreach stage $::env(DCC_SYNC_STAGES) {
             if {[string match $stage $name]} { set synchronizer 1 }
         }
-        if {!$synchronizer && ![reaches_port [[[$block findInst $name] findITerm Q] getNet]]} {
+        set inst [$block findInst $name]
+        set reset [expr {[$inst findITerm RESET_B] ne "NULL" || [$inst findITerm SET_B] ne "NULL"}]
+        if {!$synchronizer && $reset && ![reaches_port [[$inst findITerm Q] getNet]]} {
             return [concat [lreplace $names $at $at] [list $name]]
         }
     }

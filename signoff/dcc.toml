@@ -26,13 +26,19 @@ sdc  = ["constraints/dcc_shift.sdc"]
 # Macros
 # -----------------------------------------------------------------------------
 
+# The layout reads run-time copies of the kit's LEFs that give each input pin
+# an antenna gate area, which the kit's views leave out, so that the antenna
+# repair and check see the nets into the macros.
+
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -43,6 +49,43 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset port clears only its own two-flop synchronizer, whose second flop resets the domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, so that the tester drives each domain's reset straight from its port"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.stage2", "u_ring_reset_sync.stage2"]
+to     = ["u_core_reset_bridge.caught", "u_ring_reset_bridge.caught"]
+reason = "each domain's reset sets a catch flop of the other clock, followed by two flops that no reset clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request", "u_registers.acknowledge"]
+reason = "four-phase handshake, with a two-flop synchronizer in each direction"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.address", "u_ring_node.write", "u_ring_node.write_data"]
+reason = "held by the ring node while the request is high, and taken by the core only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.read_data"]
+reason = "held by the core while the acknowledge is high, and taken by the ring node only after the synchronized acknowledge rises"
 
 # -----------------------------------------------------------------------------
 # Timing

@@ -1,0 +1,175 @@
+# =============================================================================
+# eco.tcl : repair of the routed design on extracted parasitics
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(DCC_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Extraction
+# -----------------------------------------------------------------------------
+
+# The placement estimates read long nets at two thirds of their extracted
+# slew, so the last repair is made on the kit's own extraction rules, the
+# maximum rules at the slow corner and the minimum rules at the fast one.
+# The cut resistances are the kit's, in ohms, as the rules leave them out.
+proc extract_corners {stem} {
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} $::env(DCC_CUT_RESISTANCE) {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    foreach corner $::env(CORNERS) {
+        set rules [dict get $::env(DCC_RCX_RULES) $corner]
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rules
+        write_spef $::env(RESULTS_DIR)/${stem}_$corner.spef
+    }
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+    }
+}
+
+proc eco_figures {label} {
+    foreach corner $::env(CORNERS) {
+        puts [format "%-6s %-5s setup %.3f ns, hold %.3f ns, setup TNS %.3f ns" $label $corner \
+            [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] \
+            [sta::total_negative_slack -max -corner $corner]]
+    }
+    puts [format "%-6s slew violations %d, capacitance violations %d" $label \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+extract_corners 5_4_eco_before
+eco_figures before
+report_check_types -max_slew -max_capacitance -violators
+
+# -----------------------------------------------------------------------------
+# Snapshot
+# -----------------------------------------------------------------------------
+
+# Each net is known by its pins, with their cells' masters and places, so
+# that a net whose pins were added, removed, resized or moved is found.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
+
+set pins_before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+set masters_before {}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+remove_fillers
+global_route -start_incremental
+
+# The repair leaves the nets of a port held by case analysis alone, but the
+# slew limit holds on them too. scan_mode reaches every clock gate and reset
+# bypass, so its hold is lifted for this repair alone.
+unset_case_analysis [get_ports scan_mode]
+eco_figures free
+repair_design -slew_margin $::env(DCC_ECO_SLEW_MARGIN) -cap_margin $::env(DCC_ECO_CAP_MARGIN)
+set_case_analysis 0 [get_ports scan_mode]
+
+# Timing repair only where the extracted layout misses, so that a clean
+# design keeps its wires.
+set missed 0
+foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+        set missed 1
+    }
+}
+if {$missed} {
+    repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
+
+# -----------------------------------------------------------------------------
+# Legalization
+# -----------------------------------------------------------------------------
+
+# Cells that the repair left as they were are locked, so that only new and
+# resized cells move.
+source $::env(DCC_ROOT)/flow/padding.tcl
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} continue
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set changed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+    incr changed
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO nets rerouted: $changed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1]
+if {[info exists ::env(OR_SEED)]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+
+# Rerouted long nets can break the antenna rule again.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Figures
+# -----------------------------------------------------------------------------
+
+extract_corners 5_4_eco_after
+eco_figures after
+unset_case_analysis [get_ports scan_mode]
+eco_figures free
+report_check_types -max_slew -max_capacitance -violators
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
