@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import dcc_model
 import scenarios
+import stimulus
 
 COMMAND = "python3 model/generate.py"
 
@@ -40,8 +41,11 @@ samples.hex
   One ADC sample per line, 14 bits in two's complement (0000 to 3FFF). Line
   i is the sample with index i: the testbench drives one line per core
   cycle with adc_valid high, starting after the enable, and then holds
-  adc_valid low. The stream ends before the lag span of the window after
-  the last processed one begins, so no further window is captured.
+  adc_valid low. A run may hold adc_valid low for some cycles between two
+  lines, which moves the recursions in time but keeps the sample indices
+  and the expected outputs, provided that no window becomes late. The
+  stream ends before the lag span of the window after the last processed
+  one begins, so no further window is captured.
 
 estimates.hex
   One line per processed burst, 72 bits: est_timing in bits 71:48,
@@ -62,6 +66,35 @@ README.txt in each run folder gives the scenario, the configuration, the
 stimulus truth next to the model's estimates, and any condition that the
 testbench must create (such as the spec_tready interval of the skip run).
 """
+
+
+# -----------------------------------------------------------------------------
+# Window start one sample after its arm
+# -----------------------------------------------------------------------------
+
+def arm_edge():
+    period = 2316
+    count = 3
+    start = scenarios.WINDOW_START
+    bursts = [stimulus.Centerburst(position=start + 256 + n * period, phase=0.3, width=2.5)
+              for n in range(count)]
+    configuration = dcc_model.Configuration(
+        window_start=start, burst_period=period, avg_shift=2,
+        band_low=60, band_high=180, gains=scenarios.tracking_gains(0))
+    samples = stimulus.interferogram(start + (count - 1) * period + scenarios.TAIL, bursts, seed=43)
+    return scenarios.Scenario(
+        name="arm_edge",
+        description="Window 1 starts one sample after the first recursion arms it, window 2 skipped.",
+        configuration=configuration, samples=samples, bursts=bursts, skipped=(2,),
+        notes=["The first recursion after the enable arms window 1 with sample S + 2,315 of a continuous "
+               "stream at 6 and 8 lanes alike, S being the lag span start of window 0. The period of 2,316 "
+               "puts the lag span start of window 1 on the next sample, so the capture must take it in the "
+               "cycle after the arm. The testbench drives the stream without gaps.",
+               "Recursion 1 waits for the template of burst 0, and its prediction arms window 2 after the "
+               "stream has ended, 612 samples late at either lane count, so window 2 is skipped."])
+
+
+RUNS = scenarios.ALL + [arm_edge]
 
 
 def write_lines(path, values, digits):
@@ -182,9 +215,9 @@ def main():
 
     os.makedirs(arguments.out, exist_ok=True)
     with open(os.path.join(arguments.out, "README.txt"), "w") as handle:
-        handle.write(FORMATS.format(command=COMMAND, runs=", ".join(build.__name__ for build in scenarios.ALL)))
+        handle.write(FORMATS.format(command=COMMAND, runs=", ".join(build.__name__ for build in RUNS)))
 
-    for build in scenarios.ALL:
+    for build in RUNS:
         if arguments.runs and build.__name__ not in arguments.runs:
             continue
         scenario = build()
