@@ -43,7 +43,7 @@ bench:
 	$(SIGNOFF) run signoff/dcc.toml --only lock,design,bench --out $(CHECK_DIR)/bench
 
 mutants:
-	$(SIGNOFF) run signoff/dcc.toml --only lock,design,bench,mutants --out $(CHECK_DIR)/function
+	$(SIGNOFF) run signoff/dcc.toml --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/function
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -54,3 +54,29 @@ mutants:
 .PHONY: check
 check: docs model mutants place check-placed check-placed-selftest check-floorplan \
        check-floorplan-fails equivalence equivalence-selftest early checks-selftest
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# The routed layout, the sign-off command on it, and then the project's own
+# checks of what the command does not measure. Both parts run to the end,
+# and the target fails if either failed. The clock check reads the
+# parasitics that the routed-design repair extracted, before metal fill.
+SIGNOFF_DIR   = $(DCC_ROOT)/build/signoff/dcc
+FINAL_DEF     = $(FINAL_DIR)/dcc.def
+OWN_CHECK_ARGS = UTILIZATION_DEF=$(FINAL_DEF) SPARES_DEF=$(FINAL_DEF) SCAN_DEF=$(FINAL_DEF) \
+                 SKEW_DEF=$(FINAL_DEF) SKEW_SPEF_SLOW=$(ORFS_RESULTS)/5_4_eco_after_slow.spef \
+                 SKEW_SPEF_FAST=$(ORFS_RESULTS)/5_4_eco_after_fast.spef \
+                 RESET_NETLIST=$(ORFS_RESULTS)/6_final.v
+
+.PHONY: signoff own-checks
+signoff: final layout-image
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: final
+	$(MAKE) --no-print-directory -k $(OWN_CHECK_ARGS) check-utilization check-spares check-skew \
+	    check-scan check-reset-sim checks-selftest

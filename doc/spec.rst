@@ -924,8 +924,27 @@ Core, 1.6:1, sqrt(2,366,314 x 1.6) wide        1,945.8 x 1,215.8 um
 Die, 10 um margin each side                    1,965.8 x 1,235.8 um
 =============================================  ======================
 
-The core is 4,230 sites of 0.46 um by 447 rows of 2.72 um, which gives a
-utilization of 48.0 % at the estimated cell area.
+At RTL freeze the outline is set again from the standard-cell area of the
+routed layout, as the project's utilization check counts it. The figures
+below come from the routed layout of the frozen RTL (run R2 in the run
+table).
+
+=============================================  ======================
+Quantity                                       Value
+=============================================  ======================
+Logic cells with clock and repair buffers      498,999.8 um2
+Spare sets (990 cells)                         10,327.4 um2
+Tap cells                                      16,902.5 um2
+Standard cells at freeze                       526,229.7 um2
+Core area outside the macros, / 0.48           1,096,312 um2
+Core area, with 1,428,814 um2 of macros        2,525,126 um2
+Core, 4,370 sites by 462 rows                  2,010.20 x 1,256.64 um
+Die, 10.12 um and 10.88 um margins             2,030.44 x 1,278.40 um
+Die area                                       2,595,714 um2
+=============================================  ======================
+
+The margins are the 10 um margin rounded up to whole sites and rows. On this
+outline the routed layout has a utilization of 47.97 % (run R3).
 
 12.2 Macro rows
 ---------------
@@ -936,20 +955,23 @@ runs between every macro row and the core edge. Four 256 x 32 macros side by
 side need 2,179 um with their gaps, more than the core width, so the south
 row is rotated. Its macros are 397.5 um wide and 479.78 um high.
 
-The nominal positions of the macros (lower left corner in core coordinates,
-before snapping to the placement grid) are listed below. DEF orientation N
-is unrotated, and W is rotated 90 degrees counterclockwise.
+The positions of the macros on the frozen outline (lower left corner in
+die coordinates, as placed by the floorplan script) are listed below. DEF
+orientation N is unrotated, and W is rotated 90 degrees counterclockwise.
+The gaps are spread evenly over the core width, and each north macro's top
+edge lies 0.8 um above a multiple of 6.9 um, where the router's tracks
+reach its pins.
 
 ==================  ===========  ========  ========  ===========================
 Instance            Orientation  x (um)    y (um)    Faces
 ==================  ===========  ========  ========  ===========================
-``u_capture_ram``   N            40.0      759.3     port 0 south, port 1 north
-``u_table_ram``     N            834.7     778.3     port 0 south, port 1 north
-``u_avg_re_ram``    N            1,426.0   778.3     port 0 south, port 1 north
-``u_template_ram``  W            40.0      40.0      port 0 east, port 1 west
-``u_fft0_ram``      W            529.4     40.0      port 0 east, port 1 west
-``u_fft1_ram``      W            1,018.9   40.0      port 0 east, port 1 west
-``u_avg_im_ram``    W            1,508.3   40.0      port 0 east, port 1 west
+``u_capture_ram``   N            50.14     805.56    port 0 south, port 1 north
+``u_table_ram``     N            877.22    824.60    port 0 south, port 1 north
+``u_avg_re_ram``    N            1,500.52  824.60    port 0 south, port 1 north
+``u_template_ram``  W            50.14     52.32     port 0 east, port 1 west
+``u_fft0_ram``      W            561.20    52.32     port 0 east, port 1 west
+``u_fft1_ram``      W            1,071.80  52.32     port 0 east, port 1 west
+``u_avg_im_ram``    W            1,582.86  52.32     port 0 east, port 1 west
 ==================  ===========  ========  ========  ===========================
 
 In the north row port 0, with the write data, mask and most address pins,
@@ -965,10 +987,10 @@ around the macros. The dimensions below follow from section 12.2.
 ==========================================  ======================================
 Region                                      Size
 ==========================================  ======================================
-Central channel                             1,945.8 x 239.5 um (y 519.8 to 759.3)
-North gaps (capture-table, table-avg_re)    111.6 um wide
-South gaps (three)                          91.9 um wide
-Outer strips                                40 um
+Central channel                             2,010.2 x 273.5 um (y 532.1 to 805.6)
+North gaps (capture-table, table-avg_re)    144.0 and 143.5 um wide
+South gaps (three)                          113.6, 113.1 and 113.6 um wide
+Outer strips                                40 to 45 um
 ==========================================  ======================================
 
 Every macro has pins on all four faces, so every face keeps at least 40 um
@@ -1094,9 +1116,12 @@ Clock arrival at the port registers of a clock must lie within 300 ps of
 their mean at every corner. The SRAM clock pins are balanced against their
 wrappers' registers, within 100 ps, because the read data leaves only half
 a cycle. ``ring_clk`` enters in the capture-table gap and has a small tree
-of its own for the ring node. The insertion delay of ``core_clk`` is about
-2 ns at ss (estimate). The project's own script measures skew, insertion
-delay and port-register arrival.
+of its own for the ring node. The insertion delay of ``core_clk`` was
+estimated at about 2 ns at ss. On the routed layout its mean is 3.94 ns at
+ss and 1.38 ns at ff (run R2), which the port budgets absorb, since they are
+referred to the mean arrival. The project's own script measures skew,
+insertion delay and the SRAM pins' balance, and the sign-off command checks
+port-register arrival and clock-pin slew.
 
 15 Timing budgets
 =================

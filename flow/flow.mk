@@ -94,11 +94,9 @@ synth: $(SYNTH_NETLIST)
 # Outline
 # -----------------------------------------------------------------------------
 
-# Cell area of the final layout. The full netlist placed at 520,000 um2 (taps,
-# spares and repair included) in an outline sized for 525,000, and the tree and
-# hold repair are taken to add 4%. The outline is set again from measured area
-# once the RTL is frozen.
-DCC_CELL_AREA   ?= 541000
+# Standard-cell area of the routed layout at RTL freeze, with taps, spares,
+# clock and repair buffers, as the utilization check counts it.
+DCC_CELL_AREA   ?= 526230
 DCC_UTILIZATION ?= 0.48
 DCC_ASPECT      ?= 1.6
 DCC_DIE_MARGIN  ?= 10
