@@ -62,6 +62,10 @@ either written into the capture ring or, while the ring is held, counted in
 ``DROP_COUNT``. The first valid sample after a core reset has index 0.
 While the core is in reset the samples are ignored.
 
+Gaps in ``adc_valid`` move the recursions in time but change no output
+value, except where they make a window late (Wenatchee-DCC Specification,
+section 3.3).
+
 3 Spectrum output
 =================
 
