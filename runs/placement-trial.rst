@@ -24,16 +24,12 @@ cell area, and the RTL came out about 3% larger than planned.
 
 The outline was set again from the measured area plus 4% for the clock tree
 and hold repair (541,000 um2), at 1.6:1 and 48%. That gives a core of
-2,022.16 x 1,264.80 um and a die of 2,042.40 x 1,286.56 um. Some lines of the
-placement log follow.
-
-::
-
-    [INFO GPL-0019] Utilization:                    46.146 %
-    [INFO GPL-0107] Timing-driven: repair_design delta area: 42489.501 um^2 (+9.75%)
-    [INFO FLW-0931] Placed 165 spare sets, 990 cells.
-    [INFO GRT-9038] Overflow: 23 tracks on 22 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9011] Tightest area (1048.8, 276.0) (1076.4, 303.6) um: 113% of what detailed routing can fill; 1.5% of the die is above 100%.
+2,022.16 x 1,264.80 um and a die of 2,042.40 x 1,286.56 um. The placer
+reported 46.1% utilization at global placement, repair added 9.75% of cell
+area, 165 spare sets (990 cells) were placed, and the trial global route
+overflowed by 23 tracks, with its tightest area at (1,048.8, 276.0) um at
+113% of what detailed routing can fill. The log lines are kept in the tool
+folder's excerpts (``tools/logs/layout.txt``).
 
 The results before and after are compared below.
 
