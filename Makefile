@@ -11,6 +11,7 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include flow/flow.mk
 include flow/verify.mk
+include flow/handoff.mk
 include checks/checks.mk
 
 CHECK_DIR = $(DCC_ROOT)/build/check
