@@ -62,6 +62,23 @@ proc dcc_read_registers {macro port} {
     return [lsort -unique $clock_pins]
 }
 
+# Clock pins of the registers that an SRAM port's clock pin follows: those
+# that take its read data or, where the data is not read, its request
+# registers.
+proc dcc_sram_port_registers {macro port} {
+    set registers [dcc_read_registers $macro $port]
+    if {[llength $registers]} {
+        return $registers
+    }
+    set requests [dcc_macro_pins $macro "addr${port}\\\[*"]
+    foreach start [get_fanin -to $requests -startpoints_only] {
+        foreach cell [get_cells -quiet -of_objects $start] {
+            lappend registers {*}[get_pins -quiet -of_objects $cell -filter "is_clock"]
+        }
+    }
+    return [lsort -unique $registers]
+}
+
 # One line a corner: count, least, mean and largest arrival, and the largest
 # distance from the mean.
 proc dcc_report_spread {label pins clock} {

@@ -1,26 +1,14 @@
 # =============================================================================
-# clock_tree.tcl : core_clk root at the die centre, SRAM clocks off
+# clock_tree.tcl : core_clk root at the die centre, SRAM port buffers
 # =============================================================================
 
 source $::env(DCC_ROOT)/flow/padding.tcl
 source $::env(DCC_ROOT)/flow/macros.tcl
+source $::env(DCC_ROOT)/flow/clock_report.tcl
 source $::env(DCC_TOOLS)/tree.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-
-# -----------------------------------------------------------------------------
-# SRAM clock pins
-# -----------------------------------------------------------------------------
-
-# Each SRAM clock pin must follow the registers that take its read data half
-# a cycle later. The pins are taken off core_clk, so that the tree is built
-# for the registers alone, and after_clock_tree.tcl joins each to a leaf.
-dict for {wrapper macro} [dcc_macro_rows] {
-    foreach pin {clk0 clk1} {
-        [$macro findITerm $pin] disconnect
-    }
-}
 
 # -----------------------------------------------------------------------------
 # Root at the die centre
@@ -41,7 +29,53 @@ if {[llength [$port_net getITerms]] != 1} {
 }
 set root [[lindex [$port_net getITerms] 0] getInst]
 set_dont_touch [$root getName]
-set ::dcc_clock_root [$root getName]
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# SRAM port buffers
+# -----------------------------------------------------------------------------
+
+# Each SRAM clock pin must follow the registers that take its read data half
+# a cycle later. The tree builder groups sinks by place alone and hung one
+# port's registers on branches that part near the root. Routing slows long
+# trunks more than the placement estimate does, and moved such branches up
+# to 290 ps apart. Each port's clock pin and registers therefore get a buffer
+# of their own, which the builder keeps, and the builder balances the short
+# subtree below it.
+dict for {wrapper macro} [dcc_macro_rows] {
+    foreach port {0 1} {
+        set macro_pin [dcc_macro_pins $macro clk$port]
+        set net [[sta::sta_to_db_pin $macro_pin] getNet]
+        set loads [list $macro_pin]
+        set box [[$macro findITerm clk$port] getBBox]
+        set sum_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set registers [dcc_sram_port_registers $macro $port]
+        if {![llength $registers]} {
+            utl::error FLW 911 "[$macro getName] port $port has no read or request register."
+        }
+        foreach pin $registers {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {[$iterm getNet] ne $net} {
+                utl::error FLW 913 "[get_full_name $pin] is not on the net of [$macro getName]/clk$port."
+            }
+            lappend loads $pin
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+
+        # Buffer at the centre of its loads
+        set count [llength $loads]
+        set location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+        set buffer [insert_buffer -net [$net getName] -load_pins $loads -location $location \
+            -buffer_cell $::env(DCC_SRAM_CLOCK_CELL) \
+            -buffer_name ${wrapper}_clk${port}_buffer -net_name ${wrapper}_clk${port}]
+        set_dont_touch [$buffer getName]
+        puts [format "%s/clk%d and %d registers behind %s" \
+            [$macro getName] $port [expr {$count - 1}] [$buffer getName]]
+    }
+}
 detailed_placement
 
 # -----------------------------------------------------------------------------

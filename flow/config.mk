@@ -126,17 +126,17 @@ export PRE_DETAIL_PLACE_TCL   = $(DCC_ROOT)/flow/padding.tcl
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# clock_tree.tcl puts the core_clk root at the die centre and takes the SRAM
-# clock pins off before the tree is built. after_clock_tree.tcl joins them to
-# the tree and repairs timing against the constraints read again.
+# clock_tree.tcl puts the core_clk root at the die centre and gives each SRAM
+# port's clock pin and registers a buffer of their own before the tree is
+# built. after_clock_tree.tcl repairs timing against the constraints read
+# again.
 export DCC_TOOLS             ?= $(DCC_ROOT)/tools
 export PRE_CTS_TCL            = $(DCC_ROOT)/flow/clock_tree.tcl
 export POST_CTS_TCL           = $(DCC_ROOT)/flow/after_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export DCC_CLOCK_ROOT_CELL    = sky130_fd_sc_hd__clkbuf_16
 export DCC_CLOCK_SKEW         = 0.15
-export DCC_SRAM_CLOCK_REACH   = 300
-export DCC_SRAM_CLOCK_OFFSET  = 0.08
+export DCC_SRAM_CLOCK_CELL    = sky130_fd_sc_hd__buf_12
 export DCC_PORT_BUFFER_CELL   = sky130_fd_sc_hd__buf_4
 
 # -----------------------------------------------------------------------------
