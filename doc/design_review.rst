@@ -184,6 +184,9 @@ below. Testbench runs are named as the testbench names them.
        the destination clock that this reset does not clear. Logic uses only
        their level (Wenatchee-DCC Specification, section 11.2).
      - ``handshake`` run: each reset in each phase. ``core_reset`` run.
+       Full sign-off run, crossings check, which finds each raw reset
+       reaching only its own synchronizer and each bridge as a reset
+       crossing.
    * - S3
      - The four-phase handshake takes up to 8 ring cycles with wire delay,
        more than the shortest packet spacing of 7. The delay D must also
