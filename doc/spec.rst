@@ -1117,9 +1117,12 @@ their mean at every corner. The SRAM clock pins are balanced against their
 wrappers' registers, within 100 ps, because the read data leaves only half
 a cycle. ``ring_clk`` enters in the capture-table gap and has a small tree
 of its own for the ring node. The insertion delay of ``core_clk`` was
-estimated at about 2 ns at ss. On the routed layout its mean is 3.94 ns at
-ss and 1.38 ns at ff (run R2), which the port budgets absorb, since they are
-referred to the mean arrival. The project's own script measures skew,
+estimated at about 2 ns at ss. On the routed layout its mean is 3.71 ns at
+ss and 1.37 ns at ff (run R4), which the port budgets absorb, since they are
+referred to the mean arrival. Each SRAM port's clock pin and the registers
+that take its read data (its request registers where no data is read) share
+a clock buffer of their own, placed at the centre of those loads, and the
+tree is balanced below it, so that the pin follows its registers. The project's own script measures skew,
 insertion delay and the SRAM pins' balance, and the sign-off command checks
 port-register arrival and clock-pin slew.
 
