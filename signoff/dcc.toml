@@ -51,6 +51,14 @@ stage  = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
 
 # -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# The met5 straps are the block's supply pins, where the chip's straps land,
+# so the static drop is fed over them and no other source is listed. The
+# activity comes from the testbench's workload run.
+
+# -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
 
