@@ -144,6 +144,11 @@ SRAM pin within 49 ps of its registers, all eight scan chains shifted, and
 no control output unknown after reset in the RTL or the routed netlist.
 Each check also failed its bad input.
 
+``make signoff`` on a clean checkout of 6bfc3c2, with an empty home folder,
+rebuilt R4 from the committed files and ran the whole sign-off and the own
+checks in 15 minutes. The sign-off passed again, with its record check
+finding every main figure equal to ``runs/signoff.csv``.
+
 7 Unchecked
 ===========
 
