@@ -94,7 +94,33 @@ def arm_edge():
                "stream has ended, 612 samples late at either lane count, so window 2 is skipped."])
 
 
-RUNS = scenarios.ALL + [arm_edge]
+# -----------------------------------------------------------------------------
+# Peaks at both ends of the lag span
+# -----------------------------------------------------------------------------
+
+def lag_edges():
+    start = scenarios.WINDOW_START
+    period = scenarios.BURST_PERIOD
+    residuals = [0.0, 9.75, -2.6, 11.9, -6.3]
+    bursts = [stimulus.Centerburst(position=start + 256 + n * period + residual, phase=0.15, width=2.5)
+              for n, residual in enumerate(residuals)]
+    gains = dcc_model.Gains(timing=32767, drift=0, phase_from_timing=0, phase=32767, coupling=0)
+    configuration = dcc_model.Configuration(
+        window_start=start, burst_period=period, avg_shift=1,
+        band_low=60, band_high=180, gains=gains)
+    samples = stimulus.interferogram(scenarios.stream_length(len(residuals), 0.0) + 16, bursts, seed=61)
+    return scenarios.Scenario(
+        name="lag_edges",
+        description="Bursts that put the correlation peak at lags 22, 1, 23 and 0.",
+        configuration=configuration, samples=samples, bursts=bursts,
+        notes=["The bursts sit 0, 9.75, -2.6, 11.9 and -6.3 samples from the centres of a fixed "
+               "5,600-sample grid. The timing gain of 32767 moves each window onto the last measured "
+               "burst, so the peaks of bursts 1 to 4 fall at lags 22, 1, 23 and 0. The fit at lag 22 "
+               "takes its outer neighbour from the last lag of the scan, with the vertex left of the "
+               "peak. Lags 23 and 0 have no outer neighbour, so f = 0 there, the lost-lock condition."])
+
+
+RUNS = scenarios.ALL + [arm_edge, lag_edges]
 
 
 def write_lines(path, values, digits):
