@@ -108,8 +108,8 @@ export HOLD_SLACK_MARGIN      = 0.1
 # own extraction stayed under the 0.75 ns limit where sign-off's read 1.3 ns.
 export SLEW_MARGIN            = 30
 
-# Highest cell density, in percent, in the end strips and in the south gap
-# under the die centre.
+# Highest cell density, in percent, in the end strips and in the south gaps
+# under the die centre and beside avg_im.
 export DCC_STRIP_DENSITY      = 20
 
 export DCC_SPARE_PITCH        = 110

@@ -40,6 +40,17 @@ foreach west [lrange $::south_row 0 end-1] east [lrange $::south_row 1 end] {
     }
 }
 
+# The rotator spread down the gap between fft1 and avg_im, and its nets to
+# the channel overflowed the vertical tracks beside fft1's port 0 and
+# avg_im's port 1. That gap is capped as well. A cap on the gap alone moved
+# spectrum and average logic under avg_im and up the east strip, so the
+# strip under avg_im is capped with it.
+set west_box [[dict get $macros [lindex $::south_row end-1]] getBBox]
+set east_box [[dict get $macros [lindex $::south_row end]] getBBox]
+set top [expr {min([$west_box yMax], [$east_box yMax]) - $depth}]
+cap_density [$west_box xMax] [$core yMin] [$east_box xMin] $top $density
+cap_density [$east_box xMin] [$core yMin] [$east_box xMax] [$east_box yMin] $density
+
 # -----------------------------------------------------------------------------
 # Outer strips
 # -----------------------------------------------------------------------------
