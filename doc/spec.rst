@@ -944,7 +944,7 @@ Die area                                       2,595,714 um2
 =============================================  ======================
 
 The margins are the 10 um margin rounded up to whole sites and rows. On this
-outline the routed layout has a utilization of 47.97 % (run R3).
+outline the routed layout has a utilization of 47.92 % (run R6).
 
 12.2 Macro rows
 ---------------
@@ -995,9 +995,17 @@ Outer strips                                40 to 45 um
 
 Every macro has pins on all four faces, so every face keeps at least 40 um
 of routing room with placement rows. The macros have 10 um halos. The end
-of each gap where it opens into the channel carries a partial placement
-blockage of 50 % over its first 40 um, so that the placer does not choke the
-mouth.
+of each gap where it opens into the channel carries a soft placement
+blockage over its first 40 um, so that global placement does not choke the
+mouth, while the legalizer may still use its rows.
+
+During global placement the cell density is capped at 20 % in the outer
+strips, in the south gap under the die centre with the strips under its two
+banks, and in the gap between ``u_fft1_ram`` and ``u_avg_im_ram`` with the
+strip under ``u_avg_im_ram``. The caps are removed once the cells are
+spread. Without the last two, the rotator filled the fft1-avg_im gap and its
+nets to the channel overflowed the vertical tracks beside the two macros'
+pins (runs R4 and R6).
 
 12.4 Unit placement
 -------------------
@@ -1117,8 +1125,8 @@ their mean at every corner. The SRAM clock pins are balanced against their
 wrappers' registers, within 100 ps, because the read data leaves only half
 a cycle. ``ring_clk`` enters in the capture-table gap and has a small tree
 of its own for the ring node. The insertion delay of ``core_clk`` was
-estimated at about 2 ns at ss. On the routed layout its mean is 3.71 ns at
-ss and 1.37 ns at ff (run R4), which the port budgets absorb, since they are
+estimated at about 2 ns at ss. On the routed layout its mean is 4.34 ns at
+ss and 1.59 ns at ff (run R6), which the port budgets absorb, since they are
 referred to the mean arrival. Each SRAM port's clock pin and the registers
 that take its read data (its request registers where no data is read) share
 a clock buffer of their own, placed at the centre of those loads, and the

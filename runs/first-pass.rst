@@ -1,9 +1,9 @@
 .. ============================================================================
-.. first-pass.rst : routed layouts R1 to R5 and sign-off runs F1, F2
+.. first-pass.rst : routed layouts R1 to R6 and sign-off runs F1 to F3
 .. ============================================================================
 
 =============================================
-Runs R1 to R5: first routed layouts, sign-off
+Runs R1 to R6: first routed layouts, sign-off
 =============================================
 
 1 Run R1, first routed layout and full sign-off F1
@@ -114,7 +114,53 @@ to 48.63 % and one SRAM clock pin moved to -0.132 ns from a read register.
 The cap was taken out. Detailed routing of R4 converges with no violation,
 so the overflow stands as a figure of the global route only.
 
-6 Sign-off run F2
+6 Run R6, density caps beside avg_im
+====================================
+
+The overflow of R4 was read by layer and place: met1 326, met2 911, met3
+162 and met4 84 tracks, of which 945 lay in the gap between ``u_fft1_ram``
+and ``u_avg_im_ram``, nearly all vertical, over the gap's whole height. The
+rotator, about 30 % of the logic, had spread down that gap to about 54 %
+density (some 2,700 cells). At y = 400 um, 263 nets crossed a gap of about
+220 vertical tracks after adjustment, 159 of them the rotator's own, beside
+the 108 pins of fft1's port 0 and avg_im's port 1. The north gap beside
+``u_avg_re_ram`` holds rotator logic at the same density without overflow,
+because its macro faces carry only 13 pins.
+
+The 20 % density cap of the strips was extended to that gap, up to its
+mouth, and to the strip under ``u_avg_im_ram``. A cap on the gap alone
+pushed spectrum and average logic under ``u_avg_im_ram`` and up the east
+strip, which then overflowed by 812 tracks. R5 had capped all the south
+gaps at 40 %, which kept the wrapper registers from their pins. The results
+are compared below.
+
+======================================  ====================  ====================
+Figure                                  R4                    R6
+======================================  ====================  ====================
+Overflow met1 / met2 / met3 / met4      326 / 911 / 162 / 84  237 / 36 / 100 / 0
+Overflow, total                         1,483                 373
+Overflow in the south gaps              945                   0
+Tightest area at global route           113 % at (1,449.0,    108 % at (1,366.2,
+                                        455.4)                593.4)
+Share of the die above 100 %            2.0 %                 0.7 %
+Router violations, antenna faults       0, 0                  0, 0
+Utilization                             48.00 %               47.92 %
+Setup at ss, hold at ff (flow)          +0.135, +0.070 ns     +0.160, +0.086 ns
+Worst SRAM pin offset, ss / ff          +49 / +25 ps          -74 / -32 ps
+core_clk skew, ss / ff                  278 / 78 ps           264 / 89 ps
+Mean core_clk insertion, ss / ff        3.71 / 1.37 ns        4.34 / 1.59 ns
+Farthest site from a spare set          78.7 um               79.5 um
+======================================  ====================  ====================
+
+The remaining 373 tracks lie in the channel centre, mostly horizontal on
+met1 and met3, where about 716 nets cross x = 950 um against about 600
+tracks. Every overflowing gcell edge still has free tracks. Looser caps on
+the strips and the centre gap cut it to 148, but they raised utilization to
+48.67 %, put a site 81.5 um from a spare set and three SRAM clock pins out
+of balance, as in R5, so they were not kept. The spare reach of R6 is
+within 0.5 um of its limit.
+
+7 Sign-off run F2
 =================
 
 The whole sign-off of R4 passed every check (SIGNOFF PASS, 29 checks passed,
@@ -149,7 +195,35 @@ rebuilt R4 from the committed files and ran the whole sign-off and the own
 checks in 15 minutes. The sign-off passed again, with its record check
 finding every main figure equal to ``runs/signoff.csv``.
 
-7 Unchecked
+8 Sign-off run F3
+=================
+
+The whole sign-off of R6 passed every check again (SIGNOFF PASS, 29 checks
+passed), and its figures replace those of F2 in ``runs/signoff.csv``. Its
+verdict lines and selected items are kept in ``runs/signoff-f3.txt``.
+
+==============================  =======================================
+Figure                          F3
+==============================  =======================================
+Setup slack, func, ss           +0.232 ns
+Setup slack, shift, ss          +4.736 ns
+Hold slack, ff                  +0.084 ns
+Port-register skew, ss          0.149 ns of the 0.5 ns allowed
+Clock-pin slew, tt              129.3 ps of the 150 ps allowed
+Power, workload at tt           93.00 mW
+Static IR drop                  0.232 % VPWR, 0.229 % VGND
+Mutants                         26 of 30 general, 17 of 20 control
+Coverage                        99.2 % of lines, 98.3 % of branches
+Router violations, DRC, LVS     0, clean, clean
+==============================  =======================================
+
+The own checks on R6 all passed: utilization 47.92 %, spare sets within
+79.5 um of every site at 1.78 % of the placed cells, ``core_clk`` skew 264
+ps at ss and 89 ps at ff with every SRAM pin within 74 ps of its registers,
+all eight scan chains shifted, and no control output unknown after reset in
+the RTL or the routed netlist.
+
+9 Unchecked
 ===========
 
 The SRAM timing views are typical only, so paths through the macros are
