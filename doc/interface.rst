@@ -437,12 +437,25 @@ and ``lost_lock`` in section 16.3. The sticky bits are set as follows:
   (section 5.5),
 - ``overrun`` by a packet dropped because the handshake was busy.
 
-A write to ``STATUS`` clears its sticky bits in the core cycle in which the
-core takes the write. A write to ``RING_STATUS`` clears its sticky bits at
+A write to ``STATUS`` clears ``table_error`` and ``saturated`` in the core
+cycle in which the core takes the write. A write to ``RING_STATUS`` clears its sticky bits at
 the ring edge given in section 5.3. An event in that cycle, or later, sets
 the bit again. A write to a counter clears it in the core cycle after the
 core takes the write. Events up to and including the cycle of the take are
 cleared, and an event in the cycle of the clear or later is counted.
+
+``STATUS.lost_lock`` exists in revision B only and reads 0 in revision A.
+It is set by the fit of a burst whose correlation peak lies at either end of
+the lag search span (p = 0 or p = 23, Wenatchee-DCC Specification, section
+4.2), and stays set through later bursts whose peak lies inside the span.
+The bit is set before that burst's ``est_valid`` pulse, so a read of
+``STATUS`` that the core takes in the cycle of that pulse or later returns 1.
+A write to ``STATUS`` clears it in the core cycle after the core takes the
+write, as for the counters. A fit that sets it in the cycle of the clear or
+later wins, so the bit reads 1, and one that set it up to the cycle of the
+take is cleared. The bit resets to 0 with the core reset, and a read taken
+in the first cycle after the core reset ends returns 0. The ring reset
+alone does not change it.
 
 ``TABLE_DATA`` is accessed through ``TABLE_INDEX``. A write stores the data
 in table word ``TABLE_INDEX``, and a read returns that word. Each access
