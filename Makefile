@@ -13,6 +13,8 @@ include flow/flow.mk
 include flow/verify.mk
 include flow/handoff.mk
 include checks/checks.mk
+-include eco/eco.mk
+-include flow/revb.mk
 
 CHECK_DIR = $(DCC_ROOT)/build/check
 
