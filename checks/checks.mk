@@ -55,10 +55,11 @@ endef
 
 .PHONY: check-utilization check-utilization-selftest check-spares check-spares-selftest \
         check-skew check-skew-selftest check-scan check-scan-selftest \
-        check-reset-sim check-reset-sim-selftest check-xor check-xor-selftest checks-selftest
+        check-reset-sim check-reset-sim-selftest check-xor check-xor-selftest \
+        check-eco-cells check-eco-cells-selftest checks-selftest
 
 checks-selftest: check-utilization-selftest check-spares-selftest check-skew-selftest \
-                 check-scan-selftest check-reset-sim-selftest check-xor-selftest
+                 check-scan-selftest check-reset-sim-selftest check-xor-selftest check-eco-cells-selftest
 
 # -----------------------------------------------------------------------------
 # Utilization
@@ -211,3 +212,25 @@ check-xor-selftest: $(XOR_PAIR)/revision_a.gds $(XOR_PAIR)/revision_b.gds $(XOR_
 	$(KLAYOUT_PYTHON) $(DCC_ROOT)/scripts/check_base_layers.py $(XOR_PAIR)/revision_a.gds $(XOR_PAIR)/revision_b.gds
 	$(call expect_failure,check_base_layers,$(KLAYOUT_PYTHON) $(DCC_ROOT)/scripts/check_base_layers.py \
 	    $(XOR_PAIR)/revision_a.gds $(XOR_PAIR)/revision_b_moved.gds,$(CHECKS_WORK)/selftest/xor.log,XOR polygons)
+
+# -----------------------------------------------------------------------------
+# Cells of each respin change
+# -----------------------------------------------------------------------------
+
+ECO_DEF_A ?= $(DCC_ROOT)/build/dcc/final/dcc.def
+ECO_DEF_B ?= $(DCC_ROOT)/build/dcc_b/final/dcc.def
+ECO_PAIR   = $(CHECKS_WORK)/eco_cells
+
+check-eco-cells: $(CHECKS_LEFS)
+	$(CHECKS_PYTHON) $(DCC_ROOT)/scripts/count_eco_cells.py $(ECO_DEF_A) $(ECO_DEF_B) --lef $(CHECKS_LEFS)
+
+$(ECO_PAIR)/revision_a.def $(ECO_PAIR)/revision_b.def $(ECO_PAIR)/revision_b_long.def &: \
+        $(DCC_ROOT)/tests/cases/eco_cells_pair.py
+	$(PYTHON) $< $(ECO_PAIR)
+
+# Revision B of the small pair joins two spare inverters and must pass. Its
+# long copy chains thirty and must fail.
+check-eco-cells-selftest: $(ECO_PAIR)/revision_a.def $(ECO_PAIR)/revision_b.def $(ECO_PAIR)/revision_b_long.def
+	$(CHECKS_PYTHON) $(DCC_ROOT)/scripts/count_eco_cells.py $(ECO_PAIR)/revision_a.def $(ECO_PAIR)/revision_b.def
+	$(call expect_failure,count_eco_cells,$(CHECKS_PYTHON) $(DCC_ROOT)/scripts/count_eco_cells.py \
+	    $(ECO_PAIR)/revision_a.def $(ECO_PAIR)/revision_b_long.def,$(CHECKS_WORK)/selftest/eco_cells.log,over 29)
