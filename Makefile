@@ -62,10 +62,11 @@ check: docs model mutants place check-placed check-placed-selftest check-floorpl
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The routed layout, the sign-off command on it, and then the project's own
-# checks of what the command does not measure. Both parts run to the end,
-# and the target fails if either failed. The clock check reads the
-# parasitics that the routed-design repair extracted, before metal fill.
+# Revision A's routed layout, the sign-off command on it, and then the
+# project's own checks of what the command does not measure, followed by the
+# same for revision B (flow/revb.mk). Every part runs to the end, and the
+# target fails if any failed. The clock check reads the parasitics that the
+# routed-design repair extracted, before metal fill.
 SIGNOFF_DIR   = $(DCC_ROOT)/build/signoff/dcc
 FINAL_DEF     = $(FINAL_DIR)/dcc.def
 OWN_CHECK_ARGS = UTILIZATION_DEF=$(FINAL_DEF) SPARES_DEF=$(FINAL_DEF) SCAN_DEF=$(FINAL_DEF) \
@@ -78,6 +79,7 @@ signoff: final layout-image
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory revb-signoff || status=1; \
 	exit $$status
 
 own-checks: final
