@@ -1,0 +1,157 @@
+.. ============================================================================
+.. mutants.rst : mutant survivors of revision A
+.. ============================================================================
+
+==============================
+Mutant survivors of revision A
+==============================
+
+1 Draws
+=======
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, and the testbench must catch 26 and 14 of them. Two draws were
+run on the RTL, testbench and vectors of commit e182202 with
+``signoff run signoff/dcc.toml --only lock,design,bench,coverage,mutants``:
+run M1 with the default draw and run M2 with ``--seed 2``. In both, all twelve
+bench runs passed and coverage was 99.189 % of lines and 98.316 % of
+branches. Their mutant items read:
+
+.. code-block:: text
+
+   M1  mutants  all      86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   M1  mutants  control  85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+   M2  mutants  all      93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+   M2  mutants  control  85 % (at least 70), 17 of 20 caught (1 others proved equivalent, 1 set aside)
+
+2 Survivors
+===========
+
+Each survivor of the two draws is listed below with the reason why no port or
+register shows it. The reasons were worked out from the RTL. The check
+replaced none of them, by proof or by its rule for idle RAM pins.
+
+====  ====  ==============================  ============================================================
+Run   No.   Place and change                Reason
+====  ====  ==============================  ============================================================
+M1    2     ``dcc_sram_256x32.sv:56``,      Port 1 of ``u_fft1_ram`` reads word 0 in every idle cycle.
+            port 1 enable of the fft1       Every client takes port 1 data exactly two cycles after its
+            wrapper stuck at 1              own request, so the extra reads reach no output. Only the
+                                            macro's ``csb1`` pin shows it (section 3).
+M1    6     ``dcc_average.sv:72``,          The first pass reads the old average and adds
+            ``first_burst`` stuck at 0      (bin - old) >> 0 to it, which gives the bin exactly, since
+                                            the 36-bit difference and 37-bit sum cannot wrap. Only the
+                                            extra port 1 reads of the average macros remain.
+M1    17    ``dcc_split_combine.sv:52``,    No input reaches the clip (section 4).
+            16'h8000 becomes 16'h8001
+M1    27    ``dcc_average.sv:235``,         The magnitude OR feeds only ``pa`` (bits 14 and up) and the
+            bit 10 of the negated           inverse split shift, which compares the OR shifted right by
+            imaginary word inverted         ``pa`` with 8192 and 16384 (bits 13 and up). The inverted
+                                            bit carries into no other bit.
+M1    90    ``dcc_average.sv:198``,         It differs only after a core reset pulse with no clock edge
+            ``avg_we`` not reset            inside, falling while ``avg_we`` is high. The next edge
+                                            then writes reset-value data to bin 0 and counts one write.
+                                            The first burst after the next enable rewrites every bin
+                                            before a frame or template reads it, and
+                                            ``start_accumulate`` clears the count.
+M1    92    ``dcc_rotator.sv:256``,         ``band_low_q`` then loads in every cycle but the launch. Its
+            ``launch`` inverted for         source ``burst_band_low`` changes only at a recursion start
+            ``band_low_q``                  or an enable, with the sequencer idle, and the split reads
+                                            ``band_low_q`` at token 15 or later in the same recursion.
+M1    93    ``dcc_correlator.sv:401``,      ``rise`` and ``fall`` change only in ``FIT_DIFFERENCE``, and
+            ``FIT_PREPARE`` match stuck     the denominator is read only in ``FIT_DIVIDE`` and
+            at 1 for the denominator        ``FIT_FINISH``, which always follow ``FIT_PREPARE`` with no
+                                            ``FIT_DIFFERENCE`` between, so it always holds rise + fall.
+M2    0     ``dcc_rotator.sv:622``,         The bit is forced only in cycles where none of the load
+            bit 11 of                       conditions holds. Every reader of multiplier 0 takes the
+            ``multiplier0_a_im`` forced     product three cycles after a load (split tokens 7, 8 and 12,
+            high when not loaded            inverse tokens 8 and 9, rotate token 6), so the forced bit
+                                            enters only products that nothing reads.
+M2    13    ``dcc_tracker.sv:330``,         ``multiplier_a`` is reset to zero, so the product stays zero
+            ``multiplier_b`` not reset      until the first issue, which loads both operands.
+M2    94    ``dcc_rotator.sv:834``,         The tracker writes zero to its phase difference while
+            ``phase_error`` not cleared     ``first`` is set, so ``phase_error`` is not used in the first
+            after the first split           burst. From the second burst on, the CORDIC writes it
+                                            before each tracker update.
+M2    105   ``dcc_capture.sv:183``,         It needs at least 2^22 dropped samples (section 3).
+            bit 22 of the DROP_COUNT
+            increment stuck at 0
+M2    106   ``dcc_sequencer.sv:137``,       It differs only after a core reset pulse with no clock edge
+            ``tracker_predict`` not         inside, falling in the one cycle of a predict pulse. The
+            reset                           tracker then predicts from its reset state. Estimates are
+                                            published only by an update, and the tracker init at the
+                                            next enable overwrites every register that the prediction
+                                            wrote.
+====  ====  ==============================  ============================================================
+
+3 Checks that need a reference into the design
+==============================================
+
+Two survivors are visible only inside the design. Mutant 2 of M1 shows only
+on the macro's chip select, where the specification requires an idle macro
+to have its chip select off. Mutant 105 of M2 needs DROP_COUNT near
+0x0040_0000, which a deposit into the counter would give at once. The
+sign-off rules keep the testbench at the ports of ``dut``, because the same
+testbench also runs on the netlists. A run with one reference to
+``u_fft1_ram`` failed the design check:
+
+.. code-block:: text
+
+   fail bench/inside: 1 places where the bench reaches inside the design: tb/dcc_tb.sv:1613 dut.u_fft1_ram
+
+Neither check was therefore added. An assertion in the SRAM wrapper would not
+catch mutant 2 either, because the mutated RTL is simulated without its
+assertions.
+
+Through the ports, DROP_COUNT rises by at most one per core cycle, and a ring
+write clears it. Bit 22 therefore needs at least 4,194,304 core cycles
+(52 ms) with valid samples while the ring is held. The ring is held only
+while a captured window waits for its recursion to read it, which is a
+fraction of each burst period. In run M1 all twelve runs together simulated
+6.7 ms in about 4 s, and the netlist runs and every mutant repeat them, so no
+run of that length was added.
+
+4 Saturation of the split outputs
+=================================
+
+The constant 16'h8000 in ``dcc_split_combine`` is the negative clip of the
+split and inverse split outputs, and no input reaches it. Let M be the block
+maximum that sets the shift s of the pass. In the split, M is the largest
+component magnitude of the forward transform's output, and s is 1, 2 or 3
+for M below 8192, below 16384 or up to 32768. In the inverse split the
+average is read shifted right by ``pa``, which leaves every component at
+most 16384 with s = 2, or below 8192 with s = 1. In every case M is at most
+2^(12 + s).
+
+For a pair of points u and m, the real output before the shift is
+``u_re + m_re`` plus the imaginary part of the product of the pair difference
+and a table word w. Each component of w is at most 1 for any table contents,
+so that term is at most ``|u_re - m_re| + |u_im + m_im|``. Because
+``|u_re + m_re| + |u_re - m_re|`` equals ``2 max(|u_re|, |m_re|)``, the output
+is at most 4M + 1 before the shift (the 1 is the product's rounding) and at
+most 2^14 + 1 after it, half of the clipping level. The imaginary output, the
+mirror point and the DC pair obey the same bound. Both clip branches, their
+constants and their share of STATUS.saturated are therefore never used. The
+coverage report agrees, listing ``rtl/dcc_split_combine.sv`` lines 51 and 58
+as unreached in both arms. The same argument bounds the FFT butterfly
+output by 3M, at most 0.75 of full range after its shift, which matches the
+unreached saturation branches at ``rtl/dcc_butterfly.sv`` lines 139 to 142.
+
+5 Result
+========
+
+No test was added, so the figures of runs M1 and M2 stand, as listed below.
+
+======  =================  =================  ==================
+Run     General (bar 26)   Control (bar 14)   Survivors left
+======  =================  =================  ==================
+M1      26 of 30           17 of 20           2, 6, 17, 27, 90,
+                                              92, 93
+M2      28 of 30           17 of 20           0, 13, 94, 105, 106
+======  =================  =================  ==================
+
+The general draw of the default seed meets its bar with no margin, and the
+aim of 28 of 30 is not reached. None of its four survivors can be shown at a
+port or register, and the two that a reference into the design would catch
+(mutants 2 and 105) are outside what the sign-off testbench may do. The
+reasons in section 2 rest on reading the RTL and were not checked by proof.
