@@ -35,9 +35,9 @@ replaced none of them, by proof or by its rule for idle RAM pins.
 Run   No.   Place and change                Reason
 ====  ====  ==============================  ============================================================
 M1    2     ``dcc_sram_256x32.sv:56``,      Port 1 of ``u_fft1_ram`` reads word 0 in every idle cycle.
-            port 1 enable of the fft1       Every client takes port 1 data exactly two cycles after its
-            wrapper stuck at 1              own request, so the extra reads reach no output. Only the
-                                            macro's ``csb1`` pin shows it (section 3).
+            port 1 enable of the fft1       Every client uses port 1 data only at the fixed delay after
+            wrapper stuck at 1              its own request, so the extra reads reach no output. Only
+                                            the macro's ``csb1`` pin shows it (section 3).
 M1    6     ``dcc_average.sv:72``,          The first pass reads the old average and adds
             ``first_burst`` stuck at 0      (bin - old) >> 0 to it, which gives the bin exactly, since
                                             the 36-bit difference and 37-bit sum cannot wrap. Only the
