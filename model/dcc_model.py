@@ -473,7 +473,10 @@ def accumulate(average, rotated, exponent, shift, first):
 
 
 def template_write(points, round_enable):
-    """Template values t[0..511] from the inverse FFT output z[0..255] (natural order)."""
+    """Template values t[0..511] from the inverse FFT output z[0..255] (natural order).
+
+    round_enable adds bit 3 of each component, revision B's round half up.
+    """
     template = []
     for re, im in points:
         for part in (re, im):
@@ -490,6 +493,25 @@ def template_words(template):
 
 def spectrum_words(average):
     return [(unsigned(im, 32) << 32) | unsigned(re, 32) for re, im in average]
+
+
+# -----------------------------------------------------------------------------
+# Revisions
+# -----------------------------------------------------------------------------
+
+# Revision B rounds the template write to nearest and keeps the sticky
+# STATUS.lost_lock bit. Its bit-exact rounding model awaits the customer's
+# approval, and the revision B vectors follow this model until then.
+REVISIONS = ("A", "B")
+
+
+def lost_lock_next(bit, pulse, clear):
+    """STATUS.lost_lock one core cycle later in revision B.
+
+    pulse is the correlator's lost-lock output and clear the strobe in the cycle
+    after the core takes a STATUS write. A pulse in the cycle of the clear wins.
+    """
+    return pulse or (bit and not clear)
 
 
 # -----------------------------------------------------------------------------
@@ -523,7 +545,6 @@ class Configuration:
     band_high: int
     gains: Gains
     table: list = field(default_factory=lambda: list(TABLE))
-    round_enable: bool = False
 
     def register_writes(self):
         """Ring writes (address, data) in order, ending with the enable."""
@@ -566,20 +587,28 @@ class Burst:
     pa: int
     frame: list
     template: list
+    template_points: list
     saturated: dict
     stages: list
     rotation_max: int
+    status_lost_lock: bool
 
 
-def run_bursts(configuration, samples, skipped=(), window_count=None):
+def run_bursts(configuration, samples, skipped=(), window_count=None, revision="A"):
     """Process the stream window by window.
 
     Windows are numbered from 0 at enable. A window in skipped is not captured and
     the tracker predicts through it. The run ends at the first window whose lag span
     is not complete within the stream, or after window_count windows. samples is
     indexed from the first valid sample, and window starts past 2^16 are followed
-    through the wrap of the time base. Returns (bursts, skip_count).
+    through the wrap of the time base. Each burst carries STATUS.lost_lock as read
+    from its est_valid pulse on, with no STATUS write since the core reset.
+    Returns (bursts, skip_count).
     """
+    if revision not in REVISIONS:
+        raise ValueError(f"revision {revision!r} is not one of {', '.join(REVISIONS)}")
+    round_enable = revision == "B"
+    status_lost_lock = False
     table = configuration.table
     gains = configuration.gains
     state = tracker_init(configuration.window_start)
@@ -620,6 +649,8 @@ def run_bursts(configuration, samples, skipped=(), window_count=None):
         else:
             correlation = correlate(samples, template, lag_start)
             peak, fraction, offset, lost_lock = peak_fit(correlation)
+        if revision == "B":
+            status_lost_lock = lost_lock_next(status_lost_lock, lost_lock, False)
 
         # split, delay removal, cross-power and phase
         split_values, exponent, split_saturated = split(spectrum, fft_exponent, fft_max, table)
@@ -652,18 +683,18 @@ def run_bursts(configuration, samples, skipped=(), window_count=None):
         stages.append({"pass": "inverse_split", "input_max": average_max >> pa, "shift": inverse_shift,
                        "output_max": inverse_max, "saturated": inverse_split_saturated})
         time_points, _, _, ifft_saturated = fft256(inverse_points, True, inverse_max, table, stages)
-        template = template_write(time_points, configuration.round_enable)
+        template = template_write(time_points, round_enable)
 
         bursts.append(Burst(
             window_index=window_index, window_start=window, first=first,
             peak=peak, fraction=fraction, offset=offset, lost_lock=lost_lock,
             cross_power=power, phase=phase, timing_error=timing_error, phase_error=phase_error,
             estimate=estimate, delay=delay, exponent=exponent, pa=pa, frame=frame,
-            template=template_words(template), rotation_max=block_max(rotated),
+            template=template_words(template), template_points=time_points, rotation_max=block_max(rotated),
             saturated={"fft": fft_saturated, "split": split_saturated, "rotation": rotation_saturated,
                        "average": average_saturated, "inverse_split": inverse_split_saturated,
                        "ifft": ifft_saturated},
-            stages=stages))
+            stages=stages, status_lost_lock=status_lost_lock))
         first = False
         position += unsigned(state.window - window, 16)
         window_index += 1

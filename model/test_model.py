@@ -281,22 +281,99 @@ def test_saturation():
           f"rotated up to {rotation_max}, average up to {average_max}")
 
 
+# -----------------------------------------------------------------------------
+# Revision B
+# -----------------------------------------------------------------------------
+
+def test_template_rounding():
+    # every inverse FFT output up to the bound of 19,778, against floor(z / 16) and floor(z / 16 + 1/2)
+    values = range(-19778, 19779)
+    truncated = dcc_model.template_write([(value, 0) for value in values], False)[0::2]
+    rounded = dcc_model.template_write([(value, 0) for value in values], True)[0::2]
+    check("revision A truncates", truncated == [value // 16 for value in values])
+    check("revision B rounds half up", rounded == [(value + 8) // 16 for value in values])
+    check("revision B template fits 12 bits", min(rounded) >= -1237 and max(rounded) <= 1237,
+          f"{min(rounded)} to {max(rounded)}")
+    halves = dcc_model.template_write([(8, -8), (24, -24), (-19778, 19778)], True)
+    check("half-way values of both signs", halves == [1, 0, 2, -1, -1236, 1236], f"{halves}")
+
+
+def test_lost_lock_bit():
+    # cycle by cycle: the core takes the STATUS write in cycle 10, so the clear is high in cycle 11
+    def run(pulses, clear_cycle=11):
+        bit = False
+        history = []
+        for cycle in range(20):
+            bit = dcc_model.lost_lock_next(bit, cycle in pulses, cycle == clear_cycle)
+            history.append(bit)
+        return history
+
+    check("lost lock stays set", run({3}, clear_cycle=None)[3:] == [True] * 17)
+    check("lost lock set up to the take is cleared", run({3})[11:] == [False] * 9 and run({10})[11:] == [False] * 9)
+    check("lost lock set in the cycle of the clear wins", run({11})[11:] == [True] * 9)
+    check("lost lock set after the clear", run({3, 12})[10:13] == [True, False, True])
+
+
+def test_revisions():
+    try:
+        dcc_model.run_bursts(scenarios.delay().configuration, scenarios.delay().samples, revision="C")
+        refused = False
+    except ValueError:
+        refused = True
+    check("unknown revision refused", refused)
+
+    scenario = generate.lag_edges()
+    first, _ = dcc_model.run_bursts(scenario.configuration, scenario.samples)
+    second, _ = dcc_model.run_bursts(scenario.configuration, scenario.samples, revision="B")
+    check("revision A reads lost lock as 0", not any(burst.status_lost_lock for burst in first))
+    pulses = [burst.peak in (0, 23) and not burst.first for burst in second]
+    sticky = list(itertools.accumulate(pulses, lambda bit, pulse: bit or pulse))
+    check("revision B lost lock follows the peaks", [burst.status_lost_lock for burst in second] == sticky
+          and sticky[-1], " ".join(str(burst.peak) for burst in second))
+
+    scenario = generate.lost_lock()
+    bursts, _ = dcc_model.run_bursts(scenario.configuration, scenario.samples, revision="B")
+    peaks = [burst.peak for burst in bursts[1:]]
+    check("lost lock run peaks", peaks[0] == 23 and peaks[3] == 0
+          and all(0 < peak < 23 for index, peak in enumerate(peaks) if index not in (0, 3)), f"{peaks}")
+    check("lost lock run stays set", [burst.status_lost_lock for burst in bursts] == [False] + [True] * 5)
+
+    scenario = generate.rounding()
+    first, _ = dcc_model.run_bursts(scenario.configuration, scenario.samples)
+    second, _ = dcc_model.run_bursts(scenario.configuration, scenario.samples, revision="B")
+    differing = sum(one.estimate != other.estimate for one, other in zip(first, second))
+    check("rounding run tells the revisions apart", differing >= 2, f"{differing} of {len(second)} estimates")
+    values = [part for burst in second for point in burst.template_points for part in point]
+    check("rounding run has half-way values of both signs",
+          any(value > 0 and value & 15 == 8 for value in values) and any(value < 0 and value & 15 == 8
+                                                                         for value in values))
+    template = [dcc_model.wrap(word >> shift, 16) for burst in second for word in burst.template for shift in (0, 16)]
+    check("rounding run template near 1,000 both ways", min(template) < -900 and max(template) > 900,
+          f"{min(template)} to {max(template)}")
+    check("revision A template unchanged by the switch",
+          [burst.template for burst in first] == [burst.template for burst in
+                                                  dcc_model.run_bursts(scenario.configuration, scenario.samples,
+                                                                       revision="A")[0]])
+
+
 def test_vectors():
     root = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    jobs = [(build, "A", build.__name__) for build in generate.RUNS]
+    jobs += [(build, "B", generate.REVISION_B_PREFIX + build.__name__) for build in generate.REVISION_B_RUNS]
     with tempfile.TemporaryDirectory() as folder:
-        for build in scenarios.ALL:
-            scenario = build()
-            generate.generate(scenario, folder)
-            for name in sorted(os.listdir(os.path.join(folder, scenario.name))):
-                fresh = open(os.path.join(folder, scenario.name, name)).read()
-                path = os.path.join(root, scenario.name, name)
+        for build, revision, run in jobs:
+            generate.generate(build(), folder, revision)
+            for name in sorted(os.listdir(os.path.join(folder, run))):
+                fresh = open(os.path.join(folder, run, name)).read()
+                path = os.path.join(root, run, name)
                 stored = open(path).read() if os.path.exists(path) else None
-                check(f"vectors {scenario.name}/{name} up to date", fresh == stored)
+                check(f"vectors {run}/{name} up to date", fresh == stored)
 
 
 def main():
     for test in (test_table, test_fft, test_split, test_rotation, test_cordic, test_peak_fit,
-                 test_workload, test_bfp, test_delay, test_skip, test_saturation, test_vectors):
+                 test_workload, test_bfp, test_delay, test_skip, test_saturation, test_template_rounding,
+                 test_lost_lock_bit, test_revisions, test_vectors):
         test()
     print(f"{len(failures)} failed" if failures else "all passed")
     return 1 if failures else 0
