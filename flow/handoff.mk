@@ -175,10 +175,12 @@ $(HANDOFF_WORK)/check.log: $(HANDOFF_VIEWS) $(DCC_ROOT)/scripts/handoff_check.py
 	mv $@.partial $@
 
 # The manifest ties the views to the layout and to the commit they were
-# written at.
+# written at, and says when the files that they are made from differ from it.
+HANDOFF_SOURCES = constraints flow/config.mk flow/handoff.mk flow/handoff.tcl flow/handoff_clocks.tcl \
+                  scripts/handoff_sdc.py scripts/handoff_clocks.py scripts/handoff_pins.py scripts/handoff_spares.py
 $(HANDOFF_OUT)/MANIFEST: $(HANDOFF_WORK)/check.log $(if $(filter b,$(HANDOFF_REVISION)),handoff-eco)
 	{ echo "revision   $(HANDOFF_REVISION)"; \
-	  echo "commit     $$(cd $(DCC_ROOT) && git rev-parse --short HEAD)$$(cd $(DCC_ROOT) && git diff --quiet HEAD -- flow constraints scripts || echo ' (with local changes)')"; \
+	  echo "commit     $$(cd $(DCC_ROOT) && git rev-parse --short HEAD)$$(cd $(DCC_ROOT) && git diff --quiet HEAD -- $(HANDOFF_SOURCES) || echo ' (with local changes)')"; \
 	  echo "layout     $$(sha256sum $(HANDOFF_DEF))"; \
 	  echo "           $$(sha256sum $(HANDOFF_GDS))"; \
 	  echo; cd $(HANDOFF_OUT) && find . -type f ! -name MANIFEST | sort | xargs sha256sum; } > $@
