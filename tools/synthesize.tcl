@@ -66,6 +66,16 @@ lassign [read_file_list [setting SYNTH_FILE_LIST]] sources options
 read_rtl -top $top {*}$options {*}$sources
 link_design $top
 
+# Registers that nothing reads are dropped even under the keep policy. Those
+# named here stay, with the logic before them, for a later metal-only change.
+foreach name [setting SYNTH_KEEP_REGISTERS] {
+    set cells [get_cells "$name\$*"]
+    if {[llength $cells] != 1} {
+        error "synthesize.tcl: $name names [llength $cells] registers, expected one"
+    }
+    set_dont_touch $cells
+}
+
 # An instantiated clock gate whose enable is constant would otherwise be
 # removed and its clock left ungated.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]

@@ -10,8 +10,8 @@ DCC_THREADS ?= 4
 # -----------------------------------------------------------------------------
 
 # The script reads its inputs from the environment: SYNTH_TOP, SYNTH_FILE_LIST,
-# SYNTH_LIBS, SYNTH_TECH_LEF, SYNTH_DONT_USE, SYNTH_SDC, SYNTH_THREADS,
-# SYNTH_NETLIST and SYNTH_REPORTS.
+# SYNTH_LIBS, SYNTH_TECH_LEF, SYNTH_DONT_USE, SYNTH_KEEP_REGISTERS, SYNTH_SDC,
+# SYNTH_THREADS, SYNTH_NETLIST and SYNTH_REPORTS.
 SYNTHESIS_EXE   ?= gatesyn
 SYNTHESIZE       = $(SYNTHESIS_EXE) $(DCC_TOOLS)/synthesize.tcl
 
