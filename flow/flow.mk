@@ -69,8 +69,13 @@ TECH_LEF       = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 SYNTH_SOURCES  = $(shell sed -e 's://.*::' -e 's:\#.*::' $(DCC_FILE_LIST) 2>/dev/null | tr ' ' '\n' | grep -v '^[+-]')
 SYNTH_DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
+# Revision B wires the correlator's lost-lock pulse and the STATUS clear
+# strobe to a spare set. Nothing reads them in revision A, so synthesis is
+# told to keep both registers.
+SYNTH_KEEP_REGISTERS = u_correlator.lost_lock u_registers.status_clear
+
 $(eval $(call stage_stamp,synth,$(DCC_FILE_LIST) $(SYNTH_SOURCES) $(VIEW_LIBS) \
-    $(wildcard $(DCC_ROOT)/constraints/*.sdc) $(DCC_TOOLS)/synthesize.tcl,,$(SYNTH_DONT_USE)))
+    $(wildcard $(DCC_ROOT)/constraints/*.sdc) $(DCC_TOOLS)/synthesize.tcl,,$(SYNTH_DONT_USE) $(SYNTH_KEEP_REGISTERS)))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
@@ -79,6 +84,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	SYNTH_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(VIEW_LIBS)" \
 	SYNTH_TECH_LEF=$(TECH_LEF) \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_KEEP_REGISTERS="$(SYNTH_KEEP_REGISTERS)" \
 	SYNTH_SDC=constraints/dcc_func.sdc \
 	SYNTH_THREADS=$(DCC_THREADS) \
 	SYNTH_NETLIST=$@.partial \
