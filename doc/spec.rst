@@ -644,6 +644,18 @@ An aligned bin v stays under 2^29 in magnitude, so the average cannot clip.
 samples. The saturation logic is kept as a backstop against a fault in the
 block-maximum path, and its set path cannot be reached from the ports.
 
+This backstop is a weakness of the design. With the block shift s of a pass
+taken from its block maximum M, M stays within 2^(12+s), and every output
+component of the split and the inverse split before the shift stays within
+4M + 1. After the shift that is at most 2^14 + 1, half of the clipping
+level, for any samples, table and configuration. The butterfly output stays
+within 3M, or 0.75 of full range. The clipping branches, their constants
+(16'h8000 and 16'h7FFF) and their share of ``STATUS.saturated`` can
+therefore never act, and no test can find a fault in them. A mutant there
+survives for that reason. The logic is left in revisions A and B,
+whose RTL is frozen, and any later revision that removes it cites this
+paragraph.
+
 9 Burst schedule
 ================
 
