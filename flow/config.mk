@@ -79,6 +79,11 @@ export TAPCELL_TCL            = $(DCC_ROOT)/flow/tapcell.tcl
 # -----------------------------------------------------------------------------
 
 export PDN_TCL                = $(DCC_ROOT)/flow/pdn.tcl
+
+# Every met4 stripe lands a via stack on each row's rails, which blocks met2
+# and met3 tracks beside it. The static drop was 0.23% at 36 um, against the
+# specification's 2%, so the stripes stand twice as far apart.
+export DCC_STRIPE_PITCH       = 72 88
 export POST_PDN_TCL           = $(DCC_ROOT)/flow/pdn_bars.tcl
 export PWR_NETS_VOLTAGES      = VPWR 1.8
 export GND_NETS_VOLTAGES      = VGND 0.0
@@ -153,6 +158,7 @@ export MAX_ROUTING_LAYER      = met4
 # -----------------------------------------------------------------------------
 
 export DCC_LAYER_ADJUSTMENTS  = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+export DCC_LONG_NET           = 150
 
 # Antennas are repaired in after_global_route.tcl with a 30% ratio margin,
 # in place of the flow's own call.

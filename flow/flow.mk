@@ -173,7 +173,8 @@ $(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 # Routing
 # -----------------------------------------------------------------------------
 
-GLOBAL_ROUTE_SCRIPTS = $(addprefix $(DCC_ROOT)/flow/, padding.tcl before_global_route.tcl after_global_route.tcl)
+GLOBAL_ROUTE_SCRIPTS = $(addprefix $(DCC_ROOT)/flow/, padding.tcl before_global_route.tcl after_global_route.tcl) \
+                       $(DCC_TOOLS)/routing.tcl
 
 $(eval $(call stage_stamp,global_route,$(ORFS_RESULTS)/4_cts.odb $(GLOBAL_ROUTE_SCRIPTS),Routing layers|Global route))
 

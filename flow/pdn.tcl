@@ -28,13 +28,14 @@ set_voltage_domain -name CORE -power VPWR -ground VGND
 # met4 stripes
 # -----------------------------------------------------------------------------
 
-# Pairs of 1.2 um stripes about every 40 um. The rows in the outer strips are
-# only 30 um long, and a rail that meets no stripe of its own net would be
-# left open, so pitch and offset are searched for the widest margin at which
-# every run of rows holds both nets.
+# Pairs of 1.2 um stripes at a pitch within DCC_STRIPE_PITCH. The rows in the
+# outer strips are only 30 um long, and a rail that meets no stripe of its
+# own net would be left open, so pitch and offset are searched for the widest
+# margin at which every run of rows holds both nets.
 set stripe_width 1.20
 set stripe_pair  10.0
 set edge_margin  2.0
+lassign $::env(DCC_STRIPE_PITCH) pitch_low pitch_high
 
 set spans {}
 foreach row [$block getRows] {
@@ -43,7 +44,7 @@ foreach row [$block getRows] {
 }
 
 set best_margin -1
-for {set tenths 360} {$tenths <= 440} {incr tenths} {
+for {set tenths [expr {round($pitch_low * 10)}]} {$tenths <= round($pitch_high * 10)} {incr tenths} {
     set pitch [expr {$tenths / 10.0}]
     for {set step 0} {$step < $tenths * 2} {incr step} {
         set offset [expr {$step * 0.05}]
