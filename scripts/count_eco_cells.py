@@ -34,17 +34,17 @@ def load(def_file, lefs):
 
 
 def connections(block):
-    """Signal pins by net, and the cells that drive each net."""
+    """Signal pins by net, and the output pins on each net."""
     nets, drivers = {}, {}
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             continue
         pins = set()
         for iterm in net.getITerms():
-            cell = iterm.getInst().getName()
-            pins.add((cell, iterm.getMTerm().getName()))
+            pin = (iterm.getInst().getName(), iterm.getMTerm().getName())
+            pins.add(pin)
             if iterm.isOutputSignal():
-                drivers.setdefault(net.getName(), set()).add(cell)
+                drivers.setdefault(net.getName(), set()).add(pin)
         for bterm in net.getBTerms():
             pins.add(("PIN", bterm.getName()))
         nets[net.getName()] = pins
@@ -62,6 +62,20 @@ def main():
 
     nets_a, drivers_a = connections(load(args.revision_a, args.lef))
     nets_b, drivers_b = connections(load(args.revision_b, args.lef))
+
+    # A net of B that A lacks, whose driver drove a net that B lacks, is
+    # that net renamed, and goes by its name in A.
+    driven_a = {pin: net for net, pins in drivers_a.items() for pin in pins}
+    renamed = {}
+    for net, pins in drivers_b.items():
+        if net in nets_a:
+            continue
+        for pin in pins:
+            before = driven_a.get(pin)
+            if before is not None and before not in nets_b:
+                renamed[net] = before
+    nets_b = {renamed.get(net, net): pins for net, pins in nets_b.items()}
+    drivers_b = {renamed.get(net, net): pins for net, pins in drivers_b.items()}
 
     # Net of every pin in each revision
     pin_net_a = {pin: net for net, pins in nets_a.items() for pin in pins}
@@ -98,7 +112,7 @@ def main():
     changed_nets = [net for net in set(nets_a) | set(nets_b) if nets_a.get(net) != nets_b.get(net)]
     for net in changed_nets:
         root(("net", net))
-        for cell in drivers_a.get(net, set()) | drivers_b.get(net, set()):
+        for cell, _ in drivers_a.get(net, set()) | drivers_b.get(net, set()):
             cells.add(cell)
             join(("cell", cell), ("net", net))
 
@@ -113,6 +127,8 @@ def main():
     print(f"A: {args.revision_a}")
     print(f"B: {args.revision_b}")
     print(f"Nets whose pins changed: {len(changed_nets)}")
+    for net in sorted(renamed):
+        print(f"Net {renamed[net]} is named {net} in B")
     print(f"{'Change':<8} {'Cells':>5}  Cells used or rewired")
     over = []
     for number, members in enumerate(changes, 1):

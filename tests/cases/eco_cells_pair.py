@@ -44,9 +44,9 @@ def main():
           {"spare_low": spare, "data_in": [("PIN", "data_in")], "data_out": [("PIN", "data_out")]})
 
     # Revision B puts two inverters between the ports, a change of three cells
-    # with the tie, and must pass.
+    # with the tie, and must pass. Its tie net is renamed, which moves no pin.
     write(os.path.join(folder, "revision_b.def"),
-          {"spare_low": [pin for pin in spare if pin[0] not in ("spare_inv_0", "spare_inv_1")],
+          {"spare_tie_low": [pin for pin in spare if pin[0] not in ("spare_inv_0", "spare_inv_1")],
            "data_in": [("PIN", "data_in"), ("spare_inv_0", "A")],
            "eco_0": [("spare_inv_0", "Y"), ("spare_inv_1", "A")],
            "data_out": [("spare_inv_1", "Y"), ("PIN", "data_out")]})
