@@ -11,14 +11,17 @@ REVB_STREAM_TECH    ?= $(STREAM_TECH)
 REVB_FINAL_DIR      ?= $(DCC_ROOT)/build/dcc_b/final
 REVB_RESULTS         = $(REVB_LAYOUT_WORK)/results/sky130hd/dcc/revb
 
-# The registers that change 2 reads, as the RTL names them.
+# The registers that change 2 reads, and the one that it builds, as the RTL
+# of revision B names them.
 REVB_PULSE_REGISTER ?= u_correlator.lost_lock
 REVB_CLEAR_REGISTER ?= u_registers.status_clear
+REVB_BIT_REGISTER   ?= status_lost_lock
 
 REVB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(DCC_ROOT)/flow/config.mk WORK_HOME=$(REVB_LAYOUT_WORK) DCC_BUILD=$(REVB_LAYOUT_WORK) \
             FLOW_VARIANT=revb OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(DCC_THREADS) \
-            DCC_PULSE_REGISTER=$(REVB_PULSE_REGISTER) DCC_CLEAR_REGISTER=$(REVB_CLEAR_REGISTER)
+            DCC_PULSE_REGISTER=$(REVB_PULSE_REGISTER) DCC_CLEAR_REGISTER=$(REVB_CLEAR_REGISTER) \
+            DCC_BIT_REGISTER=$(REVB_BIT_REGISTER)
 
 # -----------------------------------------------------------------------------
 # Layout

@@ -189,9 +189,17 @@ set flop [dict get $spare flop]
 set mux  [dict get $spare mux2]
 set nor  [dict get $spare nor2]
 set inv  [dict get $spare inv]
-set bit  [[$flop findITerm Q] getNet]
+# The flop's output net takes the name of the RTL register that it
+# implements, so that equivalence pairs the two.
+set bit [[$flop findITerm Q] getNet]
 if {$bit eq "NULL"} {
-    set bit [new_net lost_lock]
+    set bit [new_net $::env(DCC_BIT_REGISTER)]
+} else {
+    if {[$block findNet $::env(DCC_BIT_REGISTER)] ne "NULL"} {
+        utl::error FLW 962 "Net $::env(DCC_BIT_REGISTER) exists already."
+    }
+    puts [format "%-9s %-26s %-30s -> %s" lost_lock "[$flop getName]/Q" [$bit getName] $::env(DCC_BIT_REGISTER)]
+    $bit rename $::env(DCC_BIT_REGISTER)
 }
 
 # next = pulse or (bit and not clear): the multiplexer holds the bit or,
