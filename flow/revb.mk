@@ -63,9 +63,10 @@ revb-layout: $(REVB_FINAL_DIR)/dcc.def $(REVB_FINAL_DIR)/dcc.gds
 # Own checks
 # -----------------------------------------------------------------------------
 
-# Revision A's checks on revision B's DEF, netlist and patched RTL, then the base
-# layer XOR and the count of cells that each change uses. The clock check
-# reads the parasitics extracted by the respin script, before metal fill.
+# Revision A's checks on revision B's DEF, netlist and patched RTL, then the
+# base-layer XOR and the count of cells that each change uses. The clock
+# check reads the parasitics extracted by the respin script, before metal
+# fill.
 REVB_CHECKS_WORK    ?= $(DCC_ROOT)/build/checks_b
 REVB_GDS_A          ?= $(FINAL_DIR)/dcc.gds
 REVB_DEF_A          ?= $(FINAL_DIR)/dcc.def
@@ -98,6 +99,6 @@ REVB_SIGNOFF_ARGS   ?=
 revb-signoff: revb-layout
 	@status=0; \
 	$(MAKE) --no-print-directory revb-design revb-synth || status=1; \
-	$(SIGNOFF) run $(REVB_SIGNOFF_CONFIG) $(REVB_SIGNOFF_ARGS) --out $(REVB_SIGNOFF_DIR) || status=1; \
+	$(SIGNOFF) run $(REVB_SIGNOFF_CONFIG) -j $(DCC_THREADS) $(REVB_SIGNOFF_ARGS) --out $(REVB_SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory revb-own-checks || status=1; \
 	exit $$status
