@@ -51,8 +51,9 @@ Target                         Result
                                rule and settings on the patched file list
 ``revb-equivalence``           proof that ``synth/dcc.v`` equals the patched
                                RTL
-``revb-equivalence-selftest``  proof that ``synth/dcc.v`` differs from
-                               revision A's RTL
+``revb-equivalence-selftest``  the same proof on ``synth/dcc.v`` with the
+                               outputs of ``u_round_tie`` swapped, which must
+                               not pass
 =============================  ==============================================
 
 The RTL patches are applied first and the testbench patches after them,
@@ -63,3 +64,21 @@ again only when the content of an input changes. The paths in the copy's
 ``design.json`` and ``rtl/files.f`` are moved under ``build/revb/`` after
 patching, so that a patch is written against the files as they lie in the
 project.
+
+3 Known issue
+=============
+
+The change to the lost-lock bit relies on two registers that revision A's
+RTL holds but whose outputs have no load there: the correlator's
+``lost_lock`` and the ``status_clear`` strobe of ``dcc_registers``.
+Revision A's synthesis removes both, and they are missing from its
+synthesized netlist and from its routed layout. Revision B's synthesis
+keeps them, because the new flop loads them. A respin on revision A's
+routed database therefore finds neither net. Within the correlator the
+pulse equals ``done & fit_edge``, two registers that the layout does keep,
+but the strobe has no register to stand in for it.
+
+On the wrong netlist of ``revb-equivalence-selftest``, equivalence gives
+no answer within its budget rather than a difference. The self-test
+therefore shows that the proof does not pass a netlist without rounding,
+but not that it finds the difference.

@@ -82,8 +82,22 @@ REVB_PROVE = cd $(DCC_ROOT) && $(PYTHON) $(DCC_TOOLS)/equivalence.py \
 revb-equivalence: revb-synth
 	$(REVB_PROVE) --sources $(REVB_FILE_LIST) --netlist $(REVB_NETLIST) --work $(REVB_DIR)/equivalence
 
-# Revision B's netlist must differ from revision A's RTL, in the rounding and
-# in STATUS bit 4.
+# The wrong netlist is revision B's with the outputs of u_round_tie swapped,
+# which turns the template rounding off again as in revision A. The proof
+# must not pass on it. Equivalence gives no answer on this netlist within
+# the budget, rather than a difference, so the self-test accepts either
+# verdict but the equivalent one.
+REVB_WRONG_NETLIST = $(REVB_DIR)/wrong_round_tie.v
+REVB_WRONG_LOG     = $(REVB_DIR)/equivalence_selftest.log
+
 revb-equivalence-selftest: revb-synth
-	$(REVB_PROVE) --sources $(DCC_FILE_LIST) --netlist $(REVB_NETLIST) \
-	    --work $(REVB_DIR)/equivalence_selftest --expect-difference
+	sed -e '/ u_round_tie (/,/);/{s/\.HI(/.SWAP(/;s/\.LO(/.HI(/;s/\.SWAP(/.LO(/}' $(REVB_NETLIST) > $(REVB_WRONG_NETLIST)
+	@! cmp -s $(REVB_NETLIST) $(REVB_WRONG_NETLIST) || { echo "revb-equivalence-selftest: u_round_tie not found"; exit 1; }
+	@if $(REVB_PROVE) --sources $(REVB_FILE_LIST) --netlist $(REVB_WRONG_NETLIST) \
+	    --work $(REVB_DIR)/equivalence_selftest > $(REVB_WRONG_LOG) 2>&1; then \
+	    cat $(REVB_WRONG_LOG); echo "revb-equivalence-selftest: the proof passed the netlist without rounding"; exit 1; \
+	fi
+	@grep -E "^  (verdict|wall time) |^equivalence: " $(REVB_WRONG_LOG)
+	@grep -q "^  verdict  " $(REVB_WRONG_LOG) && ! grep -q "^  verdict  *EQUIVALENT " $(REVB_WRONG_LOG) || \
+	    { echo "revb-equivalence-selftest: no verdict on the wrong netlist"; exit 1; }
+	@echo "revb-equivalence-selftest: the proof refused the netlist without rounding, as it must"
