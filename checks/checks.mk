@@ -80,8 +80,12 @@ check-utilization-selftest:
 
 SPARES_DEF ?= $(CHECK_DEF)
 
+# A metal-only respin may take SPARES_USED sets off their ties.
+SPARES_USED ?= 0
+
 check-spares: $(CHECKS_LEFS)
-	$(CHECKS_PYTHON) $(DCC_ROOT)/scripts/check_spares.py --def $(SPARES_DEF) --lef $(CHECKS_LEFS)
+	$(CHECKS_PYTHON) $(DCC_ROOT)/scripts/check_spares.py --def $(SPARES_DEF) --lef $(CHECKS_LEFS) \
+	    --used $(SPARES_USED)
 
 check-spares-selftest:
 	$(call expect_failure,check_spares,$(CHECKS_PYTHON) $(DCC_ROOT)/scripts/check_spares.py \

@@ -72,7 +72,7 @@ REVB_GDS_A          ?= $(FINAL_DIR)/dcc.gds
 REVB_DEF_A          ?= $(FINAL_DIR)/dcc.def
 
 REVB_OWN_CHECK_ARGS  = CHECKS_WORK=$(REVB_CHECKS_WORK) \
-                       UTILIZATION_DEF=$(REVB_FINAL_DIR)/dcc.def SPARES_DEF=$(REVB_FINAL_DIR)/dcc.def \
+                       UTILIZATION_DEF=$(REVB_FINAL_DIR)/dcc.def SPARES_DEF=$(REVB_FINAL_DIR)/dcc.def SPARES_USED=1 \
                        SCAN_DEF=$(REVB_FINAL_DIR)/dcc.def SKEW_DEF=$(REVB_FINAL_DIR)/dcc.def \
                        SKEW_SPEF_SLOW=$(REVB_RESULTS)/5_5_revision_b_slow.spef \
                        SKEW_SPEF_FAST=$(REVB_RESULTS)/5_5_revision_b_fast.spef \

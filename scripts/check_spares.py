@@ -89,6 +89,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="*", default=[])
+    parser.add_argument("--used", type=int, default=0,
+                        help="sets that a metal-only respin may have taken off their ties")
     args = parser.parse_args()
 
     block = load(args.def_file, args.lef)
@@ -120,7 +122,8 @@ def main():
 
     # Connections
     floating, untied, unclocked = [], [], []
-    for members in sets.values():
+    used = set()
+    for index, members in sets.items():
         for kind, pins in TIED_INPUTS.items():
             if kind not in members:
                 continue
@@ -132,6 +135,7 @@ def main():
                     floating.append(name)
                 elif driver is None or not TIE_CELL.match(driver.getInst().getMaster().getName()):
                     untied.append(name)
+                    used.add(index)
         flop = members.get("flop")
         if flop is None:
             continue
@@ -140,6 +144,9 @@ def main():
         for pin in ("SCD", "SCE", "RESET_B"):
             if not driven(flop.findITerm(pin).getNet()):
                 floating.append(f"{flop.getName()}/{pin}")
+    # A respin takes whole sets off their ties. Up to --used sets may be so.
+    if len(used) <= args.used:
+        untied = []
     for label, names in (("floating input", floating), ("input not on a tie cell", untied),
                          ("flop off core_clk", unclocked)):
         if names:
@@ -147,11 +154,13 @@ def main():
 
     # Set centres and spread
     centres, spread = [], 0.0
-    for members in complete.values():
+    centres_by_set = {}
+    for index, members in complete.items():
         boxes = [members[kind].getBBox() for kind in FUNCTIONS]
         x0, y0 = min(b.xMin() for b in boxes), min(b.yMin() for b in boxes)
         x1, y1 = max(b.xMax() for b in boxes), max(b.yMax() for b in boxes)
         centres.append(((x0 + x1) / 2 / dbu, (y0 + y1) / 2 / dbu))
+        centres_by_set[index] = centres[-1]
         spread = max(spread, max(x1 - x0, y1 - y0) / dbu)
     if not centres:
         fail("no complete spare set")
@@ -197,7 +206,12 @@ def main():
     print(f"{'farthest site from a set (um)':<34} {worst:>12.1f}  {REACH_UM:g}")
     print(f"{'largest set extent (um)':<34} {spread:>12.1f}")
     print(f"{'floating spare inputs':<34} {len(floating):>12}  0")
-    print(f"{'spare inputs not on a tie cell':<34} {len(untied):>12}  0")
+    print(f"{'sets taken by a respin':<34} {len(used):>12}  {args.used}")
+    print(f"{'spare inputs not on a tie cell':<34} {len(untied):>12}  0 outside those sets")
+    for index in sorted(used):
+        centre = centres_by_set.get(index)
+        where = f" at ({centre[0]:.1f}, {centre[1]:.1f}) um" if centre else ""
+        print(f"set taken by a respin: {index}{where}")
     print(f"{'spare flops off core_clk':<34} {len(unclocked):>12}  0")
     for fault in faults:
         print(f"miss: {fault}")
