@@ -438,8 +438,8 @@ and ``lost_lock`` in section 16.3. The sticky bits are set as follows:
 - ``overrun`` by a packet dropped because the handshake was busy.
 
 A write to ``STATUS`` clears ``table_error`` and ``saturated`` in the core
-cycle in which the core takes the write. A write to ``RING_STATUS`` clears its sticky bits at
-the ring edge given in section 5.3. An event in that cycle, or later, sets
+cycle in which the core takes the write. A write to ``RING_STATUS`` clears
+its sticky bits at the ring edge given in section 5.3. An event in that cycle, or later, sets
 the bit again. A write to a counter clears it in the core cycle after the
 core takes the write. Events up to and including the cycle of the take are
 cleared, and an event in the cycle of the clear or later is counted.
@@ -448,14 +448,20 @@ cleared, and an event in the cycle of the clear or later is counted.
 It is set by the fit of a burst whose correlation peak lies at either end of
 the lag search span (p = 0 or p = 23, Wenatchee-DCC Specification, section
 4.2), and stays set through later bursts whose peak lies inside the span.
-The bit is set before that burst's ``est_valid`` pulse, so a read of
-``STATUS`` that the core takes in the cycle of that pulse or later returns 1.
-A write to ``STATUS`` clears it in the core cycle after the core takes the
-write, as for the counters. A fit that sets it in the cycle of the clear or
-later wins, so the bit reads 1, and one that set it up to the cycle of the
-take is cleared. The bit resets to 0 with the core reset, and a read taken
-in the first cycle after the core reset ends returns 0. The ring reset
-alone does not change it.
+The fit ends 443 core cycles before that burst's ``est_valid`` pulse
+(Wenatchee-DCC Specification, section 9.2), and the bit is set in the core
+cycle after the fit ends. A read of ``STATUS`` sees the bit as it stood at
+the start of the cycle in which the core takes the read, so a read taken in
+the cycle of the ``est_valid`` pulse or later returns 1.
+
+A write to ``STATUS`` clears the bit in the core cycle after the core takes
+the write, as for the counters. A fit that sets it in the cycle of the clear
+or later wins, so the bit reads 1, and one that set it up to the cycle of
+the take is cleared. Only the core reset and a write to ``STATUS`` clear the
+bit. A disable, an enable, a skipped window and the first burst after an
+enable leave it as it is. The bit resets to 0 with the core reset, so the
+first read that the core takes after the core reset returns 0. The ring
+reset alone does not change it.
 
 ``TABLE_DATA`` is accessed through ``TABLE_INDEX``. A write stores the data
 in table word ``TABLE_INDEX``, and a read returns that word. Each access
@@ -530,7 +536,8 @@ listed below. Where the order is free, the table says so.
        value. A write after a read leaves the read value as it was.
    * - Write to ``STATUS`` or ``RING_STATUS`` in the cycle in which a sticky
        bit is set
-     - The set wins, and the bit reads 1 (section 6).
+     - The set wins, and the bit reads 1 (section 6). ``STATUS.lost_lock``
+       is cleared one cycle after the take, and a set in that cycle wins.
    * - Clearing write to a counter in the cycle of an event
      - The clear is applied first and the event is then counted (section
        6). ``RECURSION_CYCLES`` then holds the recursion that ended in that
