@@ -29,6 +29,18 @@ BASE_LAYERS = [
 ]
 TILE_UM = 200.0
 
+# Layers that a metal-only respin may change: mcon, the metals and vias with
+# their pin and label purposes, and the metal fill. Every other layer in
+# either file is compared as well, identification, text and the macros'
+# own mask layers included.
+METAL_LAYERS = {68, 69, 70, 71, 72}
+MCON = (67, 44)
+FILL = {(36, 28), (41, 28), (34, 28), (51, 28), (59, 28)}
+
+
+def may_change(number, datatype):
+    return number in METAL_LAYERS or (number, datatype) == MCON or (number, datatype) in FILL
+
 
 def fail(reason):
     print(f"check_base_layers: FAIL ({reason})")
@@ -77,8 +89,20 @@ def main():
     print(f"B: {args.revision_b} ({top_b.name})")
     print(f"{'Layer':<8} {'GDS':>7} {'In A':>5} {'In B':>5} {'XOR polygons':>13} {'XOR area (um2)':>15}")
 
+    # The base layers by name, then every other layer found below mcon
+    names = {(number, datatype): name for name, number, datatype in BASE_LAYERS}
+    found = set()
+    for layout in (layout_a, layout_b):
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            found.add((info.layer, info.datatype))
+    compared = [(name, number, datatype) for name, number, datatype in BASE_LAYERS]
+    compared += [(f"{number}/{datatype}", number, datatype) for number, datatype in sorted(found)
+                 if (number, datatype) not in names and not may_change(number, datatype)]
+    skipped = sorted(key for key in found if may_change(*key))
+
     total, drawn = 0, 0
-    for name, number, datatype in BASE_LAYERS:
+    for name, number, datatype in compared:
         info = db.LayerInfo(number, datatype)
         layer_a = layout_a.layer(info)
         layer_b = layout_b.layer(info)
@@ -95,6 +119,7 @@ def main():
             box = polygon.bbox().to_dtype(layout_a.dbu)
             print(f"         at ({box.left:.3f}, {box.bottom:.3f}) to ({box.right:.3f}, {box.top:.3f}) um")
 
+    print(f"not compared, metal, via and fill: {' '.join(f'{n}/{d}' for n, d in skipped)}")
     if not drawn:
         fail("revision A has no shape on any base layer")
     if total:
