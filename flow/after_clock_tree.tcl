@@ -55,6 +55,53 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
+# SRAM clock pins
+# -----------------------------------------------------------------------------
+
+# The builder hangs a port's read registers on leaf buffers under the port
+# buffer and leaves the clock pin on the port buffer itself, a level ahead.
+# On one placement a pin led its registers by 156 ps after routing. A pin
+# that leads by more than DCC_SRAM_LEAD ns gets a delay cell of its own, the
+# one of DCC_SRAM_DELAY_CELLS that brings it nearest to its registers.
+proc sram_offset {macro port registers} {
+    set pin [dcc_arrivals [dcc_macro_pins $macro clk$port] core_clk slow]
+    set mean [dcc_mean [dcc_arrivals $registers core_clk slow]]
+    return [expr {$pin - $mean}]
+}
+
+set db [ord::get_db]
+dict for {wrapper macro} [dcc_macro_rows] {
+    foreach port {0 1} {
+        set registers [dcc_read_registers $macro $port]
+        if {![llength $registers]} continue
+        set offset [sram_offset $macro $port $registers]
+        if {$offset >= -$::env(DCC_SRAM_LEAD)} continue
+
+        set box [[$macro findITerm clk$port] getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                           [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        set cells $::env(DCC_SRAM_DELAY_CELLS)
+        set delay [insert_buffer -net [[[$macro findITerm clk$port] getNet] getName] \
+            -load_pins [dcc_macro_pins $macro clk$port] -buffer_cell [lindex $cells 0] \
+            -location $location -buffer_name ${wrapper}_clk${port}_delay -net_name ${wrapper}_clk${port}_delayed]
+        set best ""
+        foreach cell $cells {
+            $delay swapMaster [$db findMaster $cell]
+            estimate_parasitics -placement
+            set result [sram_offset $macro $port $registers]
+            if {$best eq "" || abs($result) < abs([lindex $best 1])} {
+                set best [list $cell $result]
+            }
+        }
+        $delay swapMaster [$db findMaster [lindex $best 0]]
+        estimate_parasitics -placement
+        set_dont_touch [$delay getName]
+        puts [format "%s/clk%d led its registers by %.3f ns, %s before it leaves %+.3f ns." \
+            [$macro getName] $port [expr {-$offset}] [lindex $best 0] [lindex $best 1]]
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 

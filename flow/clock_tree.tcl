@@ -65,9 +65,14 @@ dict for {wrapper macro} [dcc_macro_rows] {
             set sum_y [expr {$sum_y + $y}]
         }
 
-        # Buffer at the centre of its loads
-        set count [llength $loads]
-        set location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+        # Buffer halfway between the clock pin and the centre of the
+        # registers, so that the pin's wire stays short and the pin leads.
+        # after_clock_tree.tcl gives a leading pin a delay cell.
+        set count [expr {[llength $loads] - 1}]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set location [list [expr {($pin_x + ($sum_x - $pin_x) / $count) / 2.0 / $dbu}] \
+                           [expr {($pin_y + ($sum_y - $pin_y) / $count) / 2.0 / $dbu}]]
         set buffer [insert_buffer -net [$net getName] -load_pins $loads -location $location \
             -buffer_cell $::env(DCC_SRAM_CLOCK_CELL) \
             -buffer_name ${wrapper}_clk${port}_buffer -net_name ${wrapper}_clk${port}]

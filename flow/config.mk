@@ -63,7 +63,11 @@ export DCC_MOUTH_DEPTH        = 40
 export DCC_TRACK_PITCH        = 6.9
 export DCC_TOP_OFFSET         = 0.8
 
+# Revision B rewires the RTL's tie cells and reads two registers that
+# nothing reads in this revision. keep_ties.tcl keeps all of them, and
+# respin_registers.tcl places the registers beside the STATUS read gate.
 export PRE_FLOORPLAN_TCL      = $(DCC_ROOT)/flow/keep_ties.tcl
+export DCC_RESPIN_REGISTERS   = u_correlator.lost_lock u_registers.status_clear
 
 # The flow's macro placer runs after macro_place.tcl. With no halo of its own
 # it leaves the fixed macros alone, and keepouts.tcl sets the halos after it.
@@ -143,6 +147,9 @@ export DCC_CLOCK_ROOT_CELL    = sky130_fd_sc_hd__clkbuf_16
 export DCC_CLOCK_SKEW         = 0.15
 export DCC_SRAM_CLOCK_CELL    = sky130_fd_sc_hd__buf_12
 export DCC_PORT_BUFFER_CELL   = sky130_fd_sc_hd__buf_4
+export DCC_SRAM_LEAD          = 0.1
+export DCC_SRAM_DELAY_CELLS   = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
+                                sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1
 
 # -----------------------------------------------------------------------------
 # Routing layers

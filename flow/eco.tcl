@@ -49,7 +49,7 @@ eco_figures before
 report_check_types -max_slew -max_capacitance -violators
 
 # -----------------------------------------------------------------------------
-# Snapshot
+# Repair rounds
 # -----------------------------------------------------------------------------
 
 # Each net is known by its pins, with their cells' masters and places, so
@@ -64,84 +64,82 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-set pins_before {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set pins_before [$net getName] [net_pins $net]
-}
+# One round: repair on the current parasitics, legalize the cells that it
+# added or resized, and reroute the nets whose pins changed.
+proc repair_round {label route_args} {
+    set block [ord::get_db_block]
+    set pins_before {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+    set masters_before {}
+    foreach inst [$block getInsts] {
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
 
-set masters_before {}
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+    global_route -start_incremental
 
-# -----------------------------------------------------------------------------
-# Repair
-# -----------------------------------------------------------------------------
+    # The repair leaves the nets of a port held by case analysis alone, but
+    # the slew limit holds on them too. scan_mode reaches every clock gate
+    # and reset bypass, so its hold is lifted for the repair alone.
+    unset_case_analysis [get_ports scan_mode]
+    eco_figures $label
+    repair_design -slew_margin $::env(DCC_ECO_SLEW_MARGIN) -cap_margin $::env(DCC_ECO_CAP_MARGIN)
+    set_case_analysis 0 [get_ports scan_mode]
 
-remove_fillers
-global_route -start_incremental
+    # Timing repair only where the extracted layout misses, so that a clean
+    # design keeps its wires.
+    set missed 0
+    foreach corner $::env(CORNERS) {
+        if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+            set missed 1
+        }
+    }
+    if {$missed} {
+        repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+    }
 
-# The repair leaves the nets of a port held by case analysis alone, but the
-# slew limit holds on them too. scan_mode reaches every clock gate and reset
-# bypass, so its hold is lifted for this repair alone.
-unset_case_analysis [get_ports scan_mode]
-eco_figures free
-repair_design -slew_margin $::env(DCC_ECO_SLEW_MARGIN) -cap_margin $::env(DCC_ECO_CAP_MARGIN)
-set_case_analysis 0 [get_ports scan_mode]
+    # Cells that the repair left as they were are locked, so that only new
+    # and resized cells move.
+    source $::env(DCC_ROOT)/flow/padding.tcl
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name]} continue
+        if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 
-# Timing repair only where the extracted layout misses, so that a clean
-# design keeps its wires.
-set missed 0
-foreach corner $::env(CORNERS) {
-    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
-        set missed 1
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+        incr changed
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO round $label, nets rerouted: $changed"
+
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+    detailed_route {*}$route_args
+
+    # Rerouted long nets can break the antenna rule again.
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        repair_antennas
+        detailed_route {*}$route_args
     }
 }
-if {$missed} {
-    repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
-}
-
-# -----------------------------------------------------------------------------
-# Legalization
-# -----------------------------------------------------------------------------
-
-# Cells that the repair left as they were are locked, so that only new and
-# resized cells move.
-source $::env(DCC_ROOT)/flow/padding.tcl
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name]} continue
-    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# -----------------------------------------------------------------------------
-# Routing
-# -----------------------------------------------------------------------------
-
-set changed 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
-    incr changed
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "ECO nets rerouted: $changed"
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
@@ -149,12 +147,55 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
 if {[info exists ::env(OR_SEED)]} {
     lappend route_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$route_args
 
-# Rerouted long nets can break the antenna rule again.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
+remove_fillers
+repair_round free $route_args
+
+# -----------------------------------------------------------------------------
+# Clock tree on extracted wires
+# -----------------------------------------------------------------------------
+
+# The tree is balanced on estimates, and routing spread core_clk by some
+# 200 ps. It is evened out on the extracted wires of the slow corner once
+# the repair has routed, and a second repair round mends what it moved. The
+# subtree under each SRAM port buffer is held as built, because the clock
+# pin must stay level with its read registers and the tree repair weighs
+# only registers.
+set held 0
+foreach buffer [$block getInsts] {
+    if {![string match u_*_ram_clk?_buffer* [$buffer getName]]} continue
+    set nets [list [[$buffer findITerm X] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set_dont_touch [get_nets [$net getName]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {__(clk)?(buf|inv)} [[$inst getMaster] getName]]} continue
+            set_dont_touch [get_cells [$inst getName]]
+            incr held
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+}
+utl::info FLW 950 "$held clock cells under the SRAM port buffers held for the tree repair."
+
+source $::env(DCC_TOOLS)/tree.tcl
+layout_even_tree $::env(DCC_CLOCK_SKEW) [dict get $::env(DCC_RCX_RULES) slow]
+extract_corners 5_4_eco_tree
+eco_figures tree
+
+# The tree repair can move hold and setup by tens of picoseconds.
+set missed 0
+foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+        set missed 1
+    }
+}
+if {$missed} {
+    repair_round second $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 

@@ -128,9 +128,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_SCRIPTS = $(addprefix $(DCC_ROOT)/flow/, keep_ties.tcl macros.tcl macro_place.tcl after_macro_place.tcl \
-                      keepouts.tcl pins.tcl tapcell.tcl pdn.tcl pdn_bars.tcl scan_replace.tcl)
+                      keepouts.tcl pins.tcl tapcell.tcl pdn.tcl pdn_bars.tcl pdn_thin.tcl scan_replace.tcl)
 PLACE_SCRIPTS     = $(addprefix $(DCC_ROOT)/flow/, macros.tcl strip_density.tcl global_place_done.tcl after_global_place.tcl \
-                      spares.tcl scan_stitch.tcl after_resize.tcl padding.tcl)
+                      respin_registers.tcl spares.tcl scan_stitch.tcl after_resize.tcl padding.tcl)
 CONSTRAINTS       = $(wildcard $(DCC_ROOT)/constraints/*.sdc)
 
 $(eval $(call stage_stamp,floorplan,$(SYNTH_NETLIST) $(FLOW_WORK)/outline.mk $(FLOORPLAN_SCRIPTS) \
@@ -188,7 +188,7 @@ $(ORFS_RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sum
 
 # The repair on extracted parasitics is a stage of its own, and its result
 # takes the place of the routed database that the finishing steps read.
-ECO_SCRIPTS = $(addprefix $(DCC_ROOT)/flow/, eco.tcl padding.tcl)
+ECO_SCRIPTS = $(addprefix $(DCC_ROOT)/flow/, eco.tcl padding.tcl) $(DCC_TOOLS)/tree.tcl
 
 $(eval $(call stage_stamp,eco,$(ORFS_RESULTS)/5_3_fillcell.odb $(ECO_SCRIPTS) $(CONSTRAINTS),ECO on the routed design))
 

@@ -68,6 +68,8 @@ dict for {key spans} $bars {
 
 utl::info FLW 924 "Laid [dict size $bars] straps over the south SRAM supply bars with $vias vias."
 
+source $::env(DCC_ROOT)/flow/pdn_thin.tcl
+
 # Every supply shape must be joined, the SRAM pins included.
 foreach name {VPWR VGND} {
     check_power_grid -net $name -floorplanning

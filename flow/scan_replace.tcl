@@ -27,6 +27,12 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$iterm isSpecial]} { dict set nets [[$iterm getMTerm] getName] $net }
     }
+    # A register that keep_ties.tcl held through the removal of dead logic
+    # is freed here, with its nets, since its scan chain gives it a load.
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        dict for {pin net} $nets { $net setDoNotTouch 0 }
+    }
     $inst rename "${inst_name}_plain"
     set scan [odb::dbInst_create $block $master $inst_name]
     odb::dbInst_destroy $inst
