@@ -238,3 +238,32 @@ check-eco-cells-selftest: $(ECO_PAIR)/revision_a.def $(ECO_PAIR)/revision_b.def 
 	$(CHECKS_PYTHON) $(DCC_ROOT)/scripts/count_eco_cells.py $(ECO_PAIR)/revision_a.def $(ECO_PAIR)/revision_b.def
 	$(call expect_failure,count_eco_cells,$(CHECKS_PYTHON) $(DCC_ROOT)/scripts/count_eco_cells.py \
 	    $(ECO_PAIR)/revision_a.def $(ECO_PAIR)/revision_b_long.def,$(CHECKS_WORK)/selftest/eco_cells.log,over 29)
+
+# -----------------------------------------------------------------------------
+# Worst path of each group
+# -----------------------------------------------------------------------------
+
+# A report for the run record, not a check: the worst setup path at ss and
+# the worst hold path at ss and ff of each interface group, on the sign-off
+# run's extracted parasitics, one corner to a session.
+PATHS_DEF       ?= $(FINAL_DEF)
+PATHS_SPEF_DIR  ?= $(DCC_ROOT)/build/signoff/dcc/parasitics
+PATHS_WORK       = $(CHECKS_WORK)/paths
+PATH_GROUPS      = $(OPENROAD) -no_splash -exit $(DCC_ROOT)/scripts/path_groups.tcl
+
+.PHONY: path-groups
+path-groups: $(CHECKS_LEFS) $(CHECKS_LIBS)
+	@mkdir -p $(PATHS_WORK)
+	@rm -f $(PATHS_WORK)/*.txt
+	@cd $(DCC_ROOT); status=0; \
+	for run in "func ss setup hold" "func ff hold" "shift ss setup hold" "shift ff hold"; do \
+	    set -- $$run; mode=$$1; corner=$$2; shift 2; \
+	    if [ $$corner = ss ]; then libs="$(SLOW_LIBS)"; spef=$(PATHS_SPEF_DIR)/ss_100C_1v60.spef; \
+	    else libs="$(FAST_LIBS)"; spef=$(PATHS_SPEF_DIR)/ff_n40C_1v95.spef; fi; \
+	    PATHS_CORNER=$$corner PATHS_MODE=$$mode PATHS_CHECKS="$$*" PATHS_LIBS="$$libs" \
+	    PATHS_LEFS="$(CHECKS_LEFS)" PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$$spef \
+	    PATHS_SDC=constraints/dcc_$$mode.sdc PATHS_DETAIL=$(PATHS_WORK)/$${mode}_$$corner.txt \
+	        $(PATH_GROUPS) > $(PATHS_WORK)/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -v '^\[INFO\|^\[WARNING\|^Warning' $(PATHS_WORK)/$${mode}_$$corner.log; \
+	done; \
+	exit $$status
