@@ -64,6 +64,16 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
+proc hold_or_setup_missed {} {
+    foreach corner $::env(CORNERS) {
+        if {[sta::worst_slack -max -corner $corner] < 0 ||
+            [sta::worst_slack -min -corner $corner] < $::env(HOLD_SLACK_MARGIN)} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # One round: repair on the current parasitics, legalize the cells that it
 # added or resized, and reroute the nets whose pins changed.
 proc repair_round {label route_args} {
@@ -88,16 +98,19 @@ proc repair_round {label route_args} {
     repair_design -slew_margin $::env(DCC_ECO_SLEW_MARGIN) -cap_margin $::env(DCC_ECO_CAP_MARGIN)
     set_case_analysis 0 [get_ports scan_mode]
 
-    # Timing repair only where the extracted layout misses, so that a clean
-    # design keeps its wires.
-    set missed 0
-    foreach corner $::env(CORNERS) {
-        if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
-            set missed 1
-        }
-    }
+    # Timing repair only where the extracted layout misses or holds with less
+    # than the hold margin, so that a clean design keeps its wires. Sign-off
+    # read a hold path into an SRAM address pin 50 ps worse than this
+    # extraction before fill (R8), so the margin is kept here too.
+    set missed [hold_or_setup_missed]
     if {$missed} {
         repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+        # Hold buffers are weak delay cells, and one left a 0.99 ns edge on
+        # the wire to an SRAM data pin (R8), so slews are mended again.
+        unset_case_analysis [get_ports scan_mode]
+        repair_design -slew_margin $::env(DCC_ECO_SLEW_MARGIN) -cap_margin $::env(DCC_ECO_CAP_MARGIN)
+        set_case_analysis 0 [get_ports scan_mode]
     }
 
     # Cells that the repair left as they were are locked, so that only new
@@ -188,13 +201,7 @@ extract_corners 5_4_eco_tree
 eco_figures tree
 
 # The tree repair can move hold and setup by tens of picoseconds.
-set missed 0
-foreach corner $::env(CORNERS) {
-    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
-        set missed 1
-    }
-}
-if {$missed} {
+if {[hold_or_setup_missed]} {
     repair_round second $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
