@@ -52,10 +52,11 @@ mutants:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# The landing check: model, testbench and mutants, then the flow through
-# global placement with its own rules, equivalence and the early sign-off.
+# The landing check: model, testbench and mutants, revision B's testbench,
+# then the flow through global placement with its own rules, equivalence
+# and the early sign-off.
 .PHONY: check
-check: docs model mutants place check-placed check-placed-selftest check-floorplan \
+check: docs model mutants revb-bench place check-placed check-placed-selftest check-floorplan \
        check-floorplan-fails equivalence equivalence-selftest early checks-selftest
 
 # -----------------------------------------------------------------------------

@@ -102,3 +102,12 @@ revb-signoff: revb-layout
 	$(SIGNOFF) run $(REVB_SIGNOFF_CONFIG) -j $(DCC_THREADS) $(REVB_SIGNOFF_ARGS) --out $(REVB_SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory revb-own-checks || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Testbench
+# -----------------------------------------------------------------------------
+
+# Revision B's testbench on the patched copy, for the landing check
+.PHONY: revb-bench
+revb-bench: revb-design
+	$(SIGNOFF) run $(REVB_SIGNOFF_CONFIG) --only lock,design,bench --out $(DCC_ROOT)/build/check/revb-bench
