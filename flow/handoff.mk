@@ -129,11 +129,13 @@ $(HANDOFF_OUT)/pins.txt: $(HANDOFF_STAMP) $(DCC_ROOT)/scripts/handoff_pins.py
 	@mkdir -p $(HANDOFF_OUT)
 	$(PYTHON) $(DCC_ROOT)/scripts/handoff_pins.py --def $(HANDOFF_DEF) --out $@
 
-# Until revision B's layout exists, revision A's listing marks the free set
-# nearest the STATUS bit 4 read gate and the correlator's peak registers.
-HANDOFF_SPARE_ARGS_a = --planned-near u_lost_lock_tie:LO --planned-near 'u_correlator\.peak_lag\['
+# Revision A's listing marks the sets that revision B's layout takes, once
+# that layout exists.
+HANDOFF_RESPIN_DEF   = $(wildcard $(HANDOFF_FINAL_b)/dcc.def)
+HANDOFF_SPARE_ARGS_a = $(if $(HANDOFF_RESPIN_DEF),--respin-def $(HANDOFF_RESPIN_DEF))
 
-$(HANDOFF_OUT)/spares.txt: $(HANDOFF_STAMP) $(DCC_ROOT)/scripts/handoff_spares.py
+$(HANDOFF_OUT)/spares.txt: $(HANDOFF_STAMP) $(DCC_ROOT)/scripts/handoff_spares.py \
+                           $(if $(filter a,$(HANDOFF_REVISION)),$(HANDOFF_RESPIN_DEF))
 	@mkdir -p $(HANDOFF_OUT)
 	$(PYTHON) $(DCC_ROOT)/scripts/handoff_spares.py --def $(HANDOFF_DEF) \
 	    --lef $(HANDOFF_TECH_LEFS) $(HANDOFF_MACRO_LEFS) $(HANDOFF_SPARE_ARGS_$(HANDOFF_REVISION)) --out $@
@@ -183,6 +185,7 @@ $(HANDOFF_OUT)/MANIFEST: $(HANDOFF_WORK)/check.log $(if $(filter b,$(HANDOFF_REV
 	  echo "commit     $$(cd $(DCC_ROOT) && git rev-parse --short HEAD)$$(cd $(DCC_ROOT) && git diff --quiet HEAD -- $(HANDOFF_SOURCES) || echo ' (with local changes)')"; \
 	  echo "layout     $$(sha256sum $(HANDOFF_DEF))"; \
 	  echo "           $$(sha256sum $(HANDOFF_GDS))"; \
+	  $(if $(filter a,$(HANDOFF_REVISION)),$(if $(HANDOFF_RESPIN_DEF),echo "layout b   $$(sha256sum $(HANDOFF_RESPIN_DEF))";)) \
 	  echo; cd $(HANDOFF_OUT) && find . -type f ! -name MANIFEST | sort | xargs sha256sum; } > $@
 
 .PHONY: handoff handoff-all handoff-check-selftest

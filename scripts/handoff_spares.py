@@ -3,7 +3,6 @@
 # =============================================================================
 
 import argparse
-import math
 import re
 import sys
 
@@ -128,17 +127,8 @@ def macros_middle(macros):
     return sum((box[1] + box[3]) / 2 for box in macros.values()) / len(macros)
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--planned-near", action="append", default=[],
-                        help="INSTANCE:PIN (the loads of its net) or a regexp of instance names")
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args()
-
-    units, components, nets = read_def(args.def_file)
-    sizes = read_sizes(args.lef)
+def spare_rows(def_file, sizes):
+    units, components, nets = read_def(def_file)
 
     macros = {}
     for name, component in components.items():
@@ -149,7 +139,7 @@ def main():
             macros[name] = (left, bottom, 2 * cx - left, 2 * cy - bottom,
                             name.split(".")[0].replace("u_", "").replace("_ram", ""))
     if not macros:
-        fail("the DEF has no SRAM")
+        fail(f"{def_file} has no SRAM")
 
     # Spare sets
     sets = {}
@@ -158,7 +148,7 @@ def main():
         if match:
             sets.setdefault(int(match.group(1)), {})[match.group(2)] = name
     if not sets:
-        fail("the DEF has no spare set")
+        fail(f"{def_file} has no spare set")
     for number, cells in sets.items():
         absent = set(FUNCTIONS + ["tie"]) - set(cells)
         if absent:
@@ -188,51 +178,50 @@ def main():
         rows.append({"set": number, "point": point, "free": free,
                      "state": "free" if len(free) == len(FUNCTIONS) else "used",
                      "place": place_of(point, macros)})
+    return rows
 
-    # The set planned for revision B, while its layout is not there
-    anchors = []
-    for spec in args.planned_near:
-        pin_spec = re.fullmatch(r"([\w.]+):(\w+)", spec)
-        if pin_spec:
-            net = pins.get((pin_spec.group(1), pin_spec.group(2)))
-            if net is None:
-                fail(f"no net on {spec}")
-            names = [inst for inst, _ in nets[net] if inst != pin_spec.group(1) and inst != "PIN"]
-        else:
-            pattern = re.compile(spec)
-            names = [name for name in components if pattern.match(name)]
-        if not names:
-            fail(f"nothing matches {spec}")
-        anchors += [centre(components[name], sizes, units) for name in names]
-    planned = None
-    if anchors:
-        target = (sum(p[0] for p in anchors) / len(anchors), sum(p[1] for p in anchors) / len(anchors))
-        free_rows = [row for row in rows if row["state"] == "free"]
-        if not free_rows:
-            fail("no free spare set")
-        planned = min(free_rows, key=lambda row: math.dist(row["point"], target))
-        planned["state"] = "planned for revision B"
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--respin-def", help="revision B's DEF, whose used sets are marked on this one")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    sizes = read_sizes(args.lef)
+    rows = spare_rows(args.def_file, sizes)
+
+    # Sets that revision B takes
+    taken = []
+    if args.respin_def:
+        respin = {row["set"]: row for row in spare_rows(args.respin_def, sizes)}
+        if sorted(respin) != [row["set"] for row in rows]:
+            fail(f"{args.respin_def} has other spare sets than {args.def_file}")
+        for row in rows:
+            if row["state"] == "free" and respin[row["set"]]["state"] == "used":
+                row["state"] = "taken by revision B"
+                taken.append(row)
 
     used = [row for row in rows if row["state"] == "used"]
     free = [row for row in rows if row["state"] == "free"]
     lines = [f"Spare sets of {args.def_file}",
              f"{len(rows)} sets, {len(free)} free, {len(used)} used"
-             + (", 1 planned for revision B" if planned else ""), ""]
-    if planned:
-        lines.append(f"Planned set {planned['set']} lies {math.dist(planned['point'], target):.1f} um from the "
-                     f"mean of {len(anchors)} anchor cells ({', '.join(args.planned_near)}) at "
-                     f"({target[0]:.1f}, {target[1]:.1f}) um.")
+             + (f", {len(taken)} taken by revision B" if args.respin_def else ""), ""]
+    if args.respin_def:
+        lines.append(f"Sets taken by revision B ({args.respin_def}): "
+                     f"{', '.join(str(row['set']) for row in taken) or 'none'}")
         lines.append("")
     lines.append(f"{'Set':>5} {'x (um)':>9} {'y (um)':>9}  {'State':<24} {'Free cells':<28} Place")
     for row in rows:
         lines.append(f"{row['set']:>5} {row['point'][0]:9.1f} {row['point'][1]:9.1f}  {row['state']:<24} "
                      f"{' '.join(row['free']) or '-':<28} {row['place']}")
     lines.append("")
-    lines.append(f"{'Place':<32} {'Free':>5} {'Planned':>8} {'Used':>5}")
+    lines.append(f"{'Place':<32} {'Free':>5} {'Taken':>6} {'Used':>5}")
     for place in sorted({row["place"] for row in rows}):
         counts = [sum(1 for row in rows if row["place"] == place and row["state"].startswith(state))
-                  for state in ("free", "planned", "used")]
-        lines.append(f"{place:<32} {counts[0]:>5} {counts[1]:>8} {counts[2]:>5}")
+                  for state in ("free", "taken", "used")]
+        lines.append(f"{place:<32} {counts[0]:>5} {counts[1]:>6} {counts[2]:>5}")
 
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
