@@ -1,15 +1,29 @@
 name,figure,value
 dcc,bench_burst_cycles,4443
-dcc,cell_area_um2,509778
+dcc,cell_area_um2,512603
 dcc,core_area_um2,2.5261e+06
 dcc,die_area_um2,2.59571e+06
-dcc,excepted_endpoints,6846
+dcc,excepted_endpoints,6854
 dcc,exceptions,9
-dcc,hold_slack_ns,0.08405
+dcc,hold_slack_ns,0.104926
 dcc,max_delays_ns,12.5
 dcc,period_ns,12.5
-dcc,power_mw,93.0029
-dcc,setup_slack_ns,0.231811
-dcc,synth_cells,35907
-dcc,timed_endpoints,48371
-dcc,wire_length_um,2.23978e+06
+dcc,power_mw,93.2548
+dcc,setup_slack_ns,0.124921
+dcc,synth_cells,36052
+dcc,timed_endpoints,48385
+dcc,wire_length_um,2.21616e+06
+dcc_revb,bench_burst_cycles,4443
+dcc_revb,cell_area_um2,512603
+dcc_revb,core_area_um2,2.5261e+06
+dcc_revb,die_area_um2,2.59571e+06
+dcc_revb,excepted_endpoints,6854
+dcc_revb,exceptions,9
+dcc_revb,hold_slack_ns,0.104926
+dcc_revb,max_delays_ns,12.5
+dcc_revb,period_ns,12.5
+dcc_revb,power_mw,93.0419
+dcc_revb,setup_slack_ns,0.124921
+dcc_revb,synth_cells,35909
+dcc_revb,timed_endpoints,48387
+dcc_revb,wire_length_um,2.21637e+06
