@@ -79,10 +79,7 @@ proc path_row {label check args} {
         set channel [open $::env(PATHS_DETAIL) a]
         puts $channel "==== $label ($check)"
         close $channel
-        with_output_to_variable text {report_checks {*}$args -path_delay $check -fields {fanout cap slew} -digits 3}
-        set channel [open $::env(PATHS_DETAIL) a]
-        puts $channel $text
-        close $channel
+        report_checks {*}$args -path_delay $check -fields {fanout cap slew} -digits 3 >> $::env(PATHS_DETAIL)
     }
 }
 
