@@ -427,7 +427,7 @@ that any write clears the register or its sticky bits, whatever the data.
 The meaning of the fields is given in the Wenatchee-DCC Specification:
 the configuration in sections 6.3, 7.1 and 8.1, ``STATUS.busy`` and
 ``STATUS.parked`` in section 9.4, the counters in sections 3.2, 3.3 and 9.2,
-and ``lost_lock`` in section 16.3. The sticky bits are set as follows:
+and ``lost_lock`` in section 16.4. The sticky bits are set as follows:
 
 - ``table_error`` by a ``TABLE_DATA`` access that is dropped,
 - ``saturated`` by a clip in the FFT, the split, the rotation, the inverse

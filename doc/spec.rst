@@ -39,7 +39,7 @@ Sign-off corner for setup      ss, 1.60 V, 100 C
 Recursion length               at most 5,600 core cycles per burst
 Average refresh                14.3 kHz at 5,600 cycles
 Correlator lanes               ``LANES`` = 6 (8 allowed)
-Placed cells                   about 39,000 (estimate)
+Size                           section 1.1
 SRAM macros                    7
 Outline                        1.6:1, long edges north and south, 48 %
 =============================  ============================================
@@ -48,6 +48,45 @@ The ports and registers are specified in the Wenatchee-DCC Interface. This
 document gives the function bit for bit, the schedule, the clocking and the
 physical plan. The reference model implements sections 2 to 8 exactly, and
 the RTL must match the model bit for bit.
+
+1.1 Size
+--------
+
+The plan estimated about 39,000 placed cells. The specification's ceiling
+is 78,000 synthesized cells, 1.5 times the limit of 52,000 cells, because
+synthesis settings alone move the count by half. Synthesis at freeze gives
+36,059 cells, and the routed layout of revision A (run R8) places 47,237
+standard cells without taps, fill and decap. The placed count is the size
+of the block, 21% over the estimate. It is made up as follows (counted by
+``scripts/cell_kinds.py`` on the final layout).
+
+==================================================  ========
+Kind                                                   Cells
+==================================================  ========
+Logic from synthesis                                  35,361
+Logic rebuilt by timing repair                           368
+Clock gates                                               10
+Clock buffers, SRAM port buffers and delay cells         811
+Hold buffers                                           1,600
+Other repair buffers (slew, load, timing)              8,063
+Tie cells                                                 15
+Antenna diodes                                            25
+Spare sets, 164 of six cells with their tie              984
+Total                                                 47,237
+==================================================  ========
+
+The repair buffers make up most of the difference to the estimate.
+Synthesis leaves the buffering of 51 nets that drive many register data or
+enable pins (up to 132) to the layout, and the long nets between the macro
+rows are buffered after placement as well.
+
+``LANES`` is 6. At 4 lanes the correlation takes 3,123 cycles and the
+recursion 5,464 (section 9.2), 2.4% under the 5,600-cycle limit, while the
+requirements themselves put a 4-lane recursion at about 6,600 cycles, over
+the limit. A design that depends on a 2.4% margin against an estimate that
+the requirements place 18% over the limit is not built. Four lanes would
+save about 2,800 synthesized cells, for about 43,600 placed cells at R8's
+ratio of placed to synthesized cells (estimate).
 
 2 Number formats
 ================
@@ -238,7 +277,7 @@ serial divider. The measured offset of the burst against the template is::
     m = 256 (p - 12) + f            wrapped to 16 bits
 
 A peak at p = 0 or p = 23 is the lost-lock condition that revision B
-records (section 16.3).
+records (section 16.4).
 
 4.3 Known limitations
 ---------------------
@@ -712,7 +751,8 @@ recursion after an enable has no correlation and no CORDIC, so its split
 ends 402 cycles after it starts, and it takes 3,669 cycles at either lane
 count. The correlation takes (24 / ``LANES``)(512 + ``LANES``) +
 1.5 ``LANES`` + 21 cycles. At 4 lanes that gives 3,123 cycles and a
-recursion of 5,464, only 2.4 % under the limit, so 4 lanes is not planned.
+recursion of 5,464, only 2.4 % under the limit, so 4 lanes is not planned
+(section 1.1).
 ``LANES`` is 6 or 8, whichever brings the placed cell count nearest 39,000
 after the first synthesis.
 
@@ -1017,7 +1057,8 @@ banks, and in the gap between ``u_fft1_ram`` and ``u_avg_im_ram`` with the
 strip under ``u_avg_im_ram``. The caps are removed once the cells are
 spread. Without the last two, the rotator filled the fft1-avg_im gap and its
 nets to the channel overflowed the vertical tracks beside the two macros'
-pins (runs R4 and R6).
+pins (runs R4 and R6). Nets that span more than 150 um at placement are
+routed on met3 and met4, which the channel's short nets leave half free.
 
 12.4 Unit placement
 -------------------
@@ -1084,9 +1125,11 @@ pins, where the chip's straps land. The grid is listed below.
 Layer              Use
 =================  ==========================================================
 met1               followpin rails along every row, 0.48 um
-met4               VPWR and VGND stripe pair, 1.2 um each, every 40 um over
-                   the standard-cell area, placed so that every gap and strip
-                   holds at least one pair
+met4               VPWR and VGND stripe pair, 1.2 um each, every 82.5 um
+                   over the standard-cell area, placed so that every gap and
+                   strip holds at least one pair
+met1 to met4       via stacks from each rail to every other stripe of its
+                   net, the next row to the others
 met5               VPWR and VGND strap pair, 3.2 um each, every 58.99 um
                    across the die, spaced so that the supply bars of the
                    south row fall between straps
@@ -1120,7 +1163,10 @@ Total                                                  about 6 mV
 
 The estimate leaves a wide margin for the vias and the macro connections
 that it does not model. The sign-off analysis of the routed block is the
-measure.
+measure. Each via stack blocks two of the four met3 tracks of a row on its
+stripe's column, and the stripes and stacks were thinned for that reason
+until the measured drop stood at 0.33 % (run F6 on layout R8). A rail that
+crosses a single stripe keeps its stack, so every rail stays joined.
 
 14 Clock tree
 =============
@@ -1137,12 +1183,15 @@ their mean at every corner. The SRAM clock pins are balanced against their
 wrappers' registers, within 100 ps, because the read data leaves only half
 a cycle. ``ring_clk`` enters in the capture-table gap and has a small tree
 of its own for the ring node. The insertion delay of ``core_clk`` was
-estimated at about 2 ns at ss. On the routed layout its mean is 4.34 ns at
-ss and 1.59 ns at ff (run R6), which the port budgets absorb, since they are
+estimated at about 2 ns at ss. On the routed layout its mean is 3.99 ns at
+ss and 1.44 ns at ff (run R8), which the port budgets absorb, since they are
 referred to the mean arrival. Each SRAM port's clock pin and the registers
 that take its read data (its request registers where no data is read) share
-a clock buffer of their own, placed at the centre of those loads, and the
-tree is balanced below it, so that the pin follows its registers. The project's own script measures skew,
+a clock buffer of their own, placed halfway between the pin and the centre
+of the registers, and the tree is balanced below it. A pin that leads its
+registers by more than 0.1 ns once the tree is built gets a delay cell of
+its own. After routing, the tree is evened out on extracted wires, with the
+SRAM port subtrees held as built. The project's own script measures skew,
 insertion delay and the SRAM pins' balance, and the sign-off command checks
 port-register arrival and clock-pin slew.
 
@@ -1173,7 +1222,6 @@ SRAM address, mask and control pins        0.75 ns max transition, the design li
 Hold                                       50 ps uncertainty at ss and ff
 Scan shift, every port                     10 ns in and out at 50 ns
 Placed timing before routing               worst slack within -0.625 ns (5 % of the period)
-Synthesized cells                          at most 78,000, twice the estimate
 =========================================  =================================================
 
 The SRAM address, mask and control pins carry a 40 ps limit in the macro
@@ -1232,8 +1280,35 @@ strobe. Revision B builds the bit from one spare set::
 
 with the flop, the NOR2 and INV for the OR, and the MUX2 for the clear. The
 read path of ``STATUS`` bit 4 is moved from the tie cell to the flop.
+Revision A keeps the lost-lock pulse register and the ``STATUS`` clear
+strobe register, which nothing reads there, and places both beside the
+``STATUS`` bit 4 read gate, so that the nearest spare set takes short
+wires from them.
 
-16.3 Revisions
+16.3 Base-layer comparison
+--------------------------
+
+The GDS of the two revisions are compared layer by layer with an XOR, which
+must find no difference. Every layer found in either file is compared,
+except those that a metal-only change may touch. The compared layers are
+the wells and implants (dnwell, nwell, pwell, hvi, hvtr, hvtp, lvtn, psdm,
+nsdm), diff, tap, npc, poly, licon1 and li1, the pin and label purposes of
+those layers, the cell and core identification layers, the text layer, the
+boundary layers, and the SRAM macros' own mask adjustments (cfom and cp1m).
+The layers left out are listed below.
+
+=============================  ===========================================
+Layers left out                Reason
+=============================  ===========================================
+mcon                           the contact from li1 to met1, part of the
+                               metal stack that a respin may change
+met1 to met5, with pins and    the respin rewires them
+labels
+via, via2, via3, via4          the respin adds and moves vias
+metal fill, met1 to met5       filled again after the respin
+=============================  ===========================================
+
+16.4 Revisions
 --------------
 
 The two revisions differ only as listed below.
