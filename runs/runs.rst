@@ -26,6 +26,29 @@ R3    0e34773     GDS                  +0.250    0.000     +0.087   1,490       
 R4    0e048b3     GDS, sign-off F2     +0.243    0.000     +0.075   1,483       0      526,645     `first-pass`_
 R5    (not kept)  GDS                  +0.204    0.000     +0.082   1,236       0      --          `first-pass`_
 R6    d40e669     GDS, sign-off F3     +0.232    0.000     +0.084   373         0      525,787     `first-pass`_
+T1    trial       GDS                  +0.147    0.000     +0.085   153         0      --          `closure`_
+T2    trial       GDS                  -0.498    -164.499  +0.030   732         0      --          `closure`_
+T3    trial       GDS                  -0.140    -0.143    +0.030   296         0      --          `closure`_
+T4    trial       GDS                  +0.236    0.000     +0.071   232         0      --          `closure`_
+T5    trial       GDS                  +0.146    0.000     +0.086   153         0      --          `closure`_
+R7    f82a979     GDS, sign-off F4     +0.335    0.000     +0.082   117         0      529,159     `closure`_
+T6    trial       floorplan (stopped)  --        --        --       --          --     --          `closure`_
+T7    trial       GDS                  --        --        --       138         0      --          `closure`_
+T8    trial       GDS                  +0.259    0.000     +0.078   117         0      --          `closure`_
+T9    trial       GDS                  +0.270    0.000     +0.102   174         0      --          `closure`_
+T10   trial       GDS                  +0.179    0.000     +0.086   77          0      --          `closure`_
+T11   trial       GDS                  +0.185    0.000     +0.036   54          0      --          `closure`_
+T12   trial       GDS                  +0.093    0.000     +0.053   35          0      --          `closure`_
+T13   trial       GDS                  +0.078    0.000     +0.073   72          0      --          `closure`_
+T14   trial       GDS                  +0.126    0.000     +0.059   34          0      --          `closure`_
+T15   trial       GDS                  +0.179    0.000     +0.058   143         0      --          `closure`_
+T16   trial       GDS                  +0.047    0.000     +0.046   48          0      --          `closure`_
+T17   trial       GDS                  +0.137    0.000     -0.005   112         0      --          `closure`_
+T18   trial       GDS                  +0.153    0.000     +0.074   112         0      --          `closure`_
+T19   trial       GDS                  +0.139    0.000     +0.099   40          0      --          `closure`_
+R8a   88b94e7     GDS, sign-off F5     +0.267    0.000     -0.013   40          0      524,546     `closure`_
+R8    4deed12     GDS, sign-off F6     +0.125    0.000     +0.105   40          0      528,612     `closure`_
+B1    d72d3cd     ECO, sign-off G1     +0.125    0.000     +0.105   --          0      528,612     `revision-b`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -35,8 +58,15 @@ count after detailed routing. For R1 to R4 and R6 the slack figures are the
 sign-off command's, on its own extraction (R2 and R3 from runs of the
 timing checks alone), and for R5 those of the flow's final report. Commit is
 the commit of the layout scripts. R1 used the RTL of cf03374 and R2 to R6
-the frozen RTL of 57af3ed.
+the frozen RTL of 57af3ed. Trials T1 to T19 are whole flows to GDS in
+scratch copies with uncommitted changes, described in their record, and
+their slack figures are the flow's own after its repair of the routed
+design. R7 to R8 and B1 give the sign-off command's figures. R8a is R8's
+first layout, whose sign-off F5 failed on hold. B1 is revision B, laid out
+by its respin script on R8.
 
 .. _synthesis-lanes: synthesis-lanes.rst
 .. _placement-trial: placement-trial.rst
 .. _first-pass: first-pass.rst
+.. _closure: closure.rst
+.. _revision-b: revision-b.rst
