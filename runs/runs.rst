@@ -26,6 +26,8 @@ R3    0e34773     GDS                  +0.250    0.000     +0.087   1,490       
 R4    0e048b3     GDS, sign-off F2     +0.243    0.000     +0.075   1,483       0      526,645     `first-pass`_
 R5    (not kept)  GDS                  +0.204    0.000     +0.082   1,236       0      --          `first-pass`_
 R6    d40e669     GDS, sign-off F3     +0.232    0.000     +0.084   373         0      525,787     `first-pass`_
+M1    e182202     mutants, default     --        --        --       --          --     --          `mutants`_
+M2    e182202     mutants, seed 2      --        --        --       --          --     --          `mutants`_
 T1    trial       GDS                  +0.147    0.000     +0.085   153         0      --          `closure`_
 T2    trial       GDS                  -0.498    -164.499  +0.030   732         0      --          `closure`_
 T3    trial       GDS                  -0.140    -0.143    +0.030   296         0      --          `closure`_
@@ -69,4 +71,5 @@ by its respin script on R8.
 .. _placement-trial: placement-trial.rst
 .. _first-pass: first-pass.rst
 .. _closure: closure.rst
+.. _mutants: mutants.rst
 .. _revision-b: revision-b.rst
