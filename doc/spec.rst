@@ -996,7 +996,7 @@ Die area                                       2,595,714 um2
 =============================================  ======================
 
 The margins are the 10 um margin rounded up to whole sites and rows. On this
-outline the routed layout has a utilization of 47.92 % (run R6).
+outline the routed layout of revision A has a utilization of 48.17 % (run R8).
 
 12.2 Macro rows
 ---------------
