@@ -85,7 +85,17 @@ Wenatchee-DCC Specification, section 16.3), and the cell count. The spare
 check was seen to fail on revision B's DEF when no set may be taken, with
 six spare inputs off their ties.
 
-3 Open
+3 Release runs
+==============
+
+The release bars were run on both configurations (runs RA and RB) on the
+build of commit 475df2a, after a clean ``make signoff`` of that commit had
+rebuilt and signed off both revisions::
+
+    SIGNOFF PASS dcc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dcc_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+4 Open
 ======
 
 - The bit-exact model of revision B's rounding awaits the customer's

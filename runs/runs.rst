@@ -51,6 +51,8 @@ T19   trial       GDS                  +0.139    0.000     +0.099   40          
 R8a   88b94e7     GDS, sign-off F5     +0.267    0.000     -0.013   40          0      524,546     `closure`_
 R8    4deed12     GDS, sign-off F6     +0.125    0.000     +0.105   40          0      528,612     `closure`_
 B1    d72d3cd     ECO, sign-off G1     +0.125    0.000     +0.105   --          0      528,612     `revision-b`_
+RA    475df2a     release bars, A      +0.125    0.000     +0.105   --          0      528,612     `revision-b`_
+RB    475df2a     release bars, B      +0.125    0.000     +0.105   --          0      528,612     `revision-b`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
