@@ -194,7 +194,33 @@ def rounding():
                "three estimates."])
 
 
-RUNS = scenarios.ALL + [arm_edge, lag_edges]
+# -----------------------------------------------------------------------------
+# Lag span on the enable's sample count, block maximum under a threshold
+# -----------------------------------------------------------------------------
+
+def enable_edge():
+    start = 12
+    samples = [0] * (start + 528)
+    samples[start + 1] = -stimulus.SAMPLE_MAX
+    bursts = [stimulus.Centerburst(position=start + 1, phase=0.0, amplitude=stimulus.SAMPLE_MAX, width=0.0)]
+    configuration = dcc_model.Configuration(
+        window_start=start, burst_period=scenarios.BURST_PERIOD, avg_shift=1,
+        band_low=60, band_high=180, gains=scenarios.tracking_gains(0))
+    return scenarios.Scenario(
+        name="enable_edge",
+        description="One window whose lag span starts at the enable's sample count, holding a single -8191.",
+        configuration=configuration, samples=samples, bursts=bursts,
+        notes=["WINDOW_START 12 puts the lag span start S of window 0 on sample index 0 of the run. The "
+               "testbench writes the enable while adc_valid is low and sample_count equals S, so the arm "
+               "at the enable finds the start equal to the count, which is not late. The testbench makes "
+               "S a multiple of 4.",
+               "The window is zero but for sample W + 1 = -8191, the imaginary part of point 0. Every FFT "
+               "stage spreads it unchanged, so each stage output has a block maximum of 8191, one under "
+               "the threshold of the first shift, carried by negative imaginary parts. No stage shifts, "
+               "and the split shift is 1."])
+
+
+RUNS = scenarios.ALL + [arm_edge, lag_edges, enable_edge]
 REVISION_B_RUNS = RUNS + [lost_lock, rounding]
 REVISION_B_PREFIX = "revb_"
 
