@@ -651,10 +651,31 @@ The template write reads z[n] and writes template word n::
 
 ROUND selects the revision. In revision A a kept tie cell holds it at 0, so
 the template is truncated. In revision B it is 1, and the template is
-rounded half up. The inverse FFT output is at most 19,778 in magnitude
-(section 5.2), so t stays within -1,237 to 1,237 and never overflows 12
-bits. Revision A already contains the rounding logic, so revision B changes
-only the tie (section 16.2).
+rounded half up. Revision A already contains the rounding logic, so
+revision B changes only the tie (section 16.2).
+
+The last inverse FFT stage bounds t more tightly than section 5.2. Its block
+maximum M lies under 8,192 at shift 0 and under 16,384 at shift 1. It takes
+shift 2 only when M is at least 16,384, and its output then stays within
+0.75 M, under both limits below. A twiddle product of a component pair
+within M is at most (abs(W.re) + abs(W.im)) M / 32768, which is largest for
+the words at 45 degrees. The limits of z and t follow, in both revisions.
+
+==============================  =====================  ===================
+Table                           z                      t
+==============================  =====================  ===================
+Standard (section 2.3)          -19,776 to 19,776      -1,236 to 1,236
+Any loaded table                -24,575 to 24,574      -1,536 to 1,536
+==============================  =====================  ===================
+
+t therefore never overflows 12 bits. The last stage forms template points n
+and n + 128 (samples 2n and 2n + 256) as E + W O and E - W O. When the
+template is small at one of the two, as for a single burst narrower than
+half the window, E equals W O, and z stays close to 2 x 8,192 (t near
+1,024). The limits need W at 45 degrees (n = 32 and n = 96) and template
+values of opposite sign 256 samples apart, which put E and O at the block
+maximum together. The revision B runs ``template_peak`` and
+``template_peak_table`` reach them within 4 and 5 units of z.
 
 8.5 Saturation
 --------------

@@ -26,11 +26,12 @@ edited by hand. The .hex files are read with $readmemh and hold one
 hexadecimal value per line, without prefix or comment.
 
 The folders without a prefix hold revision A's vectors. Each folder
-revb_NAME holds revision B's vectors of the same stimulus, and revb_lost_lock
-and revb_rounding have no revision A counterpart. Revision B rounds the
-template write half up and keeps the sticky STATUS.lost_lock bit. Its
-bit-exact rounding model awaits the customer's approval, and the revision B
-vectors follow the present model until then.
+revb_NAME holds revision B's vectors of the same stimulus, and revb_lost_lock,
+revb_rounding, revb_template_peak and revb_template_peak_table have no
+revision A counterpart. Revision B rounds the template write half up and
+keeps the sticky STATUS.lost_lock bit. Its bit-exact rounding model awaits
+the customer's approval, and the revision B vectors follow the present model
+until then.
 
 run.hex
   Eight 32-bit counts, one per line, in this order: samples, register
@@ -220,8 +221,82 @@ def enable_edge():
                "and the split shift is 1."])
 
 
+# -----------------------------------------------------------------------------
+# Revision B: largest template values
+# -----------------------------------------------------------------------------
+
+# Window 0 samples set over the noise, by position in the window
+PEAK_POINTS = {64: 4946, 65: 5, 192: -4945, 193: 0, 320: -848, 321: 6, 448: 850, 449: 2}
+PEAK_TABLE_POINTS = {63: -24, 64: 8191, 65: 2, 66: -53, 191: 34, 192: -8192, 193: 0, 194: -21,
+                     320: -1, 321: 3, 448: 3, 449: -3}
+
+
+def peak_scenario(name, description, table, points, residuals, phases, design_note, ports_note):
+    start = scenarios.WINDOW_START
+    period = scenarios.BURST_PERIOD
+    bursts = [stimulus.Centerburst(position=start + 64, phase=0.0, amplitude=0.0)]
+    bursts += [stimulus.Centerburst(position=start + 64 + n * period + residual, phase=phase, width=2.5)
+               for n, (residual, phase) in enumerate(zip(residuals, phases), start=1)]
+    partners = [stimulus.Centerburst(position=burst.position + 128, phase=burst.phase, amplitude=5400.0,
+                                     width=2.5) for burst in bursts[1:]]
+    gains = dcc_model.Gains(timing=32767, drift=0, phase_from_timing=0, phase=32767, coupling=0)
+    configuration = dcc_model.Configuration(
+        window_start=start, burst_period=period, avg_shift=0,
+        band_low=60, band_high=180, gains=gains, table=table)
+    samples = stimulus.interferogram(scenarios.stream_length(len(bursts), 0.0), bursts + partners, seed=71)
+    for position, value in points.items():
+        samples[start + position] = value
+    listing = ", ".join(f"{value} at {position}" for position, value in sorted(points.items()))
+    residual_list = ", ".join(f"{residual}" for residual in residuals)
+    bursts_note = (f"Bursts 1 to 3 lie at window position 64 plus {residual_list} samples, 6,000 peak and 2.5 "
+                   "samples wide, each with a second burst of 5,400 peak and the same phase 128 samples later. "
+                   "The fit of burst 1 then weighs the largest positive template value, at 64, against the "
+                   "largest negative one, at 192, and moves when either value is one unit lower, as the "
+                   "truncated positive value is. Timing refers to the window centre, so est_timing reads 192 "
+                   "samples above the burst positions. AVG_SHIFT 0 makes every template the last burst alone.")
+    return scenarios.Scenario(
+        name=name, description=description, configuration=configuration, samples=samples, bursts=bursts,
+        notes=[f"Window 0 is noise with these samples set over it, by position in the window: {listing}.",
+               design_note, bursts_note, ports_note])
+
+
+def template_peak():
+    return peak_scenario(
+        "template_peak",
+        "A first window that drives the template to its limits with the standard table, then three bursts.",
+        list(dcc_model.TABLE), PEAK_POINTS, [0.01, -1.9, -1.51], [0.82, 0.35, 0.19],
+        "The first template is window 0 through the transform and back, about 4 times larger. The last "
+        "inverse FFT stage forms template points n and n + 128 (samples 2n and 2n + 256) as E + W O and "
+        "E - W O, and at n = 32 and n = 96 its twiddle W lies at 45 degrees. Samples 64 and 320 in the "
+        "ratio (1 + sqrt 2) to (1 - sqrt 2) put one component of E and both of O at the block maximum, "
+        "so that W O adds sqrt 2 times the maximum to E. Samples 192 and 448 do the same with the opposite "
+        "sign. The inverse FFT output reaches 19,773 and -19,772 against limits of 19,776 and -19,776 with "
+        "the standard table, and the template of revision B reaches 1,236 and -1,236. The largest positive "
+        "value rounds up from 1,235.",
+        "The template is not visible at the ports. Against truncation the rounding moves the fit of burst "
+        "1, and with it all three estimates. Rounding half away from zero, in place of half up, also moves "
+        "the fit of one burst and all three estimates.")
+
+
+def template_peak_table():
+    return peak_scenario(
+        "template_peak_table",
+        "A first window that drives the template to its limits with a sine table sqrt 2 times the standard.",
+        scenarios.oversized_table(), PEAK_TABLE_POINTS, [-1.98, 2.09, -0.12], [0.38, 0.52, 0.85],
+        "The table is the one of the saturation run, the standard words times sqrt 2, rounded and clamped "
+        "to 16 bits. Its words at 45 degrees are (32767, -32767) and (-32767, -32767), so a twiddle "
+        "product reaches twice the block maximum, and the last inverse FFT stage adds it to a value at the "
+        "maximum. Samples 64 and 192 at full scale, with small values next to them and at 320 and 448 that "
+        "set the roundoff, put the inverse FFT output at 24,569 and -24,570, against limits of 24,574 and "
+        "-24,575 with any table. The template of revision B reaches 1,536 and -1,536. The largest positive "
+        "value rounds up from 1,535, a carry through the nine low bits of the adder.",
+        "The template is not visible at the ports. Against truncation the rounding moves the fit of burst "
+        "1, and with it all three estimates. Rounding half away from zero, in place of half up, moves the "
+        "fits of all three bursts.")
+
+
 RUNS = scenarios.ALL + [arm_edge, lag_edges, enable_edge]
-REVISION_B_RUNS = RUNS + [lost_lock, rounding]
+REVISION_B_RUNS = RUNS + [lost_lock, rounding, template_peak, template_peak_table]
 REVISION_B_PREFIX = "revb_"
 
 
@@ -332,6 +407,20 @@ def describe_revision_b(bursts, reference):
         f"The inverse FFT output z holds {half_positive} positive and {half_negative} negative half-way values "
         "(bits 3:0 = 1000),",
         f"and the template runs from {min(template)} to {max(template)}.",
+        "",
+        "Template of revision B per processed burst: the range of z and of t, the words that",
+        "round up (bit 3 of z set, of 512) and the half-way values of each sign:",
+        "",
+        "  window   z_min   z_max  t_min  t_max  rounded_up  half_positive  half_negative",
+    ]
+    for burst in bursts:
+        parts = [part for point in burst.template_points for part in point]
+        words = [dcc_model.wrap(word >> shift, 16) for word in burst.template for shift in (0, 16)]
+        lines.append(f"  {burst.window_index:>6}  {min(parts):>6}  {max(parts):>6}  {min(words):>5}  {max(words):>5}"
+                     f"  {sum(1 for part in parts if part & 8):>10}"
+                     f"  {sum(1 for part in parts if part > 0 and part & 15 == 8):>13}"
+                     f"  {sum(1 for part in parts if part < 0 and part & 15 == 8):>13}")
+    lines += [
         "",
         "Fit and STATUS.lost_lock per processed burst:",
         "",

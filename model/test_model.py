@@ -286,14 +286,16 @@ def test_saturation():
 # -----------------------------------------------------------------------------
 
 def test_template_rounding():
-    # every inverse FFT output up to the bound of 19,778, against floor(z / 16) and floor(z / 16 + 1/2)
-    values = range(-19778, 19779)
+    # every inverse FFT output that any table allows, against floor(z / 16) and floor(z / 16 + 1/2)
+    values = range(-24575, 24575)
     truncated = dcc_model.template_write([(value, 0) for value in values], False)[0::2]
     rounded = dcc_model.template_write([(value, 0) for value in values], True)[0::2]
     check("revision A truncates", truncated == [value // 16 for value in values])
     check("revision B rounds half up", rounded == [(value + 8) // 16 for value in values])
-    check("revision B template fits 12 bits", min(rounded) >= -1237 and max(rounded) <= 1237,
+    check("revision B template fits 12 bits", (min(rounded), max(rounded)) == (-1536, 1536),
           f"{min(rounded)} to {max(rounded)}")
+    limits = [dcc_model.template_write([(-19776, 19776)], round_enable) for round_enable in (False, True)]
+    check("template limits of the standard table", limits == [[-1236, 1236], [-1236, 1236]], f"{limits}")
     halves = dcc_model.template_write([(8, -8), (24, -24), (-19778, 19778)], True)
     check("half-way values of both signs", halves == [1, 0, 2, -1, -1236, 1236], f"{halves}")
 
@@ -356,6 +358,72 @@ def test_revisions():
                                                                        revision="A")[0]])
 
 
+def last_stage_extremes(words, limit, shift):
+    # a at the block maximum and b on a corner of it give the extremes of a butterfly output
+    outputs = []
+    for word in words:
+        for b_re, b_im in itertools.product((-limit, limit), repeat=2):
+            for product in dcc_model.twiddle_product((b_re, b_im), word, conjugate=True):
+                for a, sign in itertools.product((-limit, limit), (1, -1)):
+                    outputs.append((a + sign * product) >> shift)
+    return min(outputs), max(outputs)
+
+
+def test_template_peak():
+    # the last inverse stage takes shift 0 below 8192 and shift 1 below 16384, and its output at
+    # shift 2 stays within 0.75 of a block maximum of at most 24,575
+    standard = [dcc_model.TABLE[2 * address] for address in range(128)]
+    corners = list(itertools.product((-32768, 32767), repeat=2))
+    limits = [last_stage_extremes(standard, 8191, 0), last_stage_extremes(standard, 16383, 1)]
+    check("inverse FFT output limits, standard table", (min(low for low, _ in limits), max(high for _, high in limits))
+          == (-19776, 19776), f"{limits}")
+    limits = [last_stage_extremes(corners, 8191, 0), last_stage_extremes(corners, 16383, 1)]
+    check("inverse FFT output limits, any table", (min(low for low, _ in limits), max(high for _, high in limits))
+          == (-24575, 24574), f"{limits}")
+
+    def half_away(points, round_enable):
+        return [-((8 - part) >> 4) if part < 0 else (part + 8) >> 4 for point in points for part in point]
+
+    for build, z_limits, t_limits in ((generate.template_peak, (-19772, 19773), (-1236, 1236)),
+                                      (generate.template_peak_table, (-24570, 24569), (-1536, 1536))):
+        scenario = build()
+        name = scenario.name
+        truncated, _ = dcc_model.run_bursts(scenario.configuration, scenario.samples)
+        rounded, _ = dcc_model.run_bursts(scenario.configuration, scenario.samples, revision="B")
+        template_write = dcc_model.template_write
+        dcc_model.template_write = half_away
+        try:
+            away, _ = dcc_model.run_bursts(scenario.configuration, scenario.samples, revision="B")
+        finally:
+            dcc_model.template_write = template_write
+
+        parts = [part for point in rounded[0].template_points for part in point]
+        template = [dcc_model.wrap(word >> shift, 16) for word in rounded[0].template for shift in (0, 16)]
+        check(f"{name} inverse FFT output range", (min(parts), max(parts)) == z_limits, f"{min(parts)} to {max(parts)}")
+        check(f"{name} template range", (min(template), max(template)) == t_limits,
+              f"{min(template)} to {max(template)}")
+        check(f"{name} largest value rounds up", max(parts) & 8 == 8)
+        check(f"{name} half-way values of both signs",
+              any(part > 0 and part & 15 == 8 for part in parts) and any(part < 0 and part & 15 == 8 for part in parts))
+        check(f"{name} no saturation or lost lock",
+              not any(any(burst.saturated.values()) or burst.lost_lock for burst in rounded))
+        check(f"{name} estimates differ from truncation",
+              sum(one.estimate != other.estimate for one, other in zip(truncated, rounded)) == 3)
+        check(f"{name} estimates differ from rounding half away from zero",
+              sum(one.estimate != other.estimate for one, other in zip(away, rounded)) == 3)
+
+        # the fit of burst 1 moves when either extreme of template 0 is one unit lower
+        lag_start = rounded[1].window_start - 12
+        fit = dcc_model.peak_fit(dcc_model.correlate(scenario.samples, template, lag_start))[:2]
+        moved = []
+        for index in (template.index(max(template)), template.index(min(template))):
+            lowered = list(template)
+            lowered[index] -= 1
+            moved.append(dcc_model.peak_fit(dcc_model.correlate(scenario.samples, lowered, lag_start))[:2] != fit)
+        check(f"{name} burst 1 fit sees both extremes", fit == (rounded[1].peak, rounded[1].fraction) and all(moved),
+              f"{moved}")
+
+
 def test_vectors():
     root = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     jobs = [(build, "A", build.__name__) for build in generate.RUNS]
@@ -373,7 +441,7 @@ def test_vectors():
 def main():
     for test in (test_table, test_fft, test_split, test_rotation, test_cordic, test_peak_fit,
                  test_workload, test_bfp, test_delay, test_skip, test_saturation, test_template_rounding,
-                 test_lost_lock_bit, test_revisions, test_vectors):
+                 test_lost_lock_bit, test_revisions, test_template_peak, test_vectors):
         test()
     print(f"{len(failures)} failed" if failures else "all passed")
     return 1 if failures else 0

@@ -95,14 +95,51 @@ rebuilt and signed off both revisions::
     SIGNOFF PASS dcc: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS dcc_revb: 31 passed; not applicable: rebuilt, levels, faults
 
-4 Open
+4 Largest template values
+=========================
+
+The rounding run reached template values of -976 to 957 only. The last
+inverse FFT stage limits the template to -1,236 to 1,236 with the standard
+table and to -1,536 to 1,536 with any loaded table, tighter than the bound
+of 1,237 given before (Wenatchee-DCC Specification, section 8.4). Two
+generated cases, ``revb_template_peak`` and ``revb_template_peak_table``,
+drive the first template to those limits of both signs, with the largest
+positive value rounding up (1,235 to 1,236 and 1,535 to 1,536) and no
+saturation. Their burst 1 is fitted against that template and moves when
+either extreme is one unit lower. The saturation run of revision B plays
+both after ``revb_rounding``, and its watchdog was raised from 1,400 to
+2,400 us. Against truncation, three of the four estimates of each case
+differ.
+
+The revision B bench was seen to fail on bad inputs in the saturation run
+alone, as listed below. The revision A RTL is the truncating one.
+
+==========================================================  ============
+Bad input                                                   Mismatches
+==========================================================  ============
+Revision A RTL, all revision B cases                        301
+Revision A RTL, the two peak cases alone                    221
+Rounding RTL, peak vectors truncated where abs(z) >= 19000  797
+==========================================================  ============
+
+``make revb-bench`` passed with the two cases, and the function checks of
+revision B (``signoff run signoff/dcc_revb.toml --only
+lock,design,bench,coverage,mutants``) kept 99.19 % of lines, 98.32 % of
+branches, 26 of 30 general and 17 of 20 control mutants, with the same
+survivors. No mutant of that draw lies in the rounding, so the mutant
+figures do not show what the cases add.
+
+5 Open
 ======
 
 - The bit-exact model of revision B's rounding awaits the customer's
   approval.
-- No revision B run reaches the largest template values (the rounding run
-  reaches -976 to 957 against a bound of 1,237). Only that run tells the
-  two rounding rules apart at the ports.
+- Only burst 1 of each peak case is fitted against the template at its
+  limits. A wrong value elsewhere in that template, or an extreme one unit
+  too high, can leave every estimate unchanged. The last unit of each
+  limit, which needs a block maximum of 16,383 at shift 1 in the last
+  stage, is not reached.
 - The mutant draw of revision B, like revision A's, is caught at exactly
-  its bar, and a third draw (seed 3) caught 22 of 30, below it. Every
-  survivor lies in logic that both revisions share.
+  its bar. The seed 3 draw caught 24 of 30 on revision B after the
+  ``enable_edge`` test (run M6), below its bar. Every survivor lies in
+  logic that both revisions share (runs M1 to M6 in the mutant record).

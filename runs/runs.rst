@@ -54,9 +54,9 @@ B1    d72d3cd     ECO, sign-off G1     +0.125    0.000     +0.105   --          
 RA    475df2a     release bars, A      +0.125    0.000     +0.105   --          0      528,612     `revision-b`_
 RB    475df2a     release bars, B      +0.125    0.000     +0.105   --          0      528,612     `revision-b`_
 M3    4a1c93d     mutants, seed 3      --        --        --       --          --     --          `mutants`_
-M4    4a1c93d     mutants, seed 3      --        --        --       --          --     --          `mutants`_
-M5    4a1c93d     mutants, default     --        --        --       --          --     --          `mutants`_
-M6    4a1c93d     mutants, seed 3, B   --        --        --       --          --     --          `mutants`_
+M4    aa695f5     mutants, seed 3      --        --        --       --          --     --          `mutants`_
+M5    aa695f5     mutants, default     --        --        --       --          --     --          `mutants`_
+M6    aa695f5     mutants, seed 3, B   --        --        --       --          --     --          `mutants`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -71,8 +71,9 @@ scratch copies with uncommitted changes, described in their record, and
 their slack figures are the flow's own after its repair of the routed
 design. R7 to R8 and B1 give the sign-off command's figures. R8a is R8's
 first layout, whose sign-off F5 failed on hold. B1 is revision B, laid out
-by its respin script on R8. M4 to M6 used the RTL of 4a1c93d with the
-testbench and vectors that add the ``enable_edge`` run, and M6 is revision B.
+by its respin script on R8. M4 to M6 ran on the testbench and vectors of
+aa695f5, which add the ``enable_edge`` vectors to the ``bfp`` run, before
+a comment of the test was reworded, and M6 is revision B.
 
 .. _synthesis-lanes: synthesis-lanes.rst
 .. _placement-trial: placement-trial.rst

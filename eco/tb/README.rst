@@ -33,6 +33,13 @@ Run             Test
 ==============  ==============================================================
 ``saturation``  ``revb_rounding``: estimates and spectra of a case whose fits
                 change with the rounding, with half-way values of both signs
+``saturation``  ``revb_template_peak``: a first template at -1,236 and 1,236,
+                the limits of the standard table, whose largest positive
+                value rounds up, and a fit that moves when either extreme
+                is one unit lower
+``saturation``  ``revb_template_peak_table``: the same at -1,536 and 1,536,
+                the limits of any table, with the saturation run's table,
+                and a largest value that rounds up from 1,535 to 1,536
 ``delay``       Set and clear of ``STATUS.lost_lock`` in one cycle, resolved
                 over replays of ``revb_lag_edges``
 ``delay``       ``revb_lost_lock``: peaks at lags 23 and 0 each set the bit,
@@ -70,9 +77,17 @@ The tests cannot reach the following from the ports.
 
 - The template is not visible. The rounding is seen only through the fits
   that it moves, which the model chose to make three of the five estimates
-  of ``revb_rounding`` differ from truncation. The template of that case
-  spans -976 to 957, so values near the bound of 1,237 in magnitude that
-  the Wenatchee-DCC Specification, section 8.4, derives are not exercised.
+  of ``revb_rounding`` and three of the four of each peak case differ from
+  truncation. In the peak cases only burst 1 is fitted against the
+  template at its limits, and that fit moves when either extreme is one
+  unit lower. A wrong value elsewhere in that template, or an extreme that
+  is one unit higher, can leave every estimate unchanged.
+- The limits of the template (Wenatchee-DCC Specification, section 8.4)
+  are reached within 4 units of the inverse FFT output with the standard
+  table and within 5 with any table. Both peak cases enter the last
+  inverse stage with a block maximum of 8,191 and shift 0, whose limits
+  are 19,775 and 24,573 in magnitude. The last unit of each limit needs a
+  block maximum of 16,383 with shift 1.
 - A ``STATUS`` read cannot be taken by the core in its first cycle after a
   core reset, because the ring side passes no transfer until it has seen
   ``core_in_reset`` low. The first read after the release is answered 0 by
