@@ -100,5 +100,6 @@ The tests cannot reach the following from the ports.
   checks are the seven that survive revision A's draw, all in logic that the
   two revisions share. No mutant of that draw lies in the rounding or in
   ``STATUS.lost_lock``.
-- The draw with seed 3 catches 22 of 30 mutants over all modules, under the
-  bar of 26. Its eight survivors also lie in shared logic.
+- The draw with seed 3 catches 24 of 30 mutants over all modules, under the
+  bar of 26, with the ``enable_edge`` vectors of revision A's ``bfp`` run.
+  Its six survivors also lie in shared logic.
