@@ -95,6 +95,21 @@ rebuilt and signed off both revisions::
     SIGNOFF PASS dcc: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS dcc_revb: 31 passed; not applicable: rebuilt, levels, faults
 
+Commit 0140ef7 adds the ``enable_edge`` vectors and the template limit
+cases of section 4 to the testbenches, with no change to the RTL, patches
+of the RTL or layout scripts. A clean ``make signoff`` of that commit with
+an empty home folder (run C1) rebuilt R8 and B1 and signed them off as F7
+and G2, with the figures of F6 and G1 (``runs/signoff-f7-g2.txt``). The
+release bars were then run on both configurations in the project's
+workspace, where the lock check applies, on layouts rebuilt there from the
+same layout scripts (runs RA2 and RB2)::
+
+    SIGNOFF PASS dcc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dcc_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+The same release runs on the clean clone, where the lock check does not
+apply, passed with 29 and 30 checks.
+
 4 Largest template values
 =========================
 

@@ -57,6 +57,9 @@ M3    4a1c93d     mutants, seed 3      --        --        --       --          
 M4    aa695f5     mutants, seed 3      --        --        --       --          --     --          `mutants`_
 M5    aa695f5     mutants, default     --        --        --       --          --     --          `mutants`_
 M6    aa695f5     mutants, seed 3, B   --        --        --       --          --     --          `mutants`_
+C1    0140ef7     rebuild, F7 and G2   +0.125    0.000     +0.105   40          0      528,612     `revision-b`_
+RA2   0140ef7     release bars, A      +0.125    0.000     +0.105   --          0      528,612     `revision-b`_
+RB2   0140ef7     release bars, B      +0.125    0.000     +0.105   --          0      528,612     `revision-b`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -73,7 +76,11 @@ design. R7 to R8 and B1 give the sign-off command's figures. R8a is R8's
 first layout, whose sign-off F5 failed on hold. B1 is revision B, laid out
 by its respin script on R8. M4 to M6 ran on the testbench and vectors of
 aa695f5, which add the ``enable_edge`` vectors to the ``bfp`` run, before
-a comment of the test was reworded, and M6 is revision B.
+a comment of the test was reworded, and M6 is revision B. C1 is ``make
+signoff`` on a clean clone of 0140ef7, which adds the ``enable_edge`` and
+template limit tests to the frozen RTL and layout scripts. It rebuilt R8
+and B1 and signed them off as F7 and G2, and RA2 and RB2 are the release
+bars on that build.
 
 .. _synthesis-lanes: synthesis-lanes.rst
 .. _placement-trial: placement-trial.rst
