@@ -224,3 +224,164 @@ below. Testbench runs are named as the testbench names them.
        Specification, section 4.3, and the test vectors keep the drift at
        0.002 turn per burst or less.
      - None yet. Open.
+
+2 Revision C
+============
+
+Revision C's plan (Wenatchee-DCC Specification, section 17) was reviewed
+before its first layout by a reviewer who had no part in it and was given
+only the requirements and the plan. Five faults, C1 to C5, were found on
+the stepping's first outline of the plan, and the review of the written
+plan found C6 to C17. The fixes stand in section 17. Layout runs of
+revision C are named K, its trials KT and its sign-off H (``runs/runs.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - At the targets the cells come to about 500,000 um2, so 48 % and
+       1.6:1 give a core of about 1,985 x 1,241 um. The channel falls from
+       273.5 to about 260 um while the wire stays about 3.1 m. An outline
+       that routed like revision A's would lie at 45.2 %, outside the band.
+     - high
+     - Revision C keeps its derived outline. Overflow that three attempts
+       cannot clear stays listed with its map and cause. No larger outline
+       is used.
+     - The utilization check and the first global route of each K run.
+   * - C2
+     - Hold binds at ff, where R8's insertion is 1.44 ns, so the derate
+       costs at most 0.14 ns on fully separate branches. R6 had 585 hold
+       buffers at 4.34 ns insertion, and 1,074 of R8's 1,600 came from the
+       0.1 ns margin on every path.
+     - medium
+     - The hold-buffer target belongs to the correlation and margin work
+       (section 17.2). The insertion target stands for setup derate at ss
+       and clock power.
+     - Cell kinds and hold figures of the K runs against R8.
+   * - C3
+     - Adding revision C touches the Makefile. The record check resolves
+       wire length to 10 um and slack on worst paths only, and the picture
+       has about 1.9 um per pixel, so a buffer moved a few sites would pass
+       both, and revision B's checks would follow a drifted revision A.
+     - high
+     - Revision C reads settings, hooks and a build folder of its own. The
+       files that A and B read are held to their sums at release 1.0, and
+       the rebuilt DEF and netlists of A and B to sums recorded from the
+       release's layouts.
+     - ``make check-frozen`` in ``make signoff``, whose self-test fails on
+       a DEF with one component moved one site.
+   * - C4
+     - A register copied to cut fanout has no counterpart in revision B's
+       RTL. The general mutant draw stands at its bar, so one survivor in
+       new logic fails sign-off, and the locked testbench cannot gain the
+       test that would catch it.
+     - high
+     - No RTL change. Fanout is handled by buffer trees in the layout, and
+       revision C's netlist is proved against revision B's RTL.
+     - ``make revc-equivalence`` on the routed netlist, and the mutants
+       check of the H run.
+   * - C5
+     - The 80 um reach sets the number of spare sets, 164 on R8. At about
+       42,000 placed cells that is near 2 %, and below 40,000 it leaves the
+       band.
+     - medium
+     - A staggered grid derived from the reach (section 17.5), with the
+       expected share near 1.5 %.
+     - The spare check of each K run.
+   * - C6
+     - 126 sets of six cells with the tie make 1.80 % of 41,900 cells, and
+       the count of added sets varies with the grid origin: origin
+       (0, 56 um) gives 51 grid sets and 92 added, 2.05 %.
+     - medium
+     - The share counts the five logic cells, as the spare check does. The
+       rows of sets run from the middle of the south strip to the middle
+       of the north strip, and grid points on a macro move to a free row
+       within 52 um.
+     - The spare check of each K run.
+   * - C7
+     - Grid points inside the 10 um macro halos are moved out by
+       legalization, which takes 74.9 um of reach to 84.9 um.
+     - medium
+     - Sets are kept clear of the macros and their halos, and the reach is
+       measured on the placed sets.
+     - The spare check of each K run.
+   * - C8
+     - With an estimate at 0.85 of the true slew, a 15 % margin holds the
+       true slew exactly at the limit, and the placement estimate reads
+       long nets at 0.57 of sign-off's at worst.
+     - medium
+     - The final slew is set by the repair of the routed design on an
+       extraction equal to sign-off's. The margins before routing steer
+       repair and are not relied on.
+     - The electrical check of the H run.
+   * - C9
+     - A 0.03 ns hold margin covers a 29 ps error with 1 ps to spare, and
+       the error of buffers added after routing is not stated.
+     - low
+     - Hold is repaired on the extraction that equals sign-off's after each
+       detailed route of the routed repair.
+     - The slack check at ff of the H run.
+   * - C10
+     - Port paths share no clock path, so the 5 % derate takes 0.125 ns of
+       a port budget at 2.5 ns insertion. Section 15 still asks for the
+       insertion in hold delay on the inputs, though both input delays are
+       referred to the mean arrival.
+     - medium
+     - Section 17.3 states that minimum and maximum port delays are both
+       referred to the mean arrival, so no insertion is owed in hold delay,
+       and that the derate comes off the port budgets.
+     - The slack and port skew checks of the H run.
+   * - C11
+     - Leaf clusters sized at tt leave the slew at ss unstated.
+     - medium
+     - None beyond the statement: the 150 ps clock-pin limit is the sign-off
+       clock check's, which measures at tt.
+     - The clocks check of the H run.
+   * - C12
+     - A read port and its pin make 33 sinks, over a 30-sink leaf rule, and
+       a split would put the pin and its registers on different levels.
+     - low
+     - The SRAM port groups stay whole under their own buffer, as in
+       revision A.
+     - The project's clock check (SRAM pins within 100 ps).
+   * - C13
+     - The south gaps come to (1,985 - 1,590 - 80) / 3 = 105.0 um, not
+       106.5, and the north gaps to about 131 um.
+     - low
+     - Figures corrected. The south gaps keep about 145 tracks, enough for
+       the pin spread of section 12.5.
+     - The floorplan check of each K run.
+   * - C14
+     - The 47.5 to 48.5 % band is about 5,200 um2 of cells either way, and
+       R8 landed 21 % over its estimate, yet the plan gave no rule for a
+       layout outside the band.
+     - medium
+     - A layout outside the band sets the outline once more from its own
+       area, and a third miss is listed as open.
+     - The utilization check of each K run.
+   * - C15
+     - Revision C's estimate on revision A's outline is 45.2 %, not the
+       45.8 % first stated.
+     - low
+     - Figure corrected.
+     - None needed.
+   * - C16
+     - Section 1.1 counts 8,063 other repair buffers on R8 and the first
+       estimate 8,108, and the R8 row labelled "/ 0.48" held the measured
+       area.
+     - low
+     - Counts are those of scripts/cell_kinds.py, and the row is labelled.
+     - None needed.
+   * - C17
+     - The requirement names every core point, the plan every placement
+       site.
+     - low
+     - The reach is measured from every placement site, because no cell can
+       be placed inside a macro, and this is stated in section 17.5.
+     - The spare check of each K run.

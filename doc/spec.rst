@@ -1344,3 +1344,179 @@ Template write                 truncated, r = 0    rounded half up, r = bit 3
 
 The bit-exact rounding model of revision B awaits the customer's approval.
 Both revisions sign off at the same limits.
+
+17 Revision C
+=============
+
+Revision C is the next full-layer stepping. It lays out revision B's RTL
+(the frozen RTL with the patches of section 16.2, so that rounding to
+nearest and ``STATUS.lost_lock`` are plain logic) anew on every layer, at
+the same limits as revisions A and B. It has no RTL change of its own. Its
+netlist is proved equal to revision B's RTL, and fanout is handled by
+buffer trees in the layout. Revisions A and B stay exactly as released
+(section 17.7). The sections below give the plan that revision C's layout
+starts from. Figures that are not measured are marked as estimates.
+
+17.1 Outline
+------------
+
+Revision A's repair and hold buffers make up 20 % of its placed cells
+(9,663 of 47,237, counted by scripts/cell_kinds.py). The outline of
+revision C is derived from its own standard-cell area, at 48 % and 1.6:1
+with the same two macro rows, as in section 12.1. The estimate below takes
+R8's cell area by kind and sets the repair, hold and spare cells to the
+targets of sections 17.2 and 17.5. Counts are in parentheses.
+
+==========================================  ==============  ===================
+Standard cells by kind                      R8 (um2)        Revision C (um2)
+==========================================  ==============  ===================
+Logic, synthesized or rebuilt by repair     438,860         438,860
+Other repair buffers                        49,709 (8,063)  24,500 (4,000)
+Hold buffers                                6,574 (1,600)   2,500 (600)
+Clock buffers                               7,197           7,200
+Spare sets                                  10,264 (164)    7,900 (126)
+Tap cells                                   16,009          15,600
+Total                                       528,612         496,500 (estimate)
+Core area outside the macros                1,097,301       1,034,400 (/ 0.48)
+Core, 1.6:1                                 2,010.2 x       1,985 x 1,241
+                                            1,256.6
+Die, 10 um margins                          2,595,714       about 2,528,000
+==========================================  ==============  ===================
+
+The first layout of revision C is placed on this estimate, and the outline
+is then set again from the standard-cell area of its routed layout, as the
+utilization check counts it, so that the final layout lies within 47.5 to
+48.5 %. The band is about 5,200 um2 of cells either way. A layout that
+lands outside it sets the outline once more from its own area, and a
+third miss is listed as open. The die must lie under revision A's
+2,595,714 um2. There is no larger outline to fall back on. The estimate on
+revision A's outline would be at 45.2 %, outside the band, so congestion
+is cured in placement and routing, and what three attempts cannot clear is
+listed as open. The channel narrows from 273.5 um to about 260 um, the
+south gaps from 113.4 um to about 105 um and the north gaps from 144 um to
+about 131 um (estimate). The south gaps then carry about 145 tracks, so the
+pin spread of section 12.5 is kept.
+
+17.2 Parasitics and margins
+---------------------------
+
+Revision A repairs with 30 % of every slew limit in hand and to 0.1 ns of
+hold slack on every path. Both margins stood in for a disagreement between
+the flow's parasitics and sign-off's, which run X1 (runs/correlation.rst)
+traced to three causes: the placement estimate's single wire value, the
+platform's via3 resistance (0.38 ohm against the kit's 3.41), and the
+router's own extraction, whose hold at the SRAM pins scattered by up to
+50 ps against sign-off while OpenROAD's extraction with the same rules
+equals it. Revision C's flow therefore takes layer values fitted to the
+sign-off extraction for its estimates, the kit's cut resistances, and
+OpenROAD's extraction for the repair of the routed design. Each margin is
+set from the error that remains.
+
+==========================  ============  ============  ==========================================
+Setting                     Revision A    Revision C    Remaining error it covers (run X1)
+==========================  ============  ============  ==========================================
+Slew margin, placement and  30 %          15 %          long nets read at 0.85 of sign-off's slew
+clock tree                                              after global route, at worst
+Slew margin, routed repair  10 %          15 %          new nets are priced by the global-route
+                                                        estimate until they are routed
+Hold margin                 0.1 ns        0.03 ns       SRAM pins read up to 29 ps better by the
+                                                        placement estimate; 0 ps on the extraction
+==========================  ============  ============  ==========================================
+
+The placement estimate itself reads long nets at 0.57 of sign-off's slew
+at worst, so the slew margin before routing does not hold every net to the
+limit. The final slew is set by the repair of the routed design, on an
+extraction that equals sign-off's, and the 15 % margin there covers only
+the nets that the repair itself adds until they are routed. The hold
+repair of the routed design runs on the same extraction, after every
+detailed route, so that its margin covers no extraction error.
+
+The targets are at most 600 hold buffers and at most 4,000 other repair
+buffers (slew, load and timing), counted by scripts/cell_kinds.py.
+
+17.3 Clock tree
+---------------
+
+``core_clk`` enters on the west edge and runs to a root at the die centre
+as in section 14. From the root a balanced trunk of large clock buffers
+runs into the channel and the macro gaps, and leaf clusters are sized for
+the 150 ps clock-pin slew limit, which the sign-off clock check measures at
+tt.
+The ten clock gates are placed by their registers and their branches
+balanced against the free ones. Each SRAM port keeps its own buffer with
+its read registers, within 100 ps at ss and ff, as in section 14. These
+groups of up to 33 sinks stay whole under their own buffer.
+
+The budgets of the routed tree are listed below. The 5 % derate applies to
+the parts of two clock paths that are not shared. Between fully separate
+branches it costs 10 % of the insertion in setup at ss, 0.40 ns at R8's
+3.99 ns and 0.25 ns at 2.5 ns, and at ff, where hold binds, 0.14 ns at
+R8's 1.44 ns and about 0.09 ns at 0.9 ns (estimate).
+
+=====================================  ===============  ====================
+Figure                                 R8               Revision C target
+=====================================  ===============  ====================
+Mean insertion of core_clk at ss       3.99 ns          at most 2.5 ns
+Skew of core_clk at ss                 215 ps           at most 150 ps
+Clock power, workload at tt            10.03 mW         below 10.03 mW
+SRAM clock pins to their registers     80 ps            within 100 ps
+Port-register skew                     142 ps           within 300 ps
+=====================================  ===============  ====================
+
+The port delays are referred to the mean clock arrival for both their
+minimum and maximum (section 15), so the input ports need no hold delay for
+the insertion. The derate on a port path's clock, 5 % of the insertion
+(0.125 ns at 2.5 ns), comes off the port budgets of section 15, and the
+sign-off timing applies it. Hold buffers therefore come from the hold
+margin and the register paths, where the derate on unshared branches costs
+at most 0.14 ns at R8's insertion, so the hold-buffer target belongs to
+section 17.2.
+
+17.4 High-fanout and broadcast nets
+-----------------------------------
+
+Synthesis leaves 51 nets with up to 132 register loads, and the template
+broadcast into the lanes, to the layout. They are buffered by the repair
+after global placement, from the spread placement of their sinks, so that
+each tree follows the lanes and the data flow. The placer's own repair
+passes, which buffered nets on rough placements, are turned off.
+
+17.5 Spare cells
+----------------
+
+Revision C has spare sets of its own, for its own metal respins, as in
+section 16.1: every placement site within 80 um of a set's centre, the
+flops on clock leaves and scan chains and every input tied. At about
+42,000 placed cells revision A's 164 sets would be near 2 %, so the grid
+is staggered. Sets stand 130 um apart along the rows of sets and at most
+112 um between them, with every other row shifted by half a step. The
+rows of sets run from the middle of the south strip to the middle of the
+north strip, so the step between them is shortened to 109.4 um on the
+outline of section 17.1. The farthest point of each triangle then lies
+74.0 um from its corners, which leaves 5 um for legalization. Sets are
+kept clear of the macros and their halos, where legalization would move
+them. A grid point on a macro moves to the nearest free row within 52 um,
+or is dropped, and sets are added where the macro edges leave sites beyond
+reach. The share counts the five logic cells of each set, without its tie,
+as the project's spare check does. About 126 sets, near 1.5 % of the
+placed cells, are expected (estimate). The reach is measured from every
+placement site, because no cell can be placed inside a macro, and the
+check reads the centres of the placed sets.
+
+17.6 Budgets that change
+------------------------
+
+Every budget of section 15 stands. The changes are the margins of section
+17.2, the outline of section 17.1 and the tree of section 17.3. Both modes,
+the scan chains through every scan flop, clock gating, the port budgets,
+the SRAM clock balance, IR drop and the routing layers are as in revision
+A.
+
+17.7 Revisions A and B
+----------------------
+
+Revision C reads a settings file, hook files and a build folder of its
+own. The files that revision A's and B's builds read show no change
+against release 1.0, and the rebuilt DEF and netlists of A and B are
+compared with checksums recorded at the release (runs/release-1.0).
+``make signoff`` runs that comparison.
