@@ -13,8 +13,10 @@ include flow/flow.mk
 include flow/verify.mk
 include flow/handoff.mk
 include checks/checks.mk
+include checks/frozen.mk
 -include eco/eco.mk
 -include flow/revb.mk
+-include flow/revc.mk
 
 CHECK_DIR = $(DCC_ROOT)/build/check
 
@@ -54,10 +56,11 @@ mutants:
 
 # The landing check: model, testbench and mutants, revision B's testbench,
 # then the flow through global placement with its own rules, equivalence
-# and the early sign-off.
+# and the early sign-off, and revision C's flow through placement with its
+# early sign-off.
 .PHONY: check
 check: docs model mutants revb-bench place check-placed check-placed-selftest check-floorplan \
-       check-floorplan-fails equivalence equivalence-selftest early checks-selftest
+       check-floorplan-fails equivalence equivalence-selftest early checks-selftest revc-place revc-check-floorplan revc-early
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -65,7 +68,8 @@ check: docs model mutants revb-bench place check-placed check-placed-selftest ch
 
 # Revision A's routed layout, the sign-off command on it, and then the
 # project's own checks of what the command does not measure, followed by the
-# same for revision B (flow/revb.mk). Every part runs to the end, and the
+# same for revision B (flow/revb.mk), the comparison of both with release
+# 1.0, and revision C (flow/revc.mk). Every part runs to the end, and the
 # target fails if any failed. The clock check reads the parasitics that the
 # routed-design repair extracted, before metal fill.
 SIGNOFF_DIR   = $(DCC_ROOT)/build/signoff/dcc
@@ -81,6 +85,8 @@ signoff: final layout-image
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory revb-signoff || status=1; \
+	$(MAKE) --no-print-directory check-frozen check-frozen-selftest || status=1; \
+	$(MAKE) --no-print-directory revc-signoff || status=1; \
 	exit $$status
 
 own-checks: final

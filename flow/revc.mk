@@ -1,0 +1,267 @@
+# =============================================================================
+# revc.mk : revision C layout, its checks and sign-off
+# =============================================================================
+
+# Revision C lays out revision B's RTL (the frozen RTL with the patches of
+# eco/) anew on every layer, with settings and hooks of its own under
+# flow/revc and a build folder of its own.
+REVC_DIR        ?= $(DCC_ROOT)/build/dcc_c
+REVC_WORK       ?= $(REVC_DIR)/flow
+REVC_SYNTH_DIR  ?= $(REVC_DIR)/synth
+REVC_FINAL_DIR  ?= $(REVC_DIR)/final
+REVC_CONFIG     ?= $(DCC_ROOT)/flow/revc/config.mk
+REVC_HOOKS      ?= $(DCC_ROOT)/flow/revc
+REVC_RESULTS     = $(REVC_WORK)/results/sky130hd/dcc/base
+REVC_LOGS        = $(REVC_WORK)/logs/sky130hd/dcc/base
+REVC_STAMPS      = $(REVC_WORK)/stamps
+REVC_NETLIST     = $(REVC_SYNTH_DIR)/dcc.v
+REVC_DESIGN      = $(REVC_DIR)/design.json
+
+# Standard-cell area of revision C's own routed layout, as the utilization
+# check counts it (run K1). At 48% the core rounds to 4,371 sites, and the
+# die would lie 588 um2 over the specification's limit, so the outline is
+# taken at 48.02%, which gives 4,370 sites and revision A's die.
+REVC_CELL_AREA   ?= 526864
+REVC_UTILIZATION ?= 0.4802
+
+# -----------------------------------------------------------------------------
+# Stage stamps
+# -----------------------------------------------------------------------------
+
+# As in flow.mk: a stage runs again only when the content of its inputs or
+# of its own sections of the settings file changes.
+revc_sections = awk -v titles='^\# ($(1))$$$$' \
+    'prior ~ /^\# -+$$$$/ && /^\# [A-Z]/ { keep = ($$$$0 ~ titles) } keep && !/^\# -+$$$$/ { print } { prior = $$$$0 }' $(REVC_CONFIG)
+
+define revc_stamp
+$(REVC_STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $(REVC_STAMPS)
+	@{ sha256sum $(2); $(if $(3),$(call revc_sections,$(3));) echo '$(4)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "revc $(1): inputs changed"; fi
+endef
+
+# -----------------------------------------------------------------------------
+# Design, views and synthesis
+# -----------------------------------------------------------------------------
+
+# Revision B's patched design, with the layout settings of revision C.
+$(REVC_DESIGN): $(REVB_DESIGN)
+	@mkdir -p $(REVC_DIR)
+	sed -e 's:"flow/config.mk":"flow/revc/config.mk":' $< > $@.partial
+	@grep -q '"flow/revc/config.mk"' $@.partial || { echo "revc: no flow settings in $<"; exit 1; }
+	mv $@.partial $@
+
+REVC_VIEW_LIBS = $(SRAM_NAMES:%=$(REVC_WORK)/views/%_TT_1p8V_25C.lib)
+REVC_VIEW_LEFS = $(SRAM_NAMES:%=$(REVC_WORK)/views/%.lef)
+
+$(REVC_VIEW_LIBS) $(REVC_VIEW_LEFS) &: $(DCC_ROOT)/flow/macro_views.py
+	$(PYTHON) $< --out $(REVC_WORK)/views \
+	    --lib $(SRAM_NAMES:%=$(SRAM_DIR)/lib/%_TT_1p8V_25C.lib) \
+	    --lef $(SRAM_NAMES:%=$(SRAM_DIR)/lef/%.lef)
+
+# Revision A's synthesis rule on the patched file list, in a make of its
+# own. The netlist is remade only when the content of its inputs changes.
+ifneq ($(SYNTH_DIR),$(REVC_SYNTH_DIR))
+$(REVC_NETLIST): $(REVC_DESIGN) FORCE
+	@$(MAKE) --no-print-directory -C $(DCC_ROOT) -f Makefile DCC_FILE_LIST=$(REVB_FILE_LIST) \
+	    SYNTH_DIR=$(REVC_SYNTH_DIR) FLOW_WORK=$(REVC_SYNTH_DIR)/work synth
+endif
+
+.PHONY: revc-design revc-synth
+revc-design: $(REVC_DESIGN)
+revc-synth: $(REVC_NETLIST)
+
+# The platform as the flow reads it, with revision C's wire values.
+REVC_PLATFORM = $(REVC_WORK)/platform
+
+$(REVC_PLATFORM)/setRC.tcl: $(REVC_HOOKS)/set_rc.tcl
+	rm -rf $(REVC_PLATFORM)
+	mkdir -p $(REVC_WORK)
+	cp -rL $(FLOW_HOME)/platforms/sky130hd $(REVC_PLATFORM)
+	cp $< $@
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+$(eval $(call revc_stamp,outline,$(REVC_NETLIST) $(REVC_VIEW_LEFS) $(DCC_ROOT)/flow/outline.py,,\
+    $(REVC_CELL_AREA) $(REVC_UTILIZATION) $(DCC_ASPECT) $(DCC_DIE_MARGIN)))
+
+$(REVC_WORK)/outline.mk: $(REVC_STAMPS)/outline.sum
+	$(PYTHON) $(DCC_ROOT)/flow/outline.py --netlist $(REVC_NETLIST) --lef $(REVC_VIEW_LEFS) \
+	    --cell-area $(REVC_CELL_AREA) --utilization $(REVC_UTILIZATION) \
+	    --aspect $(DCC_ASPECT) --margin $(DCC_DIE_MARGIN) > $@.partial
+	mv $@.partial $@
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+
+REVC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(REVC_CONFIG) WORK_HOME=$(REVC_WORK) DCC_BUILD=$(REVC_WORK) \
+            OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(DCC_THREADS) \
+            -o $(REVC_RESULTS)/1_2_yosys.v -o $(REVC_RESULTS)/1_2_yosys.sdc
+
+REVC_FLOORPLAN_SCRIPTS = $(addprefix $(DCC_ROOT)/flow/, macros.tcl macro_place.tcl after_macro_place.tcl \
+                           keepouts.tcl pins.tcl tapcell.tcl pdn.tcl pdn_bars.tcl pdn_thin.tcl scan_replace.tcl)
+REVC_PLACE_SCRIPTS     = $(addprefix $(DCC_ROOT)/flow/, macros.tcl strip_density.tcl scan_stitch.tcl \
+                           after_resize.tcl padding.tcl) \
+                         $(addprefix $(REVC_HOOKS)/, global_place_done.tcl spares.tcl)
+REVC_CTS_SCRIPTS       = $(addprefix $(DCC_ROOT)/flow/, macros.tcl padding.tcl clock_report.tcl) \
+                         $(addprefix $(REVC_HOOKS)/, clock_tree.tcl after_clock_tree.tcl) $(DCC_TOOLS)/tree.tcl
+REVC_GRT_SCRIPTS       = $(addprefix $(DCC_ROOT)/flow/, padding.tcl before_global_route.tcl after_global_route.tcl) \
+                         $(DCC_TOOLS)/routing.tcl
+REVC_ECO_SCRIPTS       = $(DCC_ROOT)/flow/padding.tcl $(REVC_HOOKS)/eco.tcl $(DCC_TOOLS)/tree.tcl
+REVC_FINAL_SCRIPTS     = $(addprefix $(DCC_ROOT)/flow/, final_figures.tcl clock_report.tcl macros.tcl)
+
+$(eval $(call revc_stamp,floorplan,$(REVC_NETLIST) $(REVC_WORK)/outline.mk $(REVC_PLATFORM)/setRC.tcl $(REVC_FLOORPLAN_SCRIPTS) \
+    $(CONSTRAINTS) $(REVC_VIEW_LIBS) $(REVC_VIEW_LEFS),Design|Libraries and views|Constraints|Floorplan|Power grid|Scan|Routing layers))
+
+$(REVC_RESULTS)/2_floorplan.odb: $(REVC_STAMPS)/floorplan.sum
+	rm -f $(REVC_RESULTS)/1_* $(REVC_RESULTS)/2_* $(REVC_RESULTS)/3_*
+	mkdir -p $(REVC_RESULTS)
+	cp $(REVC_NETLIST) $(REVC_RESULTS)/1_2_yosys.v
+	cp $(DCC_ROOT)/constraints/dcc_layout.sdc $(REVC_RESULTS)/1_2_yosys.sdc
+	$(REVC_ORFS) floorplan
+
+$(eval $(call revc_stamp,place,$(REVC_RESULTS)/2_floorplan.odb $(REVC_PLACE_SCRIPTS),Placement|Legalization))
+
+$(REVC_RESULTS)/3_place.odb: $(REVC_STAMPS)/place.sum
+	rm -f $(REVC_RESULTS)/3_*
+	$(REVC_ORFS) place
+
+$(REVC_RESULTS)/3_place.def: $(REVC_RESULTS)/3_place.odb
+	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT) $(FLOW_HOME)/scripts/write_def.tcl
+
+$(eval $(call revc_stamp,cts,$(REVC_RESULTS)/3_place.odb $(REVC_CTS_SCRIPTS) $(CONSTRAINTS),Clock tree))
+
+$(REVC_RESULTS)/4_cts.odb: $(REVC_STAMPS)/cts.sum
+	$(REVC_ORFS) do-cts
+
+$(eval $(call revc_stamp,global_route,$(REVC_RESULTS)/4_cts.odb $(REVC_GRT_SCRIPTS),Routing layers|Global route))
+
+$(REVC_RESULTS)/5_1_grt.odb: $(REVC_STAMPS)/global_route.sum
+	$(REVC_ORFS) do-5_1_grt
+
+$(eval $(call revc_stamp,route,$(REVC_RESULTS)/5_1_grt.odb,Detailed route and finishing))
+
+$(REVC_RESULTS)/5_3_fillcell.odb: $(REVC_STAMPS)/route.sum
+	$(REVC_ORFS) do-5_2_route do-5_3_fillcell
+
+$(eval $(call revc_stamp,eco,$(REVC_RESULTS)/5_3_fillcell.odb $(REVC_ECO_SCRIPTS) $(CONSTRAINTS),ECO on the routed design))
+
+$(REVC_RESULTS)/5_route.odb: $(REVC_STAMPS)/eco.sum
+	rm -f $(REVC_RESULTS)/5_4_eco.odb
+	$(REVC_ORFS) run RUN_SCRIPT=$(REVC_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(REVC_RESULTS)/5_4_eco.odb
+	cp $(REVC_RESULTS)/5_4_eco.odb $@
+	$(REVC_ORFS) do-5_route.sdc
+
+$(eval $(call revc_stamp,final,$(REVC_RESULTS)/5_route.odb $(REVC_FINAL_SCRIPTS),Detailed route and finishing))
+
+$(REVC_RESULTS)/6_final.def: $(REVC_STAMPS)/final.sum
+	$(REVC_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+REVC_STREAM_TECH = $(REVC_WORK)/views/sky130hd.lyt
+
+$(REVC_STREAM_TECH): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	@mkdir -p $(dir $@)
+	sed "s|layer_map('areaid|layer_map($(FILL_LAYERS)'areaid|" $< > $@
+	@grep -q "met5.FILL : 59/28" $@ || { echo "$@: fill layers not mapped"; exit 1; }
+
+$(eval $(call revc_stamp,gds,$(REVC_RESULTS)/6_final.def $(REVC_STREAM_TECH),Libraries and views))
+
+$(REVC_RESULTS)/6_final.gds: $(REVC_STAMPS)/gds.sum
+	$(REVC_ORFS) KLAYOUT_TECH_FILE=$(REVC_STREAM_TECH) do-gds
+
+$(REVC_FINAL_DIR)/dcc.def: $(REVC_RESULTS)/6_final.def
+	@mkdir -p $(REVC_FINAL_DIR)
+	cp $< $@
+
+$(REVC_FINAL_DIR)/dcc.gds: $(REVC_RESULTS)/6_final.gds $(DCC_ROOT)/flow/finish_gds.py
+	@mkdir -p $(REVC_FINAL_DIR)
+	$(KLAYOUT_PYTHON) $(DCC_ROOT)/flow/finish_gds.py --top dcc $< $@
+
+$(REVC_FINAL_DIR)/dcc.png: $(REVC_FINAL_DIR)/dcc.def $(REVC_VIEW_LEFS) $(DCC_ROOT)/flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$< IMAGE_LEFS="$(REVC_VIEW_LEFS)" \
+	    IMAGE_FILE=$@ IMAGE_RESOLUTION=2.0 \
+	    $(OPENROAD) -no_splash -exit $(DCC_ROOT)/flow/image.tcl
+
+# The floorplan and scan rules on the placed layout, with revision C's
+# settings, for the landing check.
+.PHONY: revc-check-floorplan
+revc-check-floorplan: $(REVC_RESULTS)/3_place.def $(REVC_VIEW_LEFS)
+	$(OPENROAD) -no_splash -exit -python $(DCC_ROOT)/scripts/check_floorplan.py \
+	    --config $(REVC_CONFIG) --lef $(REVC_VIEW_LEFS) --def $(REVC_RESULTS)/3_place.def
+
+# The early sign-off of the placed layout, for the landing check.
+.PHONY: revc-early
+revc-early: $(REVC_RESULTS)/3_place.def $(REVC_DESIGN)
+	$(SIGNOFF) run signoff/dcc_revc.toml --early $(REVC_RESULTS)/3_place.def --out $(REVC_WORK)/early
+
+.PHONY: revc-floorplan revc-place revc-cts revc-global-route revc-route revc-eco revc-final revc-image
+revc-floorplan:     $(REVC_RESULTS)/2_floorplan.odb
+revc-place:         $(REVC_RESULTS)/3_place.def
+revc-cts:           $(REVC_RESULTS)/4_cts.odb
+revc-global-route:  $(REVC_RESULTS)/5_1_grt.odb
+revc-route:         $(REVC_RESULTS)/5_3_fillcell.odb
+revc-eco:           $(REVC_RESULTS)/5_route.odb
+revc-final:         $(REVC_FINAL_DIR)/dcc.def $(REVC_FINAL_DIR)/dcc.gds
+revc-image:         $(REVC_FINAL_DIR)/dcc.png
+
+# -----------------------------------------------------------------------------
+# Equivalence
+# -----------------------------------------------------------------------------
+
+# The routed netlist of revision C against revision B's RTL.
+REVC_EQUIVALENCE_BUDGET ?= 900
+REVC_ROUTED_NETLIST      = $(REVC_RESULTS)/6_final.v
+REVC_PROVE = cd $(DCC_ROOT) && $(PYTHON) $(DCC_TOOLS)/equivalence.py \
+             --libs $(SLOW_LIB) $(REVC_VIEW_LIBS) --stages $(REVC_SYNTH_DIR)/reports/stages \
+             --design $(REVC_DESIGN) --signoff $(DCC_ROOT)/signoff/dcc_revc.toml \
+             --threads $(DCC_THREADS) --budget $(REVC_EQUIVALENCE_BUDGET) \
+             --synthesis-exe $(SYNTHESIS_EXE) --equivalence-exe $(EQUIVALENCE_EXE)
+
+.PHONY: revc-equivalence
+revc-equivalence: $(REVC_RESULTS)/6_final.def $(REVC_DESIGN)
+	$(REVC_PROVE) --sources $(REVB_FILE_LIST) --netlist $(REVC_ROUTED_NETLIST) --work $(REVC_DIR)/equivalence
+
+# -----------------------------------------------------------------------------
+# Own checks
+# -----------------------------------------------------------------------------
+
+# Revision A's checks on revision C's DEF, netlist and RTL. The clock check
+# reads the parasitics that the routed-design repair extracted, before fill.
+REVC_CHECKS_WORK    ?= $(DCC_ROOT)/build/checks_c
+REVC_OWN_CHECK_ARGS  = CHECKS_WORK=$(REVC_CHECKS_WORK) CHECKS_RESULTS=$(REVC_RESULTS) \
+                       CHECKS_LOGS=$(REVC_LOGS) CHECKS_VIEWS=$(REVC_WORK)/views \
+                       UTILIZATION_DEF=$(REVC_FINAL_DIR)/dcc.def SPARES_DEF=$(REVC_FINAL_DIR)/dcc.def \
+                       SCAN_DEF=$(REVC_FINAL_DIR)/dcc.def SKEW_DEF=$(REVC_FINAL_DIR)/dcc.def \
+                       SKEW_SPEF_SLOW=$(REVC_RESULTS)/5_4_eco_after_slow.spef \
+                       SKEW_SPEF_FAST=$(REVC_RESULTS)/5_4_eco_after_fast.spef \
+                       RESET_RTL=$(REVB_FILE_LIST) RESET_NETLIST=$(REVC_RESULTS)/6_final.v
+
+.PHONY: revc-own-checks revc-cell-kinds
+revc-own-checks: revc-final revc-design
+	$(MAKE) --no-print-directory -k $(REVC_OWN_CHECK_ARGS) check-utilization check-spares check-skew \
+	    check-scan check-reset-sim checks-selftest
+
+revc-cell-kinds: revc-final
+	$(PYTHON) $(DCC_ROOT)/scripts/cell_kinds.py $(REVC_FINAL_DIR)/dcc.def $(REVC_NETLIST)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Every part runs to the end, and the target fails if any part failed.
+REVC_SIGNOFF_CONFIG ?= signoff/dcc_revc.toml
+REVC_SIGNOFF_DIR    ?= $(DCC_ROOT)/build/signoff/dcc_revc
+REVC_SIGNOFF_ARGS   ?=
+
+.PHONY: revc-signoff
+revc-signoff: revc-final revc-image revc-design
+	@status=0; \
+	$(SIGNOFF) run $(REVC_SIGNOFF_CONFIG) -j $(DCC_THREADS) $(REVC_SIGNOFF_ARGS) --out $(REVC_SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory revc-equivalence || status=1; \
+	$(MAKE) --no-print-directory revc-own-checks || status=1; \
+	exit $$status

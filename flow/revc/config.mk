@@ -1,0 +1,216 @@
+# =============================================================================
+# config.mk : revision C layout settings for dcc
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export DCC_HOOKS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export DCC_ROOT  ?= $(abspath $(DCC_HOOKS)/../..)
+DCC_BUILD       ?= $(DCC_ROOT)/build/dcc_c/flow
+
+export DESIGN_NAME     = dcc
+export DESIGN_NICKNAME = dcc
+export PLATFORM        = sky130hd
+
+# A run-time copy of the platform whose wire values are those of
+# set_rc.tcl, fitted to the sign-off extraction.
+export PLATFORM_DIR    = $(DCC_BUILD)/platform
+export NUM_CORES      ?= 4
+
+# -----------------------------------------------------------------------------
+# Libraries and views
+# -----------------------------------------------------------------------------
+
+DCC_LIB_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+DCC_SRAM_DIR  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+DCC_SRAM_LIBS = $(DCC_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+                $(DCC_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+export ADDITIONAL_LEFS = $(DCC_BUILD)/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+                         $(DCC_BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+export ADDITIONAL_LIBS = $(DCC_SRAM_LIBS)
+export ADDITIONAL_GDS  = $(DCC_SRAM_DIR)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+                         $(DCC_SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+# Both corners are loaded, so that repair sees setup at ss and hold at ff.
+# The SRAMs have a typical view only, which serves both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(DCC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(DCC_SRAM_LIBS)
+export FAST_LIB_FILES = $(DCC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(DCC_SRAM_LIBS)
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+# Hooks read the constraints again after steps that rebuild registers, and
+# the flow unsets SDC_FILE after synthesis, so the path has a name of its own.
+export SDC_FILE     = $(DCC_ROOT)/constraints/dcc_layout.sdc
+export DCC_SDC_FILE = $(DCC_ROOT)/constraints/dcc_layout.sdc
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# outline.py derives a 1.6:1 outline from the cell area, with the standard
+# cells at 48% of the core area outside the macros.
+DCC_OUTLINE ?= $(DCC_BUILD)/outline.mk
+include $(DCC_OUTLINE)
+
+# The placed design, before the clock tree and hold repair, must lie in this
+# band for the final layout to reach 48%.
+export DCC_PLACED_UTILIZATION = 40 48
+
+export DCC_MACRO_STRIP        = 40
+export DCC_MACRO_HALO         = 10
+export DCC_MOUTH_DEPTH        = 40
+export DCC_TRACK_PITCH        = 6.9
+export DCC_TOP_OFFSET         = 0.8
+
+# The flow's macro placer runs after macro_place.tcl. With no halo of its own
+# it leaves the fixed macros alone, and keepouts.tcl sets the halos after it.
+export MACRO_PLACEMENT_TCL    = $(DCC_ROOT)/flow/macro_place.tcl
+export MACRO_PLACE_HALO       = 0 0
+export MACRO_ROWS_HALO_X      = $(DCC_MACRO_HALO)
+export MACRO_ROWS_HALO_Y      = $(DCC_MACRO_HALO)
+export POST_MACRO_PLACE_TCL   = $(DCC_ROOT)/flow/after_macro_place.tcl
+export TAPCELL_TCL            = $(DCC_ROOT)/flow/tapcell.tcl
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+export PDN_TCL                = $(DCC_ROOT)/flow/pdn.tcl
+
+# Every met4 stripe lands a via stack on each row's rails, which blocks met2
+# and met3 tracks beside it. The static drop was 0.23% at 36 um, against the
+# specification's 2%, so the stripes stand twice as far apart.
+export DCC_STRIPE_PITCH       = 72 88
+export POST_PDN_TCL           = $(DCC_ROOT)/flow/pdn_bars.tcl
+export PWR_NETS_VOLTAGES      = VPWR 1.8
+export GND_NETS_VOLTAGES      = VGND 0.0
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+export POST_FLOORPLAN_TCL     = $(DCC_ROOT)/flow/scan_replace.tcl
+export DCC_CORE_CHAINS        = 7
+export DCC_SYNC_STAGES        = *stage1* *caught*
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DCC_ROOT)/flow/strip_density.tcl
+export POST_GLOBAL_PLACE_TCL  = $(DCC_HOOKS)/global_place_done.tcl
+export POST_RESIZE_TCL        = $(DCC_ROOT)/flow/after_resize.tcl
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# The placer's own repair passes buffer nets on the rough placements of
+# overflow 0.3 and 0.18, and those buffers stayed. With them off, repair
+# follows the spread placement: 1,912 buffers and +0.78 ns setup slack
+# where they gave 4,621 and +0.48 ns (runs/revision-c.rst).
+export GPL_KEEP_OVERFLOW      = 0
+
+# The first global route of the smaller outline overflowed 484 tracks, most
+# on met2 in the channel. Placement aims at 85% of the routing capacity
+# rather than all of it, which took the overflow to 57 (runs/revision-c.rst).
+export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.85
+export SETUP_SLACK_MARGIN     = 0.0
+
+# With the fitted wire values the placement estimate reads the SRAM pins'
+# hold up to 29 ps better than sign-off, and the estimate after global
+# route reads long nets at 0.85 of sign-off's slew at worst
+# (runs/correlation.rst). The margins cover that and no more.
+export HOLD_SLACK_MARGIN      = 0.03
+export SLEW_MARGIN            = 15
+
+# Highest cell density, in percent, in the end strips and in the south gaps
+# under the die centre and beside avg_im.
+export DCC_STRIP_DENSITY      = 20
+
+# Spare sets stand on a staggered grid, 130 um apart along the rows and
+# 112 um between rows of sets, with every other row shifted by half a step.
+# The farthest point of each triangle then lies 74.9 um from its corners.
+export DCC_SPARE_STEP         = 130 112
+export DCC_SPARE_REACH        = 80
+
+# -----------------------------------------------------------------------------
+# Legalization
+# -----------------------------------------------------------------------------
+
+# The clock tree and global route hooks source padding.tcl themselves.
+export PRE_DETAIL_PLACE_TCL   = $(DCC_ROOT)/flow/padding.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# clock_tree.tcl puts the core_clk root at the die centre and gives each SRAM
+# port's clock pin and registers a buffer of their own before the tree is
+# built. after_clock_tree.tcl repairs timing against the constraints read
+# again.
+export DCC_TOOLS             ?= $(DCC_ROOT)/tools
+export PRE_CTS_TCL            = $(DCC_HOOKS)/clock_tree.tcl
+export POST_CTS_TCL           = $(DCC_HOOKS)/after_clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export DCC_CLOCK_ROOT_CELL    = sky130_fd_sc_hd__clkbuf_16
+export DCC_CLOCK_SKEW         = 0.15
+export DCC_SRAM_CLOCK_CELL    = sky130_fd_sc_hd__buf_12
+export DCC_PORT_BUFFER_CELL   = sky130_fd_sc_hd__buf_4
+export DCC_SRAM_LEAD          = 0.1
+export DCC_SRAM_DELAY_CELLS   = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
+                                sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+
+# -----------------------------------------------------------------------------
+# Routing layers
+# -----------------------------------------------------------------------------
+
+# Signals stay on met1 to met4, and met5 carries only the supply straps.
+export MIN_ROUTING_LAYER      = met1
+export MIN_CLK_ROUTING_LAYER  = met3
+export MAX_ROUTING_LAYER      = met4
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+export DCC_LAYER_ADJUSTMENTS  = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+
+# Nets that span more than 100 um go to met3 and met4, where met2 carried
+# most of the overflow and met4 stood 64% free (40 tracks, against 57 at
+# 150 um).
+export DCC_LONG_NET           = 100
+
+# Antennas are repaired in after_global_route.tcl with a 30% ratio margin,
+# in place of the flow's own call.
+export PRE_GLOBAL_ROUTE_TCL   = $(DCC_ROOT)/flow/before_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(DCC_ROOT)/flow/after_global_route.tcl
+export SKIP_ANTENNA_REPAIR    = 1
+
+# -----------------------------------------------------------------------------
+# Detailed route and finishing
+# -----------------------------------------------------------------------------
+
+export USE_FILL               = 1
+export POST_FINAL_REPORT_TCL  = $(DCC_ROOT)/flow/final_figures.tcl
+
+# The final report extracts with the kit's maximum rules, as sign-off does
+# at the slow corner.
+DCC_RULES_DIR                 = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_RULES              = $(DCC_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+
+# -----------------------------------------------------------------------------
+# ECO on the routed design
+# -----------------------------------------------------------------------------
+
+export DCC_RCX_RULES          = slow $(DCC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+                                fast $(DCC_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+export DCC_CUT_RESISTANCE     = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+export DCC_EXTRACTOR          = openroad
+export DCC_ECO_SLEW_MARGIN    = 15
+export DCC_ECO_CAP_MARGIN     = 10

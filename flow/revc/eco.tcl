@@ -1,0 +1,230 @@
+# =============================================================================
+# eco.tcl : repair of the routed design on extracted parasitics
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(DCC_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Extraction
+# -----------------------------------------------------------------------------
+
+# The router's own extraction read hold at the SRAM pins up to 50 ps away
+# from sign-off on R8, where OpenROAD's extraction with the same rules and
+# cut resistances equals it (runs/correlation.rst). Each corner is therefore
+# extracted by OpenROAD from a DEF of the design as it stands, with the
+# kit's maximum rules at the slow corner and the minimum rules at the fast.
+# The cut resistances are set in this session too, for the tree repair's
+# own extraction.
+proc extract_corners {stem} {
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} $::env(DCC_CUT_RESISTANCE) {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    set def $::env(RESULTS_DIR)/${stem}.def
+    write_def $def
+    set lefs [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
+    foreach corner $::env(CORNERS) {
+        set spef $::env(RESULTS_DIR)/${stem}_$corner.spef
+        exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+            EXTRACT_RULES=[dict get $::env(DCC_RCX_RULES) $corner] \
+            $::env(DCC_EXTRACTOR) -no_splash -exit $::env(DCC_HOOKS)/extract.tcl \
+            > $::env(RESULTS_DIR)/${stem}_$corner.log 2>@1
+        read_spef -corner $corner $spef
+    }
+    file delete $def
+}
+
+proc eco_figures {label} {
+    foreach corner $::env(CORNERS) {
+        puts [format "%-6s %-5s setup %.3f ns, hold %.3f ns, setup TNS %.3f ns" $label $corner \
+            [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] \
+            [sta::total_negative_slack -max -corner $corner]]
+    }
+    puts [format "%-6s slew violations %d, capacitance violations %d" $label \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+extract_corners 5_4_eco_before
+eco_figures before
+report_check_types -max_slew -max_capacitance -violators
+
+# -----------------------------------------------------------------------------
+# Repair rounds
+# -----------------------------------------------------------------------------
+
+# Each net is known by its pins, with their cells' masters and places, so
+# that a net whose pins were added, removed, resized or moved is found.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
+
+proc hold_or_setup_missed {} {
+    foreach corner $::env(CORNERS) {
+        if {[sta::worst_slack -max -corner $corner] < 0 ||
+            [sta::worst_slack -min -corner $corner] < $::env(HOLD_SLACK_MARGIN)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# One round: repair on the current parasitics, legalize the cells that it
+# added or resized, and reroute the nets whose pins changed.
+proc repair_round {label route_args} {
+    set block [ord::get_db_block]
+    set pins_before {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+    set masters_before {}
+    foreach inst [$block getInsts] {
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
+
+    global_route -start_incremental
+
+    # The repair leaves the nets of a port held by case analysis alone, but
+    # the slew limit holds on them too. scan_mode reaches every clock gate
+    # and reset bypass, so its hold is lifted for the repair alone.
+    unset_case_analysis [get_ports scan_mode]
+    eco_figures $label
+    repair_design -slew_margin $::env(DCC_ECO_SLEW_MARGIN) -cap_margin $::env(DCC_ECO_CAP_MARGIN)
+    set_case_analysis 0 [get_ports scan_mode]
+
+    # Timing repair only where the extracted layout misses or holds with less
+    # than the hold margin, so that a clean design keeps its wires. Sign-off
+    # read a hold path into an SRAM address pin 50 ps worse than this
+    # extraction before fill (R8). The margin now covers only what the
+    # placement estimate may still read too well.
+    set missed [hold_or_setup_missed]
+    if {$missed} {
+        repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+        # Hold buffers are weak delay cells, and one left a 0.99 ns edge on
+        # the wire to an SRAM data pin (R8), so slews are mended again.
+        unset_case_analysis [get_ports scan_mode]
+        repair_design -slew_margin $::env(DCC_ECO_SLEW_MARGIN) -cap_margin $::env(DCC_ECO_CAP_MARGIN)
+        set_case_analysis 0 [get_ports scan_mode]
+    }
+
+    # Cells that the repair left as they were are locked, so that only new
+    # and resized cells move.
+    source $::env(DCC_ROOT)/flow/padding.tcl
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name]} continue
+        if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+        incr changed
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO round $label, nets rerouted: $changed"
+
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+    detailed_route {*}$route_args
+
+    # Rerouted long nets can break the antenna rule again.
+    for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1]
+if {[info exists ::env(OR_SEED)]} {
+    lappend route_args -or_seed $::env(OR_SEED)
+}
+
+remove_fillers
+repair_round free $route_args
+
+# -----------------------------------------------------------------------------
+# Clock tree on extracted wires
+# -----------------------------------------------------------------------------
+
+# The tree is balanced on estimates, and routing spread core_clk by some
+# 200 ps. It is evened out on the extracted wires of the slow corner once
+# the repair has routed, and a second repair round mends what it moved. The
+# subtree under each SRAM port buffer is held as built, because the clock
+# pin must stay level with its read registers and the tree repair weighs
+# only registers.
+set held 0
+foreach buffer [$block getInsts] {
+    if {![string match u_*_ram_clk?_buffer* [$buffer getName]]} continue
+    set nets [list [[$buffer findITerm X] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set_dont_touch [get_nets [$net getName]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {__(clk)?(buf|inv)} [[$inst getMaster] getName]]} continue
+            set_dont_touch [get_cells [$inst getName]]
+            incr held
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+            }
+        }
+    }
+}
+utl::info FLW 950 "$held clock cells under the SRAM port buffers held for the tree repair."
+
+source $::env(DCC_TOOLS)/tree.tcl
+layout_even_tree $::env(DCC_CLOCK_SKEW) [dict get $::env(DCC_RCX_RULES) slow]
+extract_corners 5_4_eco_tree
+eco_figures tree
+
+# The tree repair can move hold and setup by tens of picoseconds.
+if {[hold_or_setup_missed]} {
+    repair_round second $route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Figures
+# -----------------------------------------------------------------------------
+
+extract_corners 5_4_eco_after
+eco_figures after
+unset_case_analysis [get_ports scan_mode]
+eco_figures free
+report_check_types -max_slew -max_capacitance -violators
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
