@@ -59,7 +59,16 @@ was recorded::
     SIGNOFF PASS dcc_revb: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Equivalence of the netlist synthesized from the changed RTL with that RTL
-(``make revb-equivalence``) passed in 11.5 s with no difference. The table
+(``make revb-equivalence``) passed in 11.5 s with no difference. Sign-off's
+own equivalence check is not a full proof on either revision: it notes
+that 709 of 23,226 compare points of revision A (F7) and 714 of 23,241 of
+revision B (G2), the carry-save partial sums of the correlator lanes
+(``u_correlator.g_lane[*].u_lane.partial_high``), rest on 20,000 random
+cycles. The project's own equivalence runs prove in full, each with an
+accepted certificate: revision A's placed netlist against the frozen RTL
+(``make equivalence``, in the landing check) and revision B's synthesized
+netlist against the patched RTL (``make revb-equivalence``, rerun on
+2026-12-23 in 20.2 s). Neither proves a routed netlist of A or B. The table
 compares the two revisions.
 
 ==========================================  ================  ================
