@@ -1397,6 +1397,17 @@ south gaps from 113.4 um to about 105 um and the north gaps from 144 um to
 about 131 um (estimate). The south gaps then carry about 145 tracks, so the
 pin spread of section 12.5 is kept.
 
+The first whole layout on this estimate (K1) came to 526,864 um2 of
+standard cells, 50.46 % of its core. The margins came back (277 hold
+buffers against R8's 1,600), but the repair after global route rebuilt
+about 3,000 cells and sized 7,300 up on paths that it read as failing, so
+the area stayed near R8's. The outline was therefore set again from K1's
+area. At 48 % the core rounds to 4,371 sites, and the die would lie
+588 um2 over the specification's limit, so the outline is taken at
+48.02 %, 4,370 sites, which is revision A's outline of 2,030.44 x
+1,278.40 um. Revision C's die does not lie under revision A's, and this
+target is open.
+
 17.2 Parasitics and margins
 ---------------------------
 
@@ -1407,10 +1418,14 @@ traced to three causes: the placement estimate's single wire value, the
 platform's via3 resistance (0.38 ohm against the kit's 3.41), and the
 router's own extraction, whose hold at the SRAM pins scattered by up to
 50 ps against sign-off while OpenROAD's extraction with the same rules
-equals it. Revision C's flow therefore takes layer values fitted to the
-sign-off extraction for its estimates, the kit's cut resistances, and
-OpenROAD's extraction for the repair of the routed design. Each margin is
-set from the error that remains.
+equals it. Revision C's flow therefore takes the kit's cut resistances and
+OpenROAD's extraction for the repair of the routed design. Layer values
+fitted to the sign-off extraction were tried for the estimates as well
+(layouts K1 and K2), but the repair after global route then rebuilt about
+3,000 cells and added 2,500 buffers, where with the platform's values the
+routed design met setup on the sign-off extraction before any routed
+repair (trial KT15). The estimates therefore keep the platform's layer
+values. Each margin is set from the error that remains.
 
 ==========================  ============  ============  ==========================================
 Setting                     Revision A    Revision C    Remaining error it covers (run X1)
@@ -1423,8 +1438,8 @@ Hold margin                 0.1 ns        0.03 ns       SRAM pins read up to 29 
                                                         placement estimate; 0 ps on the extraction
 ==========================  ============  ============  ==========================================
 
-The placement estimate itself reads long nets at 0.57 of sign-off's slew
-at worst, so the slew margin before routing does not hold every net to the
+The placement estimate reads long nets at 0.69 of sign-off's slew
+(median), so the slew margin before routing does not hold every net to the
 limit. The final slew is set by the repair of the routed design, on an
 extraction that equals sign-off's, and the 15 % margin there covers only
 the nets that the repair itself adds until they are routed. The hold
@@ -1491,9 +1506,9 @@ flops on clock leaves and scan chains and every input tied. At about
 is staggered. Sets stand 130 um apart along the rows of sets and at most
 112 um between them, with every other row shifted by half a step. The
 rows of sets run from the middle of the south strip to the middle of the
-north strip, so the step between them is shortened to 109.4 um on the
+north strip, so the step between them is shortened to 110.6 um on the
 outline of section 17.1. The farthest point of each triangle then lies
-74.0 um from its corners, which leaves 5 um for legalization. Sets are
+74.4 um from its corners, which leaves 5 um for legalization. Sets are
 kept clear of the macros and their halos, where legalization would move
 them. A grid point on a macro moves to the nearest free row within 52 um,
 or is dropped, and sets are added where the macro edges leave sites beyond

@@ -241,6 +241,12 @@ REVC_OWN_CHECK_ARGS  = CHECKS_WORK=$(REVC_CHECKS_WORK) CHECKS_RESULTS=$(REVC_RES
                        SKEW_SPEF_FAST=$(REVC_RESULTS)/5_4_eco_after_fast.spef \
                        RESET_RTL=$(REVB_FILE_LIST) RESET_NETLIST=$(REVC_RESULTS)/6_final.v
 
+# Worst path of each group on the sign-off run's parasitics, for the record.
+.PHONY: revc-path-groups
+revc-path-groups:
+	$(MAKE) --no-print-directory CHECKS_WORK=$(REVC_CHECKS_WORK) CHECKS_VIEWS=$(REVC_WORK)/views \
+	    PATHS_DEF=$(REVC_FINAL_DIR)/dcc.def PATHS_SPEF_DIR=$(REVC_SIGNOFF_DIR)/parasitics path-groups
+
 .PHONY: revc-own-checks revc-cell-kinds
 revc-own-checks: revc-final revc-design
 	$(MAKE) --no-print-directory -k $(REVC_OWN_CHECK_ARGS) check-utilization check-spares check-skew \
@@ -265,3 +271,112 @@ revc-signoff: revc-final revc-image revc-design
 	$(MAKE) --no-print-directory revc-equivalence || status=1; \
 	$(MAKE) --no-print-directory revc-own-checks || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Hand-off
+# -----------------------------------------------------------------------------
+
+# Revision C's views, made as revision A's are by flow/handoff.mk, from the
+# same scripts, into build/handoff/rev_c. Revision C has no respin script.
+REVC_HANDOFF_OUT   ?= $(HANDOFF_ROOT)/rev_c
+REVC_HANDOFF_WORK  ?= $(HANDOFF_ROOT)/work/rev_c
+REVC_HANDOFF_DEF    = $(REVC_FINAL_DIR)/dcc.def
+REVC_HANDOFF_GDS    = $(REVC_FINAL_DIR)/dcc.gds
+REVC_HANDOFF_STAMP  = $(REVC_HANDOFF_WORK)/inputs.sum
+REVC_HANDOFF_SDC    = $(REVC_HANDOFF_WORK)/view_func.sdc
+REVC_CUT_RESISTANCE = $(shell sed -n 's/^export DCC_CUT_RESISTANCE *= *//p' $(REVC_CONFIG))
+
+$(REVC_HANDOFF_STAMP): FORCE
+	@mkdir -p $(REVC_HANDOFF_WORK)
+	@for file in $(REVC_HANDOFF_DEF) $(REVC_HANDOFF_GDS) $(REVC_VIEW_LEFS) $(REVC_VIEW_LIBS); do \
+	    test -s $$file || { echo "handoff: FAIL (no file $$file)"; exit 1; }; \
+	done
+	@{ sha256sum $(REVC_HANDOFF_DEF) $(REVC_HANDOFF_GDS) $(REVC_VIEW_LEFS) $(REVC_VIEW_LIBS) \
+	    $(HANDOFF_SCRIPTS) $(wildcard $(DCC_ROOT)/constraints/*.sdc); echo '$(REVC_CUT_RESISTANCE)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: revision c inputs changed"; fi
+
+$(REVC_HANDOFF_SDC): $(REVC_HANDOFF_STAMP)
+	$(PYTHON) $(DCC_ROOT)/scripts/handoff_sdc.py --mode func --root $(DCC_ROOT) \
+	    --revision c --no-clock-drivers --out $@
+
+# Each corner in a session of its own, as for revision A.
+define revc_handoff_corner
+$(REVC_HANDOFF_OUT)/dcc_$(1).lib $(REVC_HANDOFF_OUT)/dcc_$(1).spef $(REVC_HANDOFF_WORK)/clock_pins_$(1).txt \
+$(REVC_HANDOFF_WORK)/clocks_$(1).txt $(if $(2),$(REVC_HANDOFF_OUT)/dcc.lef $(REVC_HANDOFF_OUT)/dcc.v) &: \
+        $(REVC_HANDOFF_STAMP) $(REVC_HANDOFF_SDC)
+	@mkdir -p $(REVC_HANDOFF_OUT) $(REVC_HANDOFF_WORK)
+	HANDOFF_CORNER=$(1) \
+	HANDOFF_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(REVC_VIEW_LIBS)" \
+	HANDOFF_LEFS="$(REVC_VIEW_LEFS)" \
+	HANDOFF_DEF=$(REVC_HANDOFF_DEF) \
+	HANDOFF_SDC=$(REVC_HANDOFF_SDC) \
+	HANDOFF_RULES=$(RULES_$(1)) \
+	HANDOFF_CUT_RESISTANCE="$(REVC_CUT_RESISTANCE)" \
+	HANDOFF_VIEWS=$(REVC_HANDOFF_OUT) \
+	HANDOFF_WORK=$(REVC_HANDOFF_WORK) \
+	HANDOFF_ABSTRACT=$(if $(2),1,0) \
+	$(LAYOUT) $(DCC_ROOT)/flow/handoff.tcl > $(REVC_HANDOFF_WORK)/views_$(1).log 2>&1 \
+	    || { tail -20 $(REVC_HANDOFF_WORK)/views_$(1).log; exit 1; }
+	@grep -h "FAIL" $(REVC_HANDOFF_WORK)/views_$(1).log && exit 1 || true
+	test -s $(REVC_HANDOFF_OUT)/dcc_$(1).lib
+	test -s $(REVC_HANDOFF_OUT)/dcc_$(1).spef
+endef
+
+$(eval $(call revc_handoff_corner,ss_100C_1v60,abstract))
+$(eval $(call revc_handoff_corner,tt_025C_1v80,))
+$(eval $(call revc_handoff_corner,ff_n40C_1v95,))
+
+$(REVC_HANDOFF_WORK)/references.txt $(REVC_HANDOFF_OUT)/clocks.rst &: \
+        $(HANDOFF_CORNERS:%=$(REVC_HANDOFF_WORK)/clock_pins_%.txt)
+	$(PYTHON) $(DCC_ROOT)/scripts/handoff_clocks.py --work $(REVC_HANDOFF_WORK) --corners $(HANDOFF_CORNERS) \
+	    --references $(REVC_HANDOFF_WORK)/references.txt --table $(REVC_HANDOFF_OUT)/clocks.rst
+
+$(REVC_HANDOFF_OUT)/dcc_func.sdc $(REVC_HANDOFF_OUT)/dcc_shift.sdc: $(REVC_HANDOFF_OUT)/dcc_%.sdc: \
+        $(REVC_HANDOFF_WORK)/references.txt $(REVC_HANDOFF_STAMP)
+	$(PYTHON) $(DCC_ROOT)/scripts/handoff_sdc.py --mode $* --root $(DCC_ROOT) \
+	    --revision c --references $< --out $@
+
+$(REVC_HANDOFF_OUT)/dcc.gds: $(REVC_HANDOFF_STAMP)
+	@mkdir -p $(REVC_HANDOFF_OUT)
+	cp $(REVC_HANDOFF_GDS) $@
+
+$(REVC_HANDOFF_OUT)/pins.txt: $(REVC_HANDOFF_STAMP) $(DCC_ROOT)/scripts/handoff_pins.py
+	@mkdir -p $(REVC_HANDOFF_OUT)
+	$(PYTHON) $(DCC_ROOT)/scripts/handoff_pins.py --def $(REVC_HANDOFF_DEF) --out $@
+
+$(REVC_HANDOFF_OUT)/spares.txt: $(REVC_HANDOFF_STAMP) $(DCC_ROOT)/scripts/handoff_spares.py
+	@mkdir -p $(REVC_HANDOFF_OUT)
+	$(PYTHON) $(DCC_ROOT)/scripts/handoff_spares.py --def $(REVC_HANDOFF_DEF) \
+	    --lef $(HANDOFF_TECH_LEFS) $(REVC_VIEW_LEFS) --out $@
+
+REVC_HANDOFF_VIEWS = $(REVC_HANDOFF_OUT)/dcc.gds $(REVC_HANDOFF_OUT)/dcc.lef $(REVC_HANDOFF_OUT)/dcc.v \
+                     $(HANDOFF_CORNERS:%=$(REVC_HANDOFF_OUT)/dcc_%.lib) \
+                     $(HANDOFF_CORNERS:%=$(REVC_HANDOFF_OUT)/dcc_%.spef) \
+                     $(REVC_HANDOFF_OUT)/dcc_func.sdc $(REVC_HANDOFF_OUT)/dcc_shift.sdc \
+                     $(REVC_HANDOFF_OUT)/clocks.rst $(REVC_HANDOFF_OUT)/pins.txt $(REVC_HANDOFF_OUT)/spares.txt
+
+REVC_HANDOFF_CHECK = $(PYTHON) $(DCC_ROOT)/scripts/handoff_check.py --router "$(LAYOUT)" \
+                     --corners $(HANDOFF_CORNERS) \
+                     --cell-libs $(HANDOFF_CORNERS:%=$(SC_LIB_DIR)/sky130_fd_sc_hd__%.lib) \
+                     --macro-libs $(REVC_VIEW_LIBS) --lefs $(HANDOFF_TECH_LEFS) $(REVC_VIEW_LEFS)
+
+$(REVC_HANDOFF_WORK)/check.log: $(REVC_HANDOFF_VIEWS) $(DCC_ROOT)/scripts/handoff_check.py
+	$(REVC_HANDOFF_CHECK) --views $(REVC_HANDOFF_OUT) --work $(REVC_HANDOFF_WORK)/check > $@.partial 2>&1; \
+	    status=$$?; cat $@.partial; test $$status -eq 0 || exit 1
+	mv $@.partial $@
+
+REVC_HANDOFF_SOURCES = constraints flow/revc flow/revc.mk flow/handoff.tcl flow/handoff_clocks.tcl \
+                       scripts/handoff_sdc.py scripts/handoff_clocks.py scripts/handoff_pins.py \
+                       scripts/handoff_spares.py
+$(REVC_HANDOFF_OUT)/MANIFEST: $(REVC_HANDOFF_WORK)/check.log
+	{ echo "revision   c"; \
+	  echo "commit     $$(cd $(DCC_ROOT) && git rev-parse --short HEAD)$$(cd $(DCC_ROOT) && git diff --quiet HEAD -- $(REVC_HANDOFF_SOURCES) || echo ' (with local changes)')"; \
+	  echo "layout     $$(sha256sum $(REVC_HANDOFF_DEF))"; \
+	  echo "           $$(sha256sum $(REVC_HANDOFF_GDS))"; \
+	  echo; cd $(REVC_HANDOFF_OUT) && find . -type f ! -name MANIFEST | sort | xargs sha256sum; } > $@
+
+.PHONY: revc-handoff
+revc-handoff: $(REVC_HANDOFF_OUT)/MANIFEST
+
+# make handoff-all writes revision C's views too.
+handoff-all: revc-handoff

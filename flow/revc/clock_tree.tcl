@@ -11,6 +11,21 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # -----------------------------------------------------------------------------
+# Spare sets held in place
+# -----------------------------------------------------------------------------
+
+# The repairs after the tree moved two spare flops up to 80 um from the rest
+# of their sets (layout K3), which took sites out of reach. Every spare cell
+# is fixed where placement left it.
+set spares 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    $inst setPlacementStatus FIRM
+    incr spares
+}
+utl::info FLW 935 "$spares spare cells fixed in place."
+
+# -----------------------------------------------------------------------------
 # Root at the die centre
 # -----------------------------------------------------------------------------
 

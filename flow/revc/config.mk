@@ -14,8 +14,8 @@ export DESIGN_NAME     = dcc
 export DESIGN_NICKNAME = dcc
 export PLATFORM        = sky130hd
 
-# A run-time copy of the platform whose wire values are those of
-# set_rc.tcl, fitted to the sign-off extraction.
+# A run-time copy of the platform with the wire values and cut resistances
+# of set_rc.tcl.
 export PLATFORM_DIR    = $(DCC_BUILD)/platform
 export NUM_CORES      ?= 4
 
@@ -113,19 +113,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # The placer's own repair passes buffer nets on the rough placements of
 # overflow 0.3 and 0.18, and those buffers stayed. With them off, repair
 # follows the spread placement: 1,912 buffers and +0.78 ns setup slack
-# where they gave 4,621 and +0.48 ns (runs/revision-c.rst).
+# where they gave 4,621 and +0.48 ns (trial KT4, runs/revision-c.rst).
 export GPL_KEEP_OVERFLOW      = 0
-
-# The first global route of the smaller outline overflowed 484 tracks, most
-# on met2 in the channel. Placement aims at 85% of the routing capacity
-# rather than all of it, which took the overflow to 57 (runs/revision-c.rst).
-export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.85
 export SETUP_SLACK_MARGIN     = 0.0
 
-# With the fitted wire values the placement estimate reads the SRAM pins'
-# hold up to 29 ps better than sign-off, and the estimate after global
-# route reads long nets at 0.85 of sign-off's slew at worst
-# (runs/correlation.rst). The margins cover that and no more.
+# The routed repair works on an extraction that equals sign-off's, so these
+# margins only steer the repairs before routing. They are half of revision
+# A's, from the errors that remain on R8 (runs/correlation.rst).
 export HOLD_SLACK_MARGIN      = 0.03
 export SLEW_MARGIN            = 15
 
@@ -133,9 +127,11 @@ export SLEW_MARGIN            = 15
 # under the die centre and beside avg_im.
 export DCC_STRIP_DENSITY      = 20
 
-# Spare sets stand on a staggered grid, 130 um apart along the rows and
-# 112 um between rows of sets, with every other row shifted by half a step.
-# The farthest point of each triangle then lies 74.9 um from its corners.
+# Spare sets stand on a staggered grid, 130 um apart along the rows and at
+# most 112 um between rows of sets, with every other row shifted by half a
+# step. spares.tcl shortens the row step to fit the core, 110.6 um on
+# revision A's outline, where the farthest point of each triangle lies
+# 74.4 um from its corners.
 export DCC_SPARE_STEP         = 130 112
 export DCC_SPARE_REACH        = 80
 
@@ -181,10 +177,7 @@ export MAX_ROUTING_LAYER      = met4
 
 export DCC_LAYER_ADJUSTMENTS  = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 
-# Nets that span more than 100 um go to met3 and met4, where met2 carried
-# most of the overflow and met4 stood 64% free (40 tracks, against 57 at
-# 150 um).
-export DCC_LONG_NET           = 100
+export DCC_LONG_NET           = 150
 
 # Antennas are repaired in after_global_route.tcl with a 30% ratio margin,
 # in place of the flow's own call.
@@ -214,3 +207,4 @@ export DCC_CUT_RESISTANCE     = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 export DCC_EXTRACTOR          = openroad
 export DCC_ECO_SLEW_MARGIN    = 15
 export DCC_ECO_CAP_MARGIN     = 10
+export DCC_MACRO_OUTPUT_CELL  = sky130_fd_sc_hd__buf_4

@@ -70,6 +70,32 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
+# An SRAM output pin's load limit is not mended by the repair, which leaves
+# the nets of macro pins alone, and one read-data net came out 1.5% over
+# (run K1). Such a pin gets a buffer of its own beside it, which then drives
+# the net.
+proc buffer_macro_outputs {} {
+    set block [ord::get_db_block]
+    with_output_to_variable report { report_check_types -max_capacitance -violators }
+    set count 0
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name]} continue
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm $pin_name]
+        set box [$iterm getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                           [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        set net [$iterm getNet]
+        insert_buffer -net [$net getName] -location $location \
+            -buffer_cell $::env(DCC_MACRO_OUTPUT_CELL) -buffer_name macro_output_buffer \
+            -net_name [$net getName]_buffered
+        incr count
+    }
+    utl::info FLW 951 "$count SRAM output pins over their load limit buffered."
+}
+
 proc hold_or_setup_missed {} {
     foreach corner $::env(CORNERS) {
         if {[sta::worst_slack -max -corner $corner] < 0 ||
@@ -102,6 +128,7 @@ proc repair_round {label route_args} {
     unset_case_analysis [get_ports scan_mode]
     eco_figures $label
     repair_design -slew_margin $::env(DCC_ECO_SLEW_MARGIN) -cap_margin $::env(DCC_ECO_CAP_MARGIN)
+    buffer_macro_outputs
     set_case_analysis 0 [get_ports scan_mode]
 
     # Timing repair only where the extracted layout misses or holds with less
