@@ -48,6 +48,7 @@ LEFT_OUT = [
 ALLOWED_NEW = {
     "scripts/compare_parasitics.py":  "revision C's parasitic comparison, run by hand",
     "scripts/compare_parasitics.tcl": "revision C's parasitic comparison, run by hand",
+    "scripts/congestion_map.py":      "revision C's overflow map for its run record, run by hand",
 }
 
 CACHES = ["__pycache__"]

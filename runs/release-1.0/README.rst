@@ -30,9 +30,10 @@ Every file under ``rtl``, ``tb``, ``tests``, ``constraints``, ``eco``,
 ``design.json``, ``signoff/dcc.toml``, ``signoff/dcc_revb.toml`` and
 ``signoff/dcc.limits.toml``. A file in those folders that is not in the
 list fails the check, unless the allow list in the settings of
-``scripts/frozen_sums.py`` names it with a reason. The allow list names the two scripts of revision C's parasitic comparison
-(``scripts/compare_parasitics.py`` and ``.tcl``), which no target of A or B
-reads.
+``scripts/frozen_sums.py`` names it with a reason. The allow list names three scripts that revision C's run records use and
+no target of A or B reads: the parasitic comparison
+(``scripts/compare_parasitics.py`` and ``.tcl``) and the overflow map
+(``scripts/congestion_map.py``).
 
 Two files are shared with revision C, so only the rows that name ``dcc``
 or ``dcc_revb`` are summed. These are the record rows of
