@@ -60,6 +60,30 @@ M6    aa695f5     mutants, seed 3, B   --        --        --       --          
 C1    0140ef7     rebuild, F7 and G2   +0.125    0.000     +0.105   40          0      528,612     `revision-b`_
 RA2   0140ef7     release bars, A      +0.125    0.000     +0.105   --          0      528,612     `revision-b`_
 RB2   0140ef7     release bars, B      +0.125    0.000     +0.105   --          0      528,612     `revision-b`_
+X1    69b8465     sign-off slack, R8   +0.125    0.000     +0.105   --          --     528,612     `correlation`_
+KT1   trial       placement            --        --        --       --          --     --          `revision-c`_
+KT2   trial       placement            +0.296    0.000     --       --          --     --          `revision-c`_
+KT3   trial       placement            +0.281    0.000     --       --          --     --          `revision-c`_
+KT4   trial       placement            +0.781    0.000     --       --          --     --          `revision-c`_
+KT5   trial       clock tree           --        --        --       --          --     --          `revision-c`_
+KT6   trial       clock tree           --        --        --       --          --     --          `revision-c`_
+KT7   trial       clock tree           --        --        --       --          --     --          `revision-c`_
+KT8   trial       clock tree           --        --        --       --          --     --          `revision-c`_
+KT9   trial       global route         --        --        --       484         --     --          `revision-c`_
+KT10  trial       global route         --        --        --       514         --     --          `revision-c`_
+KT11  trial       global route         --        --        --       57          --     --          `revision-c`_
+KT12  trial       global route         -0.000    0.000     +0.05    40          --     --          `revision-c`_
+KT13  trial       global route         --        --        --       158         --     --          `revision-c`_
+K1    (not kept)  GDS, sign-off H1     +0.243    0.000     +0.037   40          0      526,864     `revision-c`_
+KT14  trial       ECO (taken back)     --        --        --       --          --     --          `revision-c`_
+K2    (not kept)  GDS                  +0.050    0.000     +0.077   138         0      --          `revision-c`_
+KT15  trial       GDS                  +0.118    0.000     +0.037   193         0      --          `revision-c`_
+KT16  trial       GDS                  --        --        --       205         0      --          `revision-c`_
+KT17  trial       GDS                  +0.284    0.000     +0.064   114         0      --          `revision-c`_
+KT18  trial       ECO (stopped)        --        --        --       --          --     --          `revision-c`_
+K3    (not kept)  GDS, sign-off H2     +0.284    0.000     +0.064   114         0      --          `revision-c`_
+KT19  trial       GDS                  +0.219    0.000     +0.075   140         0      --          `revision-c`_
+K4    314bce9     GDS, sign-off H3     +0.265    0.000     +0.045   112         0      512,938     `revision-c`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -80,7 +104,14 @@ a comment of the test was reworded, and M6 is revision B. C1 is ``make
 signoff`` on a clean clone of 0140ef7, which adds the ``enable_edge`` and
 template limit tests to the frozen RTL and layout scripts. It rebuilt R8
 and B1 and signed them off as F7 and G2, and RA2 and RB2 are the release
-bars on that build.
+bars on that build. X1 is sign-off's slack checks on R8, run to compare
+the flow's parasitics with sign-off's. K1 to K4 are revision C's layouts
+and KT1 to KT19 its trials, in scratch copies of its hooks with one
+setting changed. Their slack figures are the flow's own after its routed
+repair, except K1's and K4's, which are those of sign-off runs H1 and H3.
+K1 to K3 were laid out from settings that were not committed as such, and
+K4 from those of 314bce9. Area is the sign-off command's cell area for X1
+and K4, and the utilization check's count for K1.
 
 .. _synthesis-lanes: synthesis-lanes.rst
 .. _placement-trial: placement-trial.rst
@@ -88,3 +119,5 @@ bars on that build.
 .. _closure: closure.rst
 .. _mutants: mutants.rst
 .. _revision-b: revision-b.rst
+.. _revision-c: revision-c.rst
+.. _correlation: correlation.rst

@@ -27,3 +27,17 @@ dcc_revb,setup_slack_ns,0.124921
 dcc_revb,synth_cells,35909
 dcc_revb,timed_endpoints,48387
 dcc_revb,wire_length_um,2.21637e+06
+dcc_revc,bench_burst_cycles,4443
+dcc_revc,cell_area_um2,512938
+dcc_revc,core_area_um2,2.5261e+06
+dcc_revc,die_area_um2,2.59571e+06
+dcc_revc,excepted_endpoints,6786
+dcc_revc,exceptions,9
+dcc_revc,hold_slack_ns,0.045253
+dcc_revc,max_delays_ns,12.5
+dcc_revc,period_ns,12.5
+dcc_revc,power_mw,93.4883
+dcc_revc,setup_slack_ns,0.265366
+dcc_revc,synth_cells,35909
+dcc_revc,timed_endpoints,48217
+dcc_revc,wire_length_um,2.35145e+06
