@@ -295,4 +295,14 @@ tree (section 3) would shrink it, so that finding is not closed.
   plan's smaller outline, KT12).
 - Die area: revision A's, not under it.
 - Not run: a clean ``make signoff`` of all three revisions from a fresh
-  clone, and the release bars of revisions A and B on this commit.
+  clone.
+
+10 Release bars
+===============
+
+The release bars of release 1.1 ran on the workspace at 7e4c845, with the
+locked limits in place: run RC on revision C (layout K4), SIGNOFF PASS
+dcc_revc with 30 checks, the record check comparing H3's rows; run RA3 on
+revision A (layout R8 as rebuilt from release 1.0's files), SIGNOFF PASS
+dcc with 30 checks; and run RB3 on revision B (layout B1), SIGNOFF PASS
+dcc_revb with 31 checks.

@@ -84,6 +84,9 @@ KT18  trial       ECO (stopped)        --        --        --       --          
 K3    (not kept)  GDS, sign-off H2     +0.284    0.000     +0.064   114         0      --          `revision-c`_
 KT19  trial       GDS                  +0.219    0.000     +0.075   140         0      --          `revision-c`_
 K4    314bce9     GDS, sign-off H3     +0.265    0.000     +0.045   112         0      512,938     `revision-c`_
+RC    7e4c845     release bars, C      +0.265    0.000     +0.045   --          0      512,938     `revision-c`_
+RA3   7e4c845     release bars, A      +0.125    0.000     +0.105   --          0      512,603     `revision-c`_
+RB3   7e4c845     release bars, B      +0.125    0.000     +0.105   --          0      512,603     `revision-c`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -110,8 +113,10 @@ and KT1 to KT19 its trials, in scratch copies of its hooks with one
 setting changed. Their slack figures are the flow's own after its routed
 repair, except K1's and K4's, which are those of sign-off runs H1 and H3.
 K1 to K3 were laid out from settings that were not committed as such, and
-K4 from those of 314bce9. Area is the sign-off command's cell area for X1
-and K4, and the utilization check's count for K1.
+K4 from those of 314bce9. RC, RA3 and RB3 are the release bars of release
+1.1 on the workspace at 7e4c845, with revisions A and B as rebuilt this
+session from release 1.0's files. Area is the sign-off command's cell area
+for X1, K4, RC, RA3 and RB3, and the utilization check's count for K1.
 
 .. _synthesis-lanes: synthesis-lanes.rst
 .. _placement-trial: placement-trial.rst
