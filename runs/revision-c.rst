@@ -294,8 +294,12 @@ tree (section 3) would shrink it, so that finding is not closed.
 - Overflow at the first global route: 112 tracks against 0 (best 40 on the
   plan's smaller outline, KT12).
 - Die area: revision A's, not under it.
-- Not run: a clean ``make signoff`` of all three revisions from a fresh
-  clone.
+- Not run: a single clean ``make signoff`` of all three revisions from a
+  fresh clone. Revision C alone was rebuilt and signed off on a clean
+  clone of 7e4c845 with an empty home folder (run H4): the layout came out
+  byte for byte K4's, DEF and picture, and ``make revc-signoff`` gave
+  SIGNOFF PASS dcc_revc with 29 checks, the record check 16 of 16,
+  equivalence of the routed netlist and every own check passing.
 
 10 Release bars
 ===============

@@ -87,6 +87,7 @@ K4    314bce9     GDS, sign-off H3     +0.265    0.000     +0.045   112         
 RC    7e4c845     release bars, C      +0.265    0.000     +0.045   --          0      512,938     `revision-c`_
 RA3   7e4c845     release bars, A      +0.125    0.000     +0.105   --          0      512,603     `revision-c`_
 RB3   7e4c845     release bars, B      +0.125    0.000     +0.105   --          0      512,603     `revision-c`_
+H4    7e4c845     clean rebuild of C   +0.265    0.000     +0.045   112         0      512,938     `revision-c`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -115,7 +116,9 @@ repair, except K1's and K4's, which are those of sign-off runs H1 and H3.
 K1 to K3 were laid out from settings that were not committed as such, and
 K4 from those of 314bce9. RC, RA3 and RB3 are the release bars of release
 1.1 on the workspace at 7e4c845, with revisions A and B as rebuilt this
-session from release 1.0's files. Area is the sign-off command's cell area
+session from release 1.0's files. H4 is ``make revc-final revc-image`` and
+``make revc-signoff`` on a clean clone of 7e4c845 with an empty home
+folder, which rebuilt K4 byte for byte and signed it off. Area is the sign-off command's cell area
 for X1, K4, RC, RA3 and RB3, and the utilization check's count for K1.
 
 .. _synthesis-lanes: synthesis-lanes.rst
