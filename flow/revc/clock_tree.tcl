@@ -1,5 +1,5 @@
 # =============================================================================
-# clock_tree.tcl : core_clk root at the die centre, SRAM port buffers
+# clock_tree.tcl : core_clk root at the die centre, trunk and leaves
 # =============================================================================
 
 source $::env(DCC_ROOT)/flow/padding.tcl
@@ -43,68 +43,53 @@ if {[llength [$port_net getITerms]] != 1} {
     utl::error FLW 910 "core_clk drives [llength [$port_net getITerms]] pins, expected the root buffer alone."
 }
 set root [[lindex [$port_net getITerms] 0] getInst]
+set ::dcc_clock_root [$root getName]
 set_dont_touch [$root getName]
-detailed_placement
 
-# -----------------------------------------------------------------------------
-# SRAM port buffers
-# -----------------------------------------------------------------------------
-
-# Each SRAM clock pin must follow the registers that take its read data half
-# a cycle later. The tree builder groups sinks by place alone and hung one
-# port's registers on branches that part near the root. Routing slows long
-# trunks more than the placement estimate does, and moved such branches up
-# to 290 ps apart. Each port's clock pin and registers therefore get a buffer
-# of their own, which the builder keeps, and the builder balances the short
-# subtree below it.
-dict for {wrapper macro} [dcc_macro_rows] {
-    foreach port {0 1} {
-        set macro_pin [dcc_macro_pins $macro clk$port]
-        set net [[sta::sta_to_db_pin $macro_pin] getNet]
-        set loads [list $macro_pin]
-        set box [[$macro findITerm clk$port] getBBox]
-        set sum_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-        set registers [dcc_sram_port_registers $macro $port]
-        if {![llength $registers]} {
-            utl::error FLW 911 "[$macro getName] port $port has no read or request register."
-        }
-        foreach pin $registers {
-            set iterm [sta::sta_to_db_pin $pin]
-            if {[$iterm getNet] ne $net} {
-                utl::error FLW 913 "[get_full_name $pin] is not on the net of [$macro getName]/clk$port."
-            }
-            lappend loads $pin
-            lassign [[$iterm getInst] getLocation] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-
-        # Buffer halfway between the clock pin and the centre of the
-        # registers, so that the pin's wire stays short and the pin leads.
-        # after_clock_tree.tcl gives a leading pin a delay cell.
-        set count [expr {[llength $loads] - 1}]
-        set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-        set location [list [expr {($pin_x + ($sum_x - $pin_x) / $count) / 2.0 / $dbu}] \
-                           [expr {($pin_y + ($sum_y - $pin_y) / $count) / 2.0 / $dbu}]]
-        set buffer [insert_buffer -net [$net getName] -load_pins $loads -location $location \
-            -buffer_cell $::env(DCC_SRAM_CLOCK_CELL) \
-            -buffer_name ${wrapper}_clk${port}_buffer -net_name ${wrapper}_clk${port}]
-        set_dont_touch [$buffer getName]
-        puts [format "%s/clk%d and %d registers behind %s" \
-            [$macro getName] $port [expr {$count - 1}] [$buffer getName]]
-    }
+# Under a trunk of the script's own, the port's driver took 0.57 ns over the
+# 1 mm to the root, with a 0.81 ns edge that slowed the root by another
+# 0.3 ns, so a strong buffer beside the pin drives that wire. The builder's
+# own tree came out 0.33 ns later with that buffer, and goes without it.
+if {$::env(DCC_CLOCK_TRUNK) ne "tree"} {
+    set pin_box [[$block findBTerm core_clk] getBBox]
+    set core [$block getCoreArea]
+    set entry_x [expr {max([$pin_box xCenter], [$core xMin]) / double($dbu) + 5}]
+    set entry_y [expr {[$pin_box yCenter] / double($dbu)}]
+    set entry [insert_buffer -net core_clk -buffer_cell $::env(DCC_CLOCK_ROOT_CELL) \
+        -location [list $entry_x $entry_y] -buffer_name core_clk_entry -net_name core_clk_trunk]
+    set_dont_touch [$entry getName]
 }
 detailed_placement
 
 # -----------------------------------------------------------------------------
-# Tree options
+# Tree below the root
 # -----------------------------------------------------------------------------
 
-# The trees are built from the clock pins, through the root and the clock
-# gates, so that gated branches are balanced against free ones. Wider leaf
-# clusters, a fixed set of strong buffers and clock gates moved to their
-# registers each gave a later or wider tree (runs/revision-c.rst).
+# DCC_CLOCK_TRUNK picks the tree: "tree" has the builder make it from the
+# root through the clock gates, with a buffer for each SRAM port; "own" and
+# "leaves" split every gated domain into leaf copies of its gate by
+# placement cluster, under a trunk of clock_structure.tcl's own or of the
+# builder's (runs/revision-c.rst).
+if {$::env(DCC_CLOCK_TRUNK) eq "tree"} {
+    source $::env(DCC_HOOKS)/sram_port_buffers.tcl
+    set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+        {*}[layout_tree_options $::env(DCC_CLOCK_SKEW)]]
+    return
+}
+
+source $::env(DCC_HOOKS)/clock_structure.tcl
+detailed_placement
+if {$::env(DCC_CLOCK_BALANCE_RANK) >= 0} { dcc_balance_clock }
+detailed_placement
+
+# The leaf gates drive their registers directly. Given the leaf nets, the
+# builder put two buffers under each gate, 0.3 ns of insertion that the
+# structure does not need, so it builds only on the root net, or on the ring
+# clock alone below a trunk of the script's own. Nets behind the gates stay
+# as they are.
+set tree_nets [list [[[$block findBTerm ring_clk] getNet] getName]]
+if {$::env(DCC_CLOCK_TRUNK) eq "leaves"} {
+    lappend tree_nets [[[[$block findInst $::dcc_clock_root] findITerm X] getNet] getName]
+}
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
-    {*}[layout_tree_options $::env(DCC_CLOCK_SKEW)]]
+    -clk_nets $tree_nets {*}[layout_tree_options $::env(DCC_CLOCK_SKEW)]]

@@ -146,19 +146,43 @@ export PRE_DETAIL_PLACE_TCL   = $(DCC_ROOT)/flow/padding.tcl
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# clock_tree.tcl puts the core_clk root at the die centre and gives each SRAM
-# port's clock pin and registers a buffer of their own before the tree is
-# built. after_clock_tree.tcl repairs timing against the constraints read
-# again.
+# clock_tree.tcl puts the core_clk root at the die centre. With
+# DCC_CLOCK_TRUNK = tree the builder makes the tree from the root through the
+# clock gates, and each SRAM port's clock pin and registers get a buffer of
+# their own. "own" and "leaves" are the placement-cluster structure of
+# clock_structure.tcl, tried in L-series trials T1 to T3
+# (runs/revision-c.rst), whose routed skew and SRAM balance failed.
+# after_clock_tree.tcl repairs timing against the constraints read again.
 export DCC_TOOLS             ?= $(DCC_ROOT)/tools
 export PRE_CTS_TCL            = $(DCC_HOOKS)/clock_tree.tcl
 export POST_CTS_TCL           = $(DCC_HOOKS)/after_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export DCC_CLOCK_TRUNK        = tree
 export DCC_CLOCK_ROOT_CELL    = sky130_fd_sc_hd__clkbuf_16
 export DCC_CLOCK_SKEW         = 0.15
+
+# Placement-cluster structure: registers per cluster and span in um, per
+# leaf and span, leaves per tap, taps per branch, and the rank of a level's
+# arrivals that its drivers are sized towards.
+export DCC_CLOCK_CLUSTER      = 240 2000
+export DCC_CLOCK_LEAF         = 32 150
+export DCC_CLOCK_TAP_LEAVES   = 16
+export DCC_CLOCK_BRANCH       = 6
+export DCC_CLOCK_BALANCE_RANK = 0.5
+export DCC_CLOCK_TRUNK_CELL   = sky130_fd_sc_hd__clkbuf_16
+export DCC_CLOCK_TAP_CELL     = sky130_fd_sc_hd__clkbuf_16
+export DCC_CLOCK_GATE_CELL    = sky130_fd_sc_hd__sdlclkp_4
+export DCC_CLOCK_TIE_CELL     = sky130_fd_sc_hd__conb_1
+export DCC_CLOCK_TRUNK_SIZES  = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+export DCC_CLOCK_GATE_SIZES   = sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1
+
+# SRAM ports. A pin that leads its read registers' mean by more than
+# DCC_SRAM_LEAD ns at placement gets a delay cell. At 0.1 ns, a pin that led
+# by 0.065 ns at placement led its latest register by 0.171 ns once routed
+# (layout L1), so the bound is halved.
 export DCC_SRAM_CLOCK_CELL    = sky130_fd_sc_hd__buf_12
 export DCC_PORT_BUFFER_CELL   = sky130_fd_sc_hd__buf_4
-export DCC_SRAM_LEAD          = 0.1
+export DCC_SRAM_LEAD          = 0.05
 export DCC_SRAM_DELAY_CELLS   = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
                                 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1
 

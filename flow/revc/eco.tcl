@@ -148,12 +148,15 @@ proc repair_round {label route_args} {
     }
 
     # Cells that the repair left as they were are locked, so that only new
-    # and resized cells move.
+    # and resized cells move. Antenna diodes stay free: the antenna repair
+    # placed one against a tie cell's padding, which a locked diode would
+    # leave failing the placement check.
     source $::env(DCC_ROOT)/flow/padding.tcl
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $masters_before $name]} continue
+        if {[string match *diode* [[$inst getMaster] getName]]} continue
         if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         $inst setPlacementStatus LOCKED

@@ -1,5 +1,5 @@
 # =============================================================================
-# global_place_done.tcl : density caps off, then spares and scan chains
+# global_place_done.tcl : density caps off, spares, scan chains, scan enable
 # =============================================================================
 
 # The caps steer global placement alone, and the open tools refuse a DEF
@@ -14,3 +14,4 @@ puts "Removed [llength $caps] density caps after global placement."
 # Spares come first, so that their flops join the chains by place too.
 source $::env(DCC_HOOKS)/spares.tcl
 source $::env(DCC_ROOT)/flow/scan_stitch.tcl
+source $::env(DCC_HOOKS)/scan_enable.tcl
