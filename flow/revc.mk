@@ -106,12 +106,14 @@ REVC_FLOORPLAN_SCRIPTS = $(addprefix $(DCC_ROOT)/flow/, macros.tcl macro_place.t
                            keepouts.tcl pins.tcl tapcell.tcl pdn.tcl pdn_bars.tcl pdn_thin.tcl scan_replace.tcl)
 REVC_PLACE_SCRIPTS     = $(addprefix $(DCC_ROOT)/flow/, macros.tcl strip_density.tcl scan_stitch.tcl \
                            after_resize.tcl padding.tcl) \
-                         $(addprefix $(REVC_HOOKS)/, global_place_done.tcl spares.tcl)
+                         $(addprefix $(REVC_HOOKS)/, global_place_done.tcl spares.tcl scan_enable.tcl clusters.tcl)
 REVC_CTS_SCRIPTS       = $(addprefix $(DCC_ROOT)/flow/, macros.tcl padding.tcl clock_report.tcl) \
-                         $(addprefix $(REVC_HOOKS)/, clock_tree.tcl after_clock_tree.tcl) $(DCC_TOOLS)/tree.tcl
+                         $(addprefix $(REVC_HOOKS)/, clock_tree.tcl after_clock_tree.tcl sram_port_buffers.tcl \
+                           clock_structure.tcl clusters.tcl) $(DCC_TOOLS)/tree.tcl
 REVC_GRT_SCRIPTS       = $(addprefix $(DCC_ROOT)/flow/, padding.tcl before_global_route.tcl after_global_route.tcl) \
                          $(DCC_TOOLS)/routing.tcl
-REVC_ECO_SCRIPTS       = $(DCC_ROOT)/flow/padding.tcl $(REVC_HOOKS)/eco.tcl $(DCC_TOOLS)/tree.tcl
+REVC_ECO_SCRIPTS       = $(addprefix $(DCC_ROOT)/flow/, padding.tcl macros.tcl clock_report.tcl) \
+                         $(REVC_HOOKS)/eco.tcl $(REVC_HOOKS)/extract.tcl $(DCC_TOOLS)/tree.tcl
 REVC_FINAL_SCRIPTS     = $(addprefix $(DCC_ROOT)/flow/, final_figures.tcl clock_report.tcl macros.tcl)
 
 $(eval $(call revc_stamp,floorplan,$(REVC_NETLIST) $(REVC_WORK)/outline.mk $(REVC_PLATFORM)/setRC.tcl $(REVC_FLOORPLAN_SCRIPTS) \
@@ -247,10 +249,23 @@ revc-path-groups:
 	$(MAKE) --no-print-directory CHECKS_WORK=$(REVC_CHECKS_WORK) CHECKS_VIEWS=$(REVC_WORK)/views \
 	    PATHS_DEF=$(REVC_FINAL_DIR)/dcc.def PATHS_SPEF_DIR=$(REVC_SIGNOFF_DIR)/parasitics path-groups
 
+# Registers by clock domain and unit on the routed layout, for the record,
+# and the report's failure on a DEF cut short.
+.PHONY: revc-placement-report revc-placement-report-selftest
+revc-placement-report: revc-final
+	@mkdir -p $(REVC_CHECKS_WORK)
+	$(PYTHON) $(DCC_ROOT)/scripts/placement_report.py --def $(REVC_FINAL_DIR)/dcc.def --gates \
+	    --out $(REVC_CHECKS_WORK)/placement_report.txt
+	@sed -n '/^Registers by clock domain/,/^Registers by unit/p' $(REVC_CHECKS_WORK)/placement_report.txt
+
+revc-placement-report-selftest:
+	$(call expect_failure,placement_report,$(PYTHON) $(DCC_ROOT)/scripts/placement_report.py \
+	    --def $(BAD_BLOCK) --selftest,$(REVC_CHECKS_WORK)/selftest/placement_report.log,ends inside)
+
 .PHONY: revc-own-checks revc-cell-kinds
 revc-own-checks: revc-final revc-design
 	$(MAKE) --no-print-directory -k $(REVC_OWN_CHECK_ARGS) check-utilization check-spares check-skew \
-	    check-scan check-reset-sim checks-selftest
+	    check-scan check-reset-sim checks-selftest revc-placement-report-selftest
 
 revc-cell-kinds: revc-final
 	$(PYTHON) $(DCC_ROOT)/scripts/cell_kinds.py $(REVC_FINAL_DIR)/dcc.def $(REVC_NETLIST)

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source $::env(DCC_HOOKS)/clusters.tcl
+source $::env(DCC_ROOT)/flow/clock_report.tcl
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -85,146 +86,174 @@ utl::info FLW 976 "core_clk root: [llength $registers] registers, [llength $gate
     [llength $macro_pins] SRAM clock pins."
 
 # -----------------------------------------------------------------------------
-# Clusters and leaves
+# Leaves
 # -----------------------------------------------------------------------------
 
-# Each cluster gets a tap. Below it every register hangs on a leaf: a copy of
-# its own clock gate, or for a free register a gate with its enable tied
-# high, so that gated and free registers pass the same cells.
-lassign $::env(DCC_CLOCK_CLUSTER) cluster_size cluster_span
+# Every register hangs on a leaf: a copy of its own clock gate, or for a
+# free register a gate with its enable tied high, so that gated and free
+# registers pass the same cells. Each domain is cut into leaves on its own,
+# so that leaves carry like loads and delays.
 lassign $::env(DCC_CLOCK_LEAF) leaf_size leaf_span
-set clusters [dcc_bisect $registers $cluster_size $cluster_span]
 set gate_cell $::env(DCC_CLOCK_GATE_CELL)
-set tap_cell  $::env(DCC_CLOCK_TAP_CELL)
+set by_domain {}
+foreach register $registers { dict lappend by_domain [lindex $register 3] $register }
+
+# Each SRAM clock pin shares a free leaf with the free registers that take
+# its read data, or, for a port that is only written, with the free
+# registers nearest to it, so that the builder balances the pin against
+# them below one gate.
 set leaves {}
-set taps {}
+set taken {}
+set free_names {}
+foreach register [dict get $by_domain ""] { dict set free_names [lindex $register 0] $register }
+foreach iterm $macro_pins {
+    set macro [$iterm getInst]
+    set port [string index [[$iterm getMTerm] getName] end]
+    set box [$iterm getBBox]
+    set pin_x [expr {[$box xCenter] / double($dbu)}]
+    set pin_y [expr {[$box yCenter] / double($dbu)}]
+    set group [list [list PIN $pin_x $pin_y "" $iterm]]
+    foreach pin [dcc_read_registers $macro $port] {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {![dict exists $free_names $name] || [dict exists $taken $name]} continue
+        dict set taken $name 1
+        lappend group [dict get $free_names $name]
+    }
+    if {[llength $group] == 1} {
+        set ranked {}
+        foreach register [dict get $by_domain ""] {
+            if {[dict exists $taken [lindex $register 0]]} continue
+            lappend ranked [list [expr {abs([lindex $register 1] - $pin_x) + abs([lindex $register 2] - $pin_y)}] $register]
+        }
+        foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(DCC_CLOCK_SRAM_LEAF) - 1}]] {
+            dict set taken [lindex $entry 1 0] 1
+            lappend group [lindex $entry 1]
+        }
+    }
+    lappend leaves [list "" $group]
+}
+set free {}
+foreach register [dict get $by_domain ""] {
+    if {![dict exists $taken [lindex $register 0]]} { lappend free $register }
+}
+dict set by_domain "" $free
+
+foreach domain [lsort [dict keys $by_domain]] {
+    foreach group [dcc_bisect [dict get $by_domain $domain] $leaf_size $leaf_span] {
+        lappend leaves [list $domain $group]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Taps
+# -----------------------------------------------------------------------------
+
+# Leaves near each other share a tap, whatever their domains.
+lassign $::env(DCC_CLOCK_TAP) tap_size tap_span
+set items {}
+foreach leaf $leaves index [lsearch -all $leaves *] {
+    lappend items [list $index {*}[dcc_centroid [lindex $leaf 1]]]
+}
+set tap_groups [dcc_bisect $items $tap_size $tap_span]
+
 set reused {}
 set leaf_index 0
-
-foreach cluster $clusters {
-    set tap_index [llength $taps]
-    set tie [new_cell $::env(DCC_CLOCK_TIE_CELL) clock_tie_$tap_index [dcc_centroid $cluster]]
+set tap_items {}
+foreach tap_group $tap_groups tap_index [lsearch -all $tap_groups *] {
+    set tie [new_cell $::env(DCC_CLOCK_TIE_CELL) clock_tie_$tap_index [dcc_centroid $tap_group]]
     set high [new_net clock_tie_${tap_index}_high 0]
     set low  [new_net clock_tie_${tap_index}_low 0]
     [$tie findITerm HI] connect $high
     [$tie findITerm LO] connect $low
     set_dont_touch [$tie getName]
 
-    set by_domain {}
-    foreach register $cluster { dict lappend by_domain [lindex $register 3] $register }
+    set tap_net [new_net clock_tap_$tap_index]
+    set gates {}
+    foreach item $tap_group {
+        lassign [lindex $leaves [lindex $item 0]] domain group
+        set location [dcc_centroid $group]
 
-    set cluster_leaves {}
-    foreach domain [lsort [dict keys $by_domain]] {
-        foreach group [dcc_bisect [dict get $by_domain $domain] $leaf_size $leaf_span] {
-            set location [dcc_centroid $group]
-
-            # The first leaf of a gated domain keeps the original gate and its
-            # output net; the others are copies on the same enable nets.
-            if {$domain ne "" && $domain ni $reused} {
-                set gate [$block findInst $domain]
-                place_at $gate $location
-                set net [[$gate findITerm GCLK] getNet]
-                lappend reused $domain
+        # The first leaf of a gated domain keeps the original gate and its
+        # output net; the others are copies on the same enable nets.
+        if {$domain ne "" && $domain ni $reused} {
+            set gate [$block findInst $domain]
+            place_at $gate $location
+            set net [[$gate findITerm GCLK] getNet]
+            lappend reused $domain
+        } else {
+            set gate [new_cell $gate_cell clock_leaf_$leaf_index $location]
+            set net [new_net clock_leaf_$leaf_index]
+            [$gate findITerm GCLK] connect $net
+            if {$domain eq ""} {
+                [$gate findITerm GATE] connect $high
+                [$gate findITerm SCE] connect $low
             } else {
-                set gate [new_cell $gate_cell clock_leaf_$leaf_index $location]
-                set net [new_net clock_leaf_${leaf_index}]
-                [$gate findITerm GCLK] connect $net
-                if {$domain eq ""} {
-                    [$gate findITerm GATE] connect $high
-                    [$gate findITerm SCE] connect $low
-                } else {
-                    set original [$block findInst $domain]
-                    [$gate findITerm GATE] connect [[$original findITerm GATE] getNet]
-                    [$gate findITerm SCE] connect [[$original findITerm SCE] getNet]
-                }
-                incr leaf_index
+                set original [$block findInst $domain]
+                [$gate findITerm GATE] connect [[$original findITerm GATE] getNet]
+                [$gate findITerm SCE] connect [[$original findITerm SCE] getNet]
             }
-            foreach register $group {
-                lassign $register name x y domain mterm
+            incr leaf_index
+        }
+        foreach member $group {
+            lassign $member name x y member_domain mterm
+            if {$name eq "PIN"} {
+                set iterm $mterm
+            } else {
                 set iterm [[$block findInst $name] findITerm $mterm]
-                if {[$iterm getNet] ne $net} { move_iterm $iterm $net }
             }
-            lappend cluster_leaves $gate
+            if {[$iterm getNet] ne $net} { move_iterm $iterm $net }
         }
+        move_iterm [$gate findITerm CLK] $tap_net
+        lappend gates [list [$gate getName] {*}[dcc_inst_centre $gate]]
     }
-    lappend taps [list $cluster_leaves $tie]
-}
 
-# Each SRAM clock pin gets a free leaf of its own beside the pin, on the tap
-# nearest to it, so that the pin passes the same cells as its registers.
-set tap_centres [lmap tap $taps { dcc_centroid [lmap leaf [lindex $tap 0] { list x {*}[dcc_inst_centre $leaf] }] }]
-foreach iterm $macro_pins {
-    set macro [$iterm getInst]
-    set box [$iterm getBBox]
-    set pin [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-    set nearest 0
-    set best ""
-    foreach centre $tap_centres index [lsearch -all $tap_centres *] {
-        set distance [expr {abs([lindex $centre 0] - [lindex $pin 0]) + abs([lindex $centre 1] - [lindex $pin 1])}]
-        if {$best eq "" || $distance < $best} { set best $distance; set nearest $index }
+    # Under the builder's trunk the leaves hang on the root net alone.
+    if {$::env(DCC_CLOCK_TRUNK) eq "leaves"} {
+        foreach gate $gates { move_iterm [[$block findInst [lindex $gate 0]] findITerm CLK] $root_net }
+        odb::dbNet_destroy $tap_net
+        continue
     }
-    regsub {\..*} [$macro getName] "" wrapper
-    set name ${wrapper}_[[$iterm getMTerm] getName]_leaf
-    set gate [new_cell $gate_cell $name $pin]
-    set net [new_net ${name}_clock]
-    [$gate findITerm GCLK] connect $net
-    lassign [lindex $taps $nearest] tap_leaves tie
-    [$gate findITerm GATE] connect [[$tie findITerm HI] getNet]
-    [$gate findITerm SCE] connect [[$tie findITerm LO] getNet]
-    move_iterm $iterm $net
-    lset taps $nearest 0 [concat $tap_leaves [list $gate]]
+    set location [dcc_centroid $gates]
+    set buffer [new_cell $::env(DCC_CLOCK_TAP_CELL) clock_tap_$tap_index $location]
+    [output_iterm $buffer] connect $tap_net
+    lappend tap_items [list clock_tap_$tap_index {*}$location]
 }
 
 # -----------------------------------------------------------------------------
-# Taps, branches and the root
+# Trunk
 # -----------------------------------------------------------------------------
 
-if {$::env(DCC_CLOCK_TRUNK) eq "leaves"} {
-    # The tree builder makes the trunk from the root to the leaf gates.
-    set tap_count 0
-    set branches {}
-    foreach tap $taps {
-        foreach leaf [lindex $tap 0] { move_iterm [$leaf findITerm CLK] $root_net }
-    }
-} else {
-    # A cluster whose registers lie apart gets many small leaves, so its leaves
-    # are shared among taps of at most DCC_CLOCK_TAP_LEAVES each.
-    set tap_items {}
-    set tap_count 0
-    foreach tap $taps {
-        set items [lmap leaf [lindex $tap 0] { list [$leaf getName] {*}[dcc_inst_centre $leaf] }]
-        foreach group [dcc_bisect $items $::env(DCC_CLOCK_TAP_LEAVES)] {
-            set location [dcc_centroid $group]
-            set buffer [new_cell $tap_cell clock_tap_$tap_count $location]
-            set net [new_net clock_tap_$tap_count]
-            [output_iterm $buffer] connect $net
-            foreach item $group { move_iterm [[$block findInst [lindex $item 0]] findITerm CLK] $net }
-            lappend tap_items [list clock_tap_$tap_count {*}$location]
-            incr tap_count
-        }
-    }
-
-    set branches [dcc_bisect $tap_items $::env(DCC_CLOCK_BRANCH)]
-    foreach branch $branches index [lsearch -all $branches *] {
-        set buffer [new_cell $::env(DCC_CLOCK_TRUNK_CELL) clock_branch_$index [dcc_centroid $branch]]
-        set net [new_net clock_branch_$index]
+# Taps are gathered into branches, and branches again, until the root drives
+# at most DCC_CLOCK_ROOT_FANOUT of them. Level 1 is nearest to the taps.
+set items $tap_items
+set level 0
+while {[llength $items] > $::env(DCC_CLOCK_ROOT_FANOUT) && [llength $tap_items]} {
+    incr level
+    set next {}
+    set groups [dcc_bisect $items $::env(DCC_CLOCK_BRANCH)]
+    foreach group $groups index [lsearch -all $groups *] {
+        set location [dcc_centroid $group]
+        set buffer [new_cell $::env(DCC_CLOCK_TRUNK_CELL) clock_branch_${level}_$index $location]
+        set net [new_net clock_branch_${level}_$index]
         [output_iterm $buffer] connect $net
-        [$buffer findITerm A] connect $root_net
-        foreach tap $branch { move_iterm [[$block findInst [lindex $tap 0]] findITerm A] $net }
+        foreach member $group { move_iterm [[$block findInst [lindex $member 0]] findITerm A] $net }
+        lappend next [list clock_branch_${level}_$index {*}$location]
     }
+    set items $next
 }
+set ::dcc_trunk_levels $level
+foreach member $items { move_iterm [[$block findInst [lindex $member 0]] findITerm A] $root_net }
 
 set left {}
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set name [[$iterm getInst] getName]
-    if {![string match clock_branch_* $name] && ![is_gate [$iterm getInst]]} { lappend left $name }
+    if {[lsearch -exact -index 0 $items $name] < 0 && ![is_gate [$iterm getInst]]} { lappend left $name }
 }
 if {[llength $left]} { utl::error FLW 977 "Left on the root net: [lrange $left 0 9]" }
 
-utl::info FLW 978 "core_clk: [llength $branches] branches, $tap_count taps on [llength $taps] clusters,\
-    [expr {$leaf_index + [llength $reused]}] register leaves ([llength $reused] original gates),\
-    [llength $macro_pins] SRAM leaves."
+utl::info FLW 978 "core_clk: $level trunk levels, [llength $tap_groups] taps, [llength $leaves] leaves\
+    ([llength $reused] original gates, [llength $macro_pins] with an SRAM clock pin)."
 
 # -----------------------------------------------------------------------------
 # Balance
@@ -263,12 +292,13 @@ proc dcc_balance_level {pattern cells} {
     set samples {}
     set means {}
     foreach inst $drivers {
-        set pins [lrange [load_pins $inst] 0 5]
+        set pins [lrange [load_pins $inst] 0 11]
         dict set samples [$inst getName] $pins
         lappend means [mean_arrival $pins]
     }
     set means [lsort -real $means]
-    set latest [lindex $means [expr {int([llength $means] * $::env(DCC_CLOCK_BALANCE_RANK))}]]
+    set rank [expr {min([llength $means] - 1, int([llength $means] * $::env(DCC_CLOCK_BALANCE_RANK)))}]
+    set latest [lindex $means $rank]
 
     set changed 0
     foreach inst $drivers {
@@ -289,10 +319,9 @@ proc dcc_balance_clock {} {
     if {$::env(DCC_CLOCK_TRUNK) eq "leaves"} return
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    if {$::env(DCC_CLOCK_TRUNK) ne "builder"} {
-        dcc_balance_level clock_branch_* $::env(DCC_CLOCK_TRUNK_SIZES)
-        dcc_balance_level clock_tap_*    $::env(DCC_CLOCK_TRUNK_SIZES)
+    for {set level $::dcc_trunk_levels} {$level > 0} {incr level -1} {
+        dcc_balance_level clock_branch_${level}_* $::env(DCC_CLOCK_TRUNK_SIZES)
     }
-    dcc_balance_level *_leaf*        $::env(DCC_CLOCK_GATE_SIZES)
+    dcc_balance_level clock_tap_* $::env(DCC_CLOCK_TRUNK_SIZES)
     unset_propagated_clock [all_clocks]
 }

@@ -82,12 +82,16 @@ detailed_placement
 if {$::env(DCC_CLOCK_BALANCE_RANK) >= 0} { dcc_balance_clock }
 detailed_placement
 
-# The leaf gates drive their registers directly. Given the leaf nets, the
-# builder put two buffers under each gate, 0.3 ns of insertion that the
-# structure does not need, so it builds only on the root net, or on the ring
-# clock alone below a trunk of the script's own. Nets behind the gates stay
-# as they are.
+# The builder makes the tree below each leaf gate, where every leaf of like
+# size gets the same depth, and the ring clock's tree. Under "leaves" it
+# also makes the trunk from the root to the leaf gates.
 set tree_nets [list [[[$block findBTerm ring_clk] getNet] getName]]
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [regexp {dlclkp} [[[$driver getInst] getMaster] getName]]} {
+        lappend tree_nets [$net getName]
+    }
+}
 if {$::env(DCC_CLOCK_TRUNK) eq "leaves"} {
     lappend tree_nets [[[[$block findInst $::dcc_clock_root] findITerm X] getNet] getName]
 }

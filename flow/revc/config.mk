@@ -135,6 +135,11 @@ export DCC_STRIP_DENSITY      = 20
 export DCC_SPARE_STEP         = 130 112
 export DCC_SPARE_REACH        = 80
 
+# scan_enable.tcl builds the scan_en fan-out over placement clusters (194
+# buffers where the placement repair adds 598). It is off for layout K4,
+# because the layouts with it (L1, L4) missed the SRAM clock balance.
+export DCC_SCAN_ENABLE_TREE   = 0
+
 # -----------------------------------------------------------------------------
 # Legalization
 # -----------------------------------------------------------------------------
@@ -161,14 +166,16 @@ export DCC_CLOCK_TRUNK        = tree
 export DCC_CLOCK_ROOT_CELL    = sky130_fd_sc_hd__clkbuf_16
 export DCC_CLOCK_SKEW         = 0.15
 
-# Placement-cluster structure: registers per cluster and span in um, per
-# leaf and span, leaves per tap, taps per branch, and the rank of a level's
+# Placement-cluster structure: registers per leaf and its span in um, free
+# registers that share a leaf with each SRAM clock pin, leaves per tap and
+# its span, loads per branch and of the root, and the rank of a level's
 # arrivals that its drivers are sized towards.
-export DCC_CLOCK_CLUSTER      = 240 2000
 export DCC_CLOCK_LEAF         = 32 150
-export DCC_CLOCK_TAP_LEAVES   = 16
+export DCC_CLOCK_SRAM_LEAF    = 16
+export DCC_CLOCK_TAP          = 16 600
 export DCC_CLOCK_BRANCH       = 6
-export DCC_CLOCK_BALANCE_RANK = 0.5
+export DCC_CLOCK_ROOT_FANOUT  = 3
+export DCC_CLOCK_BALANCE_RANK = 0.9
 export DCC_CLOCK_TRUNK_CELL   = sky130_fd_sc_hd__clkbuf_16
 export DCC_CLOCK_TAP_CELL     = sky130_fd_sc_hd__clkbuf_16
 export DCC_CLOCK_GATE_CELL    = sky130_fd_sc_hd__sdlclkp_4
@@ -177,12 +184,12 @@ export DCC_CLOCK_TRUNK_SIZES  = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkb
 export DCC_CLOCK_GATE_SIZES   = sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1
 
 # SRAM ports. A pin that leads its read registers' mean by more than
-# DCC_SRAM_LEAD ns at placement gets a delay cell. At 0.1 ns, a pin that led
-# by 0.065 ns at placement led its latest register by 0.171 ns once routed
-# (layout L1), so the bound is halved.
+# DCC_SRAM_LEAD ns at placement gets a delay cell after the tree. At half
+# that bound the smallest cell overshot, to 0.107 ns behind (layout L2), so
+# the routed design is judged again (ECO section).
 export DCC_SRAM_CLOCK_CELL    = sky130_fd_sc_hd__buf_12
 export DCC_PORT_BUFFER_CELL   = sky130_fd_sc_hd__buf_4
-export DCC_SRAM_LEAD          = 0.05
+export DCC_SRAM_LEAD          = 0.1
 export DCC_SRAM_DELAY_CELLS   = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
                                 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1
 
@@ -232,3 +239,9 @@ export DCC_EXTRACTOR          = openroad
 export DCC_ECO_SLEW_MARGIN    = 15
 export DCC_ECO_CAP_MARGIN     = 10
 export DCC_MACRO_OUTPUT_CELL  = sky130_fd_sc_hd__buf_4
+
+# An SRAM clock pin that lies more than DCC_SRAM_ROUTED_LEAD ns from any of
+# its read registers on the slow corner's extraction moves to the clock net
+# of its middle register. Left empty for layout K4, whose pins lie within
+# the check's 0.1 ns.
+export DCC_SRAM_ROUTED_LEAD   =

@@ -148,15 +148,16 @@ proc repair_round {label route_args} {
     }
 
     # Cells that the repair left as they were are locked, so that only new
-    # and resized cells move. Antenna diodes stay free: the antenna repair
-    # placed one against a tie cell's padding, which a locked diode would
-    # leave failing the placement check.
+    # and resized cells move. Under the placement-cluster structure antenna
+    # diodes stay free: the antenna repair placed one against a clock tie
+    # cell's padding, which a locked diode would leave failing the
+    # placement check.
     source $::env(DCC_ROOT)/flow/padding.tcl
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $masters_before $name]} continue
-        if {[string match *diode* [[$inst getMaster] getName]]} continue
+        if {$::env(DCC_CLOCK_TRUNK) ne "tree" && [string match *diode* [[$inst getMaster] getName]]} continue
         if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         $inst setPlacementStatus LOCKED
@@ -237,8 +238,79 @@ layout_even_tree $::env(DCC_CLOCK_SKEW) [dict get $::env(DCC_RCX_RULES) slow]
 extract_corners 5_4_eco_tree
 eco_figures tree
 
-# The tree repair can move hold and setup by tens of picoseconds.
-if {[hold_or_setup_missed]} {
+# -----------------------------------------------------------------------------
+# SRAM clock pins on extracted wires
+# -----------------------------------------------------------------------------
+
+# A pin that led the mean of its read registers by 0.065 ns at placement led
+# the latest of them by 0.171 ns once routed (layout L1), and the smallest
+# delay cell then left it 0.116 ns behind (L4), since those registers spread
+# over 0.107 ns. Each pin is therefore judged again on the slow corner's
+# extraction, and one that lies more than DCC_SRAM_ROUTED_LEAD ns from any
+# of its read registers moves to the clock net of the register that lies
+# midway among them. The repair round then routes it.
+source $::env(DCC_ROOT)/flow/macros.tcl
+source $::env(DCC_ROOT)/flow/clock_report.tcl
+
+proc late_arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value]} { utl::error FLW 996 "No clock arrival at [get_full_name $pin]." }
+    return $value
+}
+
+set moved 0
+if {$::env(DCC_SRAM_ROUTED_LEAD) ne ""} {
+    dict for {wrapper macro} [dcc_macro_rows] {
+        foreach port {0 1} {
+            set registers [dcc_read_registers $macro $port]
+            if {![llength $registers]} continue
+            set times [lmap register $registers { late_arrival $register }]
+            set low  [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            set pin [dcc_macro_pins $macro clk$port]
+            set arrival [late_arrival $pin]
+            set worst [expr {max($high - $arrival, $arrival - $low)}]
+            if {$worst <= $::env(DCC_SRAM_ROUTED_LEAD)} continue
+
+            set middle [expr {($low + $high) / 2.0}]
+            set best ""
+            foreach register $registers time $times {
+                if {$best eq "" || abs($time - $middle) < abs([lindex $best 1] - $middle)} {
+                    set best [list $register $time]
+                }
+            }
+            set target [[sta::sta_to_db_pin [lindex $best 0]] getNet]
+            set iterm [$macro findITerm clk$port]
+            set old [$iterm getNet]
+            if {$target eq $old} continue
+
+            unset_dont_touch [get_nets [list [$old getName] [$target getName]]]
+            $iterm disconnect
+            $iterm connect $target
+
+            # A delay cell that drove the pin alone is taken out with its net.
+            set loads [lsearch -all -inline -not -exact [lmap other [$old getITerms] \
+                { expr {[$other isInputSignal] ? $other : ""} }] ""]
+            if {![llength $loads]} {
+                set driver [$old getFirstOutput]
+                if {$driver ne "NULL"} {
+                    set cell [$driver getInst]
+                    foreach other [$cell getITerms] { $other disconnect }
+                    odb::dbInst_destroy $cell
+                }
+                odb::dbNet_destroy $old
+            }
+            incr moved
+            puts [format "%s/clk%d lay %.3f ns from its read registers (%.3f to %.3f); moved to the net of %s at %.3f ns." \
+                [$macro getName] $port $worst $low $high [get_full_name [lindex $best 0]] [lindex $best 1]]
+        }
+    }
+}
+utl::info FLW 997 "$moved SRAM clock pins moved on extracted wires."
+
+# The tree repair and the delays can move hold and setup by tens of
+# picoseconds.
+if {$moved || [hold_or_setup_missed]} {
     repair_round second $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log

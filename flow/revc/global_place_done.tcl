@@ -14,4 +14,6 @@ puts "Removed [llength $caps] density caps after global placement."
 # Spares come first, so that their flops join the chains by place too.
 source $::env(DCC_HOOKS)/spares.tcl
 source $::env(DCC_ROOT)/flow/scan_stitch.tcl
-source $::env(DCC_HOOKS)/scan_enable.tcl
+if {$::env(DCC_SCAN_ENABLE_TREE)} {
+    source $::env(DCC_HOOKS)/scan_enable.tcl
+}
