@@ -109,7 +109,7 @@ REVC_PLACE_SCRIPTS     = $(addprefix $(DCC_ROOT)/flow/, macros.tcl strip_density
                          $(addprefix $(REVC_HOOKS)/, global_place_done.tcl spares.tcl scan_enable.tcl clusters.tcl)
 REVC_CTS_SCRIPTS       = $(addprefix $(DCC_ROOT)/flow/, macros.tcl padding.tcl clock_report.tcl) \
                          $(addprefix $(REVC_HOOKS)/, clock_tree.tcl after_clock_tree.tcl sram_port_buffers.tcl \
-                           clock_structure.tcl clusters.tcl) $(DCC_TOOLS)/tree.tcl
+                           clock_structure.tcl clusters.tcl) $(DCC_TOOLS)/tree.tcl $(DCC_TOOLS)/leaf_tree.tcl
 REVC_GRT_SCRIPTS       = $(addprefix $(DCC_ROOT)/flow/, padding.tcl before_global_route.tcl after_global_route.tcl) \
                          $(DCC_TOOLS)/routing.tcl
 REVC_ECO_SCRIPTS       = $(addprefix $(DCC_ROOT)/flow/, padding.tcl macros.tcl clock_report.tcl) \

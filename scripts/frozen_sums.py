@@ -49,6 +49,8 @@ ALLOWED_NEW = {
     "scripts/compare_parasitics.py":  "revision C's parasitic comparison, run by hand",
     "scripts/compare_parasitics.tcl": "revision C's parasitic comparison, run by hand",
     "scripts/congestion_map.py":      "revision C's overflow map for its run record, run by hand",
+    "scripts/placement_report.py":    "revision C's registers by clock domain and unit, for its run record",
+    "tools/leaf_tree.tcl":            "revision C's tree options below its own leaf gates",
 }
 
 CACHES = ["__pycache__"]

@@ -3,7 +3,6 @@
 # =============================================================================
 
 source $::env(DCC_HOOKS)/clusters.tcl
-source $::env(DCC_ROOT)/flow/clock_report.tcl
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -98,50 +97,43 @@ set gate_cell $::env(DCC_CLOCK_GATE_CELL)
 set by_domain {}
 foreach register $registers { dict lappend by_domain [lindex $register 3] $register }
 
-# Each SRAM clock pin shares a free leaf with the free registers that take
-# its read data, or, for a port that is only written, with the free
-# registers nearest to it, so that the builder balances the pin against
-# them below one gate.
+# Each SRAM clock pin gets a free leaf of its own beside the pin. The pin
+# then runs ahead of the registers, whose leaves carry a tree, and the step
+# after the tree gives it the delay cell that brings it level with its read
+# registers. Sharing a leaf with registers near the pin, the builder made
+# that leaf 0.2 ns slower than the rest.
 set leaves {}
-set taken {}
-set free_names {}
-foreach register [dict get $by_domain ""] { dict set free_names [lindex $register 0] $register }
 foreach iterm $macro_pins {
-    set macro [$iterm getInst]
-    set port [string index [[$iterm getMTerm] getName] end]
     set box [$iterm getBBox]
     set pin_x [expr {[$box xCenter] / double($dbu)}]
     set pin_y [expr {[$box yCenter] / double($dbu)}]
-    set group [list [list PIN $pin_x $pin_y "" $iterm]]
-    foreach pin [dcc_read_registers $macro $port] {
-        set name [get_full_name [get_cells -of_objects $pin]]
-        if {![dict exists $free_names $name] || [dict exists $taken $name]} continue
-        dict set taken $name 1
-        lappend group [dict get $free_names $name]
-    }
-    if {[llength $group] == 1} {
-        set ranked {}
-        foreach register [dict get $by_domain ""] {
-            if {[dict exists $taken [lindex $register 0]]} continue
-            lappend ranked [list [expr {abs([lindex $register 1] - $pin_x) + abs([lindex $register 2] - $pin_y)}] $register]
-        }
-        foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(DCC_CLOCK_SRAM_LEAF) - 1}]] {
-            dict set taken [lindex $entry 1 0] 1
-            lappend group [lindex $entry 1]
-        }
-    }
-    lappend leaves [list "" $group]
+    lappend leaves [list "" [list [list PIN $pin_x $pin_y "" $iterm]]]
 }
-set free {}
-foreach register [dict get $by_domain ""] {
-    if {![dict exists $taken [lindex $register 0]]} { lappend free $register }
-}
-dict set by_domain "" $free
 
+# A leaf of a few registers gets no tree from the builder and runs 0.3 ns
+# ahead of the rest, so it joins the nearest leaf of its domain where one
+# lies within twice the span.
+proc distance {a b} { expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])} }
 foreach domain [lsort [dict keys $by_domain]] {
-    foreach group [dcc_bisect [dict get $by_domain $domain] $leaf_size $leaf_span] {
-        lappend leaves [list $domain $group]
+    set groups [dcc_bisect [dict get $by_domain $domain] $leaf_size $leaf_span]
+    set groups [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} $groups]
+    set kept {}
+    foreach group $groups {
+        set best ""
+        if {[llength $group] < $::env(DCC_CLOCK_LEAF_MIN)} {
+            set centre [dcc_centroid $group]
+            foreach other $kept index [lsearch -all $kept *] {
+                set gap [distance $centre [dcc_centroid $other]]
+                if {$gap <= 2 * $leaf_span && ($best eq "" || $gap < [lindex $best 1])} { set best [list $index $gap] }
+            }
+        }
+        if {$best eq ""} {
+            lappend kept $group
+        } else {
+            lset kept [lindex $best 0] [concat [lindex $kept [lindex $best 0]] $group]
+        }
     }
+    foreach group $kept { lappend leaves [list $domain $group] }
 }
 
 # -----------------------------------------------------------------------------

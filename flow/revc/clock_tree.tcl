@@ -74,10 +74,14 @@ if {$::env(DCC_CLOCK_TRUNK) eq "tree"} {
     source $::env(DCC_HOOKS)/sram_port_buffers.tcl
     set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
         {*}[layout_tree_options $::env(DCC_CLOCK_SKEW)]]
+    if {[info exists ::env(DCC_CLOCK_TREE_CELLS)] && $::env(DCC_CLOCK_TREE_CELLS) ne ""} {
+        lappend ::env(CTS_ARGS) -buf_list $::env(DCC_CLOCK_TREE_CELLS)
+    }
     return
 }
 
 source $::env(DCC_HOOKS)/clock_structure.tcl
+source $::env(DCC_TOOLS)/leaf_tree.tcl
 detailed_placement
 if {$::env(DCC_CLOCK_BALANCE_RANK) >= 0} { dcc_balance_clock }
 detailed_placement
@@ -95,5 +99,5 @@ foreach net [$block getNets] {
 if {$::env(DCC_CLOCK_TRUNK) eq "leaves"} {
     lappend tree_nets [[[[$block findInst $::dcc_clock_root] findITerm X] getNet] getName]
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets {*}[layout_leaf_tree_options] \
     -clk_nets $tree_nets {*}[layout_tree_options $::env(DCC_CLOCK_SKEW)]]

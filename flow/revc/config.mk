@@ -136,8 +136,9 @@ export DCC_SPARE_STEP         = 130 112
 export DCC_SPARE_REACH        = 80
 
 # scan_enable.tcl builds the scan_en fan-out over placement clusters (194
-# buffers where the placement repair adds 598). It is off for layout K4,
-# because the layouts with it (L1, L4) missed the SRAM clock balance.
+# buffers where the placement repair adds 598). It is off, as for layout
+# K4: every layout with it (L1 to L7) missed the SRAM clock balance of one
+# or two ports once routed.
 export DCC_SCAN_ENABLE_TREE   = 0
 
 # -----------------------------------------------------------------------------
@@ -155,8 +156,8 @@ export PRE_DETAIL_PLACE_TCL   = $(DCC_ROOT)/flow/padding.tcl
 # DCC_CLOCK_TRUNK = tree the builder makes the tree from the root through the
 # clock gates, and each SRAM port's clock pin and registers get a buffer of
 # their own. "own" and "leaves" are the placement-cluster structure of
-# clock_structure.tcl, tried in L-series trials T1 to T3
-# (runs/revision-c.rst), whose routed skew and SRAM balance failed.
+# clock_structure.tcl, tried as T1 to T6 (runs/revision-c.rst), whose routed
+# skew and SRAM balance failed.
 # after_clock_tree.tcl repairs timing against the constraints read again.
 export DCC_TOOLS             ?= $(DCC_ROOT)/tools
 export PRE_CTS_TCL            = $(DCC_HOOKS)/clock_tree.tcl
@@ -166,15 +167,21 @@ export DCC_CLOCK_TRUNK        = tree
 export DCC_CLOCK_ROOT_CELL    = sky130_fd_sc_hd__clkbuf_16
 export DCC_CLOCK_SKEW         = 0.15
 
-# Placement-cluster structure: registers per leaf and its span in um, free
-# registers that share a leaf with each SRAM clock pin, leaves per tap and
-# its span, loads per branch and of the root, and the rank of a level's
-# arrivals that its drivers are sized towards.
+# Cells the builder may use; empty for every buffer and inverter. With the
+# clock buffers and inverters alone the tree came 0.10 ns earlier at
+# placement (trial T7), but 0.44 ns later and 106 ps wider once routed
+# (layout L6), so the list is left empty.
+export DCC_CLOCK_TREE_CELLS   =
+
+# Placement-cluster structure: registers per leaf and its span in um, the
+# fewest that a leaf keeps on its own, leaves per tap and its span, loads per
+# branch and of the root, and the rank of a level's arrivals that its
+# drivers are sized towards (negative: no sizing).
 export DCC_CLOCK_LEAF         = 32 150
-export DCC_CLOCK_SRAM_LEAF    = 16
-export DCC_CLOCK_TAP          = 16 600
+export DCC_CLOCK_LEAF_MIN     = 8
+export DCC_CLOCK_TAP          = 24 800
 export DCC_CLOCK_BRANCH       = 6
-export DCC_CLOCK_ROOT_FANOUT  = 3
+export DCC_CLOCK_ROOT_FANOUT  = 6
 export DCC_CLOCK_BALANCE_RANK = 0.9
 export DCC_CLOCK_TRUNK_CELL   = sky130_fd_sc_hd__clkbuf_16
 export DCC_CLOCK_TAP_CELL     = sky130_fd_sc_hd__clkbuf_16
@@ -183,12 +190,14 @@ export DCC_CLOCK_TIE_CELL     = sky130_fd_sc_hd__conb_1
 export DCC_CLOCK_TRUNK_SIZES  = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
 export DCC_CLOCK_GATE_SIZES   = sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1
 
-# SRAM ports. A pin that leads its read registers' mean by more than
-# DCC_SRAM_LEAD ns at placement gets a delay cell after the tree. At half
-# that bound the smallest cell overshot, to 0.107 ns behind (layout L2), so
-# the routed design is judged again (ECO section).
+# SRAM ports. With DCC_SRAM_BALANCE = delay, a pin that leads its read
+# registers' mean by more than DCC_SRAM_LEAD ns at placement gets a delay
+# cell after the tree (layout K4). At half that bound the smallest cell
+# overshot, to 0.107 ns behind (layout L2). With "leaf" the pin moves to the
+# leaf net of its middle register.
 export DCC_SRAM_CLOCK_CELL    = sky130_fd_sc_hd__buf_12
 export DCC_PORT_BUFFER_CELL   = sky130_fd_sc_hd__buf_4
+export DCC_SRAM_BALANCE       = delay
 export DCC_SRAM_LEAD          = 0.1
 export DCC_SRAM_DELAY_CELLS   = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
                                 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1

@@ -148,16 +148,15 @@ proc repair_round {label route_args} {
     }
 
     # Cells that the repair left as they were are locked, so that only new
-    # and resized cells move. Under the placement-cluster structure antenna
-    # diodes stay free: the antenna repair placed one against a clock tie
-    # cell's padding, which a locked diode would leave failing the
-    # placement check.
+    # and resized cells move. Antenna diodes stay free: the antenna repair
+    # placed one against a tie cell's padding (layouts L6 and trial T2),
+    # which a locked diode would leave failing the placement check.
     source $::env(DCC_ROOT)/flow/padding.tcl
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $masters_before $name]} continue
-        if {$::env(DCC_CLOCK_TRUNK) ne "tree" && [string match *diode* [[$inst getMaster] getName]]} continue
+        if {[string match *diode* [[$inst getMaster] getName]]} continue
         if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         $inst setPlacementStatus LOCKED
@@ -211,9 +210,11 @@ repair_round free $route_args
 # the repair has routed, and a second repair round mends what it moved. The
 # subtree under each SRAM port buffer is held as built, because the clock
 # pin must stay level with its read registers and the tree repair weighs
-# only registers.
+# only registers. Where the SRAM pins are judged again below, the subtrees
+# are evened out too: a held subtree left one port's registers 0.107 ns
+# apart (layout L1).
 set held 0
-foreach buffer [$block getInsts] {
+foreach buffer [expr {$::env(DCC_SRAM_ROUTED_LEAD) eq "" ? [$block getInsts] : {}}] {
     if {![string match u_*_ram_clk?_buffer* [$buffer getName]]} continue
     set nets [list [[$buffer findITerm X] getNet]]
     while {[llength $nets]} {
@@ -295,7 +296,11 @@ if {$::env(DCC_SRAM_ROUTED_LEAD) ne ""} {
                 set driver [$old getFirstOutput]
                 if {$driver ne "NULL"} {
                     set cell [$driver getInst]
-                    foreach other [$cell getITerms] { $other disconnect }
+                    unset_dont_touch [get_cells [$cell getName]]
+                    foreach other [$cell getITerms] {
+                        if {[$other getNet] ne "NULL"} { unset_dont_touch [get_nets [[$other getNet] getName]] }
+                        $other disconnect
+                    }
                     odb::dbInst_destroy $cell
                 }
                 odb::dbNet_destroy $old
