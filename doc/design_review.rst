@@ -385,3 +385,117 @@ revision C are named K, its trials KT and its sign-off H (``runs/runs.rst``).
      - The reach is measured from every placement site, because no cell can
        be placed inside a macro, and this is stated in section 17.5.
      - The spare check of each K run.
+
+3 Revision C, clock by placement cluster
+========================================
+
+The plan to build revision C's clock from the placement (Wenatchee-DCC
+Specification, section 17.8) carried three findings, CK1 to CK3. Its
+structure (``flow/revc/clock_structure.tcl``) and the first routed trial
+of it were then worked through by a reviewer who had no part in them, who
+reported only faults shown with a failing case (CK4 to CK9). Trials T0 to
+T7 and layouts L1 to L7 are in ``runs/revision-c.rst``, section 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CK1
+     - Insertion is measured from the ``core_clk`` pin with the 5 % late
+       derate. The 1,015 um from the pin to the root needs a strong
+       buffer, and a ``clkbuf_16`` driving 250 to 300 um of met3 takes
+       0.30 to 0.32 ns at ss, so short spans and one or two leaf levels
+       come to 3.4 ns or more.
+     - high
+     - Section 17.8 gives the stage delays from the kit's tables and from
+       the trials: a trunk net that reaches five to nine loads carries
+       0.2 to 0.4 pF and takes 0.55 to 0.9 ns, so the structure comes to
+       3.2 to 3.4 ns before the derate, not 2.3 ns. The 2.5 ns target
+       stays open.
+     - The clock report of trials T1 to T7 at placement, and the clock
+       check on T2, T6 and the L layouts.
+   * - CK2
+     - A gated register passes a ``sdlclkp_4`` (0.41 ns at ss) that a
+       free register at the same tap does not, so each mixed tap has
+       0.41 ns of skew. The ``est_`` registers sit 0.22 ns above the port
+       mean, and at ff every free-to-gated hold path loses 0.13 ns.
+     - high
+     - Every register of the structure hangs on a leaf gate, free ones on
+       a gate whose enable is held high by a kept ``conb_1``. The leaves
+       still differ by load (CK4), so the structure was not used.
+     - Trials T1 to T6; the clock check on T2 (451 ps) and T6 (762 ps).
+   * - CK3
+     - Of K4's 6,290 other repair buffers about 3,300 come from the slew
+       and load repair after placement, 730 from the scan-enable tree and
+       176 from the ports, and the die comes under revision A's only if
+       the cell area falls about 2,850 um2.
+     - medium
+     - The scan-enable fan-out is built over placement clusters
+       (``flow/revc/scan_enable.tcl``): 194 buffers where the placement
+       repair added 598 on K4's placement. The long channel nets were
+       counted (2,278 nets, 2,715 buffers on L1) but not shortened, and
+       the outline stays revision A's.
+     - The cell-kind count and the utilization check of L1 to L7.
+   * - CK4
+     - In one tap of T2 the leaf gates' clock pins arrive within 10 ps
+       but their registers spread 0.44 ns (an ``sdlclkp_4`` driving 2
+       registers beside one driving 30). A ``sdlclkp_1`` into 6 fF is
+       faster than a ``sdlclkp_4``, so sizing towards a median cannot
+       slow a light leaf. The sizing sampled six loads, read ss alone and
+       had no per-tap check.
+     - high
+     - Later trials put the builder's tree under every leaf gate, which
+       made leaves of like size alike within a few picoseconds (T4 to
+       T6), and joined leaves under 8 registers to their domain's
+       nearest. The taps then differed by 0.25 ns. Not fixed further.
+     - Trials T4 to T6.
+   * - CK5
+     - Each SRAM leaf hung on the tap nearest its pin, not on its read
+       registers' tap: ``u_capture_ram`` clk0 was -0.045 ns from its
+       registers at placement and -0.149 ns once routed.
+     - high
+     - In the structure each SRAM pin has a leaf of its own with a delay
+       cell (T6). In the layouts with the builder's tree each pin moves
+       to the leaf net of its middle read register below its own port
+       buffer (``DCC_SRAM_BALANCE = leaf``, layout L7).
+     - The project's clock check on L1 to L7.
+   * - CK6
+     - The routed root net of T2 carries 0.77 pF, 0.707 pF of it wire.
+       A ``clkbuf_16`` takes 1.08 ns into it with a 1.14 ns edge, over
+       the 0.75 ns limit, so the repair put two buffers after the root.
+     - high
+     - Later trials build the trunk by bisection with at most five or six
+       loads on a net (T5, T6): the root stage came to 0.58 ns. The sum
+       in section 17.8 is taken from those trials.
+     - Trials T5 and T6.
+   * - CK7
+     - The settings select the builder's tree, while section 17.8
+       described the structure as the plan.
+     - medium
+     - Section 17.8 states that the layouts use the builder's tree and
+       that the structure is a trial setting, with its results.
+     - None needed.
+   * - CK8
+     - T2 keeps 5,865 other repair buffers, and its clock cells take
+       15,250 um2 against 14,268 um2 for the builder's tree on the same
+       placement.
+     - medium
+     - Counted in the records. The buffer and die targets stay open.
+     - The cell-kind count of each layout.
+   * - CK9
+     - The sizing pattern ``*_leaf*`` also matched the scan-enable
+       buffers ``scan_enable_leaf_N``.
+     - low
+     - The sizing matches ``clock_leaf_*`` alone.
+     - Trials T4 to T6.
+
+Reviewed against the plan, the structure's scripts, settings and
+constraints and the logs of the trials. The reviewer did not run the
+``leaves`` mode, clock power, congestion or the project's equivalence job
+on a netlist with gate copies, and a toy case with a copied gate and a
+tied-high gate passed the equivalence checker.

@@ -1527,6 +1527,69 @@ the scan chains through every scan flop, clock gating, the port budgets,
 the SRAM clock balance, IR drop and the routing layers are as in revision
 A.
 
+17.8 Clock by placement cluster
+-------------------------------
+
+Layout K4 (release 1.1) met the hold-buffer target but left the tree at
+4.13 ns of mean insertion and 219 ps of skew at ss, as the project's clock
+check reads them with the 5 % late derate (sign-off reads 3.93 ns and
+209 ps without it). Each target of section 17.3 is read by the project's
+clock check. The registers behind each clock gate lie as below on K4,
+from ``scripts/placement_report.py`` (placed cell origins, Manhattan
+distance from the domain's centroid).
+
+=========  =========  ===========  ====================  =================
+Domain     Registers  Centroid     Bounding box (um)     Over 350 um away
+=========  =========  ===========  ====================  =================
+rotator    1,637      1,410, 682   742-1,812 x 82-1,265  577
+average    721        1,654, 550   458-1,970 x 16-808    350
+FFT        735        986, 828     745-1,537 x 35-1,265  246
+tracker    418        649, 538     481-1,570 x 14-783    72
+free       2,552      953, 561     11-2,009 x 11-1,262   1,848
+=========  =========  ===========  ====================  =================
+
+The builder makes each gated domain's tree from its single gate over the
+whole spread of its registers, and delays every free register to match.
+The plan therefore builds the clock from the placement, in
+``flow/revc/clock_structure.tcl``, as follows in its last form (trial T6):
+
+* Each domain's registers are cut into leaves of at most 32 within 150 um
+  by recursive median bisection, and leaves under 8 registers join the
+  nearest leaf of their domain. Every leaf is a ``sdlclkp`` gate at the
+  centre of its registers: the domain's own gate or a copy of it on the
+  same enable and test-enable nets, or, for free registers, a gate whose
+  enable is held high by a kept ``conb_1``. Gated and free registers then
+  pass the same cells. Each SRAM clock pin gets a free leaf of its own.
+* A tap (``clkbuf_16``) drives up to 24 neighbouring leaves, and branches
+  (``clkbuf_16``) gather up to 6 taps, and again, until the root at the
+  die centre drives at most 6. A ``clkbuf_16`` beside the west pin drives
+  the 1 mm to the root.
+* The builder makes the tree below each leaf gate and the ring clock's
+  tree. Branches and taps may be sized towards a rank of their level's
+  arrivals.
+
+The stage delays at ss come from the kit's tables and the trials on K4's
+placement. A ``clkbuf_16`` takes 0.26 ns plus 1.1 ns per pF with a 0.22 ns
+input edge, and a trunk net that reaches five to nine loads 500 to
+1,000 um apart carries 0.2 to 0.4 pF, 0.55 to 0.9 ns. The architecture's
+estimate of 2.3 ns counted one load on each 1,000 um span. From the pin,
+the pin buffer takes 0.36 ns, the root 0.58 ns, each branch level
+0.56 ns, the tap 0.5 ns, the leaf gate 0.37 to 0.55 ns and the builder's
+tree below it 0.25 ns, 3.2 to 3.4 ns before the derate. The 2.5 ns target
+is out of reach with these cells and this depth.
+
+The structure came out up to 0.7 ns earlier than the builder's tree but
+at least twice as wide once routed (451 and 762 ps), because leaves and
+taps differ in load and no cell slows a light leaf (runs/revision-c.rst,
+section 11, and design review, section 3). It is therefore a trial
+setting (``DCC_CLOCK_TRUNK = own``), and revision C keeps the builder's
+tree from the root (``tree``). The scan-enable fan-out over placement
+clusters (``flow/revc/scan_enable.tcl``, 194 buffers against the repair's
+598) and the SRAM pin variants of layouts L1 to L7 each left one or two
+SRAM ports over 100 ps once routed, so they are settings that are off, and
+revision C's layout stays K4. The targets of section 17.3 that K4 misses
+stay open with the best figures of section 11 of the record.
+
 17.7 Revisions A and B
 ----------------------
 

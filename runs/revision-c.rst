@@ -287,6 +287,9 @@ tree (section 3) would shrink it, so that finding is not closed.
 9 Open
 ======
 
+The list below is that of release 1.1; section 11.4 gives the best
+figures of the later clock job against the same targets.
+
 - Other repair buffers: 6,290 against 4,000 (best 5,685, K3).
 - Clock tree: 4.13 ns mean insertion and 219 ps skew at ss against 2.5 ns
   and 150 ps (best 3.90 ns and 153 ps, K3), and clock power 10.47 mW
@@ -310,3 +313,162 @@ dcc_revc with 30 checks, the record check comparing H3's rows; run RA3 on
 revision A (layout R8 as rebuilt from release 1.0's files), SIGNOFF PASS
 dcc with 30 checks; and run RB3 on revision B (layout B1), SIGNOFF PASS
 dcc_revb with 31 checks.
+
+11 Clock by placement cluster
+=============================
+
+Layout K4 left ``core_clk`` at 4.13 ns of mean insertion and 219 ps of
+skew at ss, as the project's clock check reads them. The placement report
+(``make revc-placement-report``, ``scripts/placement_report.py``) gives
+the registers behind each gate on K4 below (placed origins, Manhattan
+distance from the domain's centroid). Run on R8, it gives the registers,
+centroids, boxes and far counts of the architecture's table exactly.
+
+=========  =========  ===========  ====================  ===============
+Domain     Registers  Centroid     Bounding box (um)     Over 350 um
+=========  =========  ===========  ====================  ===============
+rotator    1,637      1,410, 682   742-1,812 x 82-1,265  577
+average    721        1,654, 550   458-1,970 x 16-808    350
+FFT        735        986, 828     745-1,537 x 35-1,265  246
+tracker    418        649, 538     481-1,570 x 14-783    72
+lanes      205-217    west         up to 294 x 538       0 to 11
+free       2,552      953, 561     11-2,009 x 11-1,262   1,848
+=========  =========  ===========  ====================  ===============
+
+11.1 Clock structures on K4's placement
+---------------------------------------
+
+The structures of ``flow/revc/clock_structure.tcl`` (setting
+``DCC_CLOCK_TRUNK``) were built on K4's placement in a scratch copy of the
+flow, with the clock step and, for T2 and T6, the rest of the flow. The
+arrivals at placement are the late arrivals at the ``core_clk`` register
+pins at ss on the placement estimate, with the port's driving cell. The
+routed figures are the project's clock check.
+
+======  ================================================  ===================  ==================
+Trial   Structure                                         Placement, ns        Routed, check
+                                                          (least, mean, most)  (mean, skew)
+======  ================================================  ===================  ==================
+T0      the builder's tree, as K4                         3.73, 3.78, 3.82     K4: 4.13, 219 ps
+T1      own trunk: pin buffer, 6 branches, 31 taps of up  2.98, 3.44, 4.24     --
+        to 240 registers; leaf gates of up to 24
+        registers within 150 um drive them directly
+T2      T1 with taps of up to 16 leaves, leaves of 32,    3.37, 3.75, 3.95     3.59, 451 ps,
+        every level sized towards its median                                   10 SRAM pins out
+T3      leaf gates as T1 under the builder's trunk        4.13, 4.21, 4.36     --
+T4      own trunk of two levels, the builder's tree       3.79, 4.30, 4.94     --
+        below every leaf gate, sized towards the 90th
+        percentile
+T5      T4 without sizing, leaves under 8 registers       3.18, 3.68, 4.12     --
+        joined to the nearest of their domain
+T6      T5 with taps of up to 24 leaves, each SRAM pin    3.09, 3.56, 3.81     3.44, 762 ps,
+        on a leaf of its own                                                   7 SRAM pins out
+T7      the builder's tree of clock buffers and           3.61, 3.68, 3.73     see L6
+        inverters alone
+======  ================================================  ===================  ==================
+
+Every own structure came out earlier than the builder's tree, by up to
+0.7 ns routed, and every one came out wider. At ss a ``clkbuf_16`` takes
+0.26 ns plus 1.1 ns per pF, and a trunk net that reaches five to nine
+loads 500 to 1,000 um apart carries 0.2 to 0.4 pF, so each trunk stage
+costs 0.55 to 0.9 ns. From the pin, the pin buffer (0.36 ns), the root
+(0.58 ns), one or two branch levels (0.56 ns each), the tap (0.5 ns), the
+leaf gate (0.37 to 0.55 ns) and the builder's leaf tree (0.25 ns) come to
+3.2 to 3.4 ns before the derate (T5, T6), against the architecture's
+estimate of 2.3 ns, which counted one load on each 1,000 um span. The
+skew comes from the leaves: a leaf gate takes 0.375 ns into 6 fF and
+0.57 ns into 60 fF, a smaller gate is faster still into a light load, so
+sizing towards a median cannot slow the light leaves (T2). Leaves with the
+builder's tree below them are alike within a few picoseconds, but their
+taps then differ by 0.25 ns in load and wire (T5, T6). A leaf shared by
+an SRAM pin and its nearest registers came out 0.2 ns slower than the
+others (T4). The review of the structure (design review, section 3) gives
+the same causes with its own failing cases. The own structures were
+therefore not used for a layout, and the 2.5 ns and 150 ps targets stay
+open with the builder's tree.
+
+11.2 Layouts L1 to L7
+---------------------
+
+Layouts L1 to L7 are whole flows of revision C with the builder's tree and
+one or two changes each, built in ``build/dcc_c`` from the working copy of
+this job's commits. Insertion and skew are the project's clock check at ss
+on the routed repair's extraction; cells are counted by
+``scripts/cell_kinds.py``. The scan-enable fan-out of L1 took the
+placement repair from 3,314 buffers on 2,285 nets (K4) to 2,715 on 2,278.
+
+======  ===========================================  ===========  ======  ======  ======  ======  ==================
+Layout  Change                                       Insertion,   Util.   Hold    Other   Clock   SRAM pins out of
+                                                     skew at ss   (%)     bufs    repair  bufs    100 ps (worst)
+======  ===========================================  ===========  ======  ======  ======  ======  ==================
+K4      release 1.1                                  4.13, 219    48.21   465     6,290   743     0
+L1      scan-enable fan-out by cluster               3.99, 244    48.37   540     5,256   993     1 (0.171 ns)
+L2      L1, SRAM delay cells from a 0.05 ns lead     4.05, 242    48.51   529     5,475   --      1 (0.117 ns)
+L4      L1, SRAM delay cells on the routed design    3.99, 244    48.37   --      --      --      1 (0.116 ns)
+L5      L1, SRAM pins moved on the routed design     3.99, 244    --      --      --      --      1 (0.209 ns)
+L6      L5, clock cells alone, SRAM subtrees         4.43, 350    48.26   845     5,814   811     1 (0.169 ns)
+        evened by the routed tree repair
+L7      L1, SRAM pins on their middle register's     3.87, 272    48.47   636     5,749   993     2 (0.208 ns)
+        leaf net
+======  ===========================================  ===========  ======  ======  ======  ======  ==================
+
+L3 stopped in the routed repair on a held net, and its fix is L4. On
+L1's placement the builder's ``core_clk`` tree took 948 buffers against
+K4's 702 (placement report; the ring clock has 45 and 41), which ate most
+of the area that the scan-enable fan-out saved. L7's first global route overflowed
+92 tracks against K4's 112, and its routed repair met setup by +0.079 ns
+and hold by +0.045 ns.
+
+Every layout with the scan-enable fan-out left one or two SRAM ports out
+of balance once routed. The placement of L1 moved ``u_avg_im_ram``'s port
+0 registers, which the builder hung on leaves that routing set 0.107 ns
+apart, with the pin 0.065 ns ahead of their mean at placement and
+0.171 ns ahead of the latest once routed. A delay cell adds at least
+0.17 ns, so it overshot (L2, L4), and a pin moved onto a leaf net added
+its wire to that leaf (L5, L7). No L layout passed every own check, so
+none was signed off, and revision C stays on layout K4. The settings of
+the final commit rebuild K4 byte for byte, with the fan-out and the SRAM
+variants behind settings that are off.
+
+11.3 Power by group
+-------------------
+
+Sign-off's power report splits the workload's power at tt as below, in mW
+(runs F7 and H3; run RA4 gave R8's figures again).
+
+=================  ========  ========
+Group              R8, F7    K4, H3
+=================  ========  ========
+Clock network      10.03     10.47
+Registers          13.96     13.91
+Combinational      4.32      4.18
+Macros             64.93     64.93
+Total              93.25     93.49
+=================  ========  ========
+
+K4 draws 0.24 mW more than R8 although it places 2,900 fewer cells,
+because its clock network draws 0.44 mW more. Summed from the power
+report's instances by the DEF's clock nets, K4's tree drives its leaves
+from 100 ``bufbuf_16`` cells at 47 uW each (4.68 mW), where R8's tree
+used 100 ``buf_12`` at 28 uW (2.84 mW); the tree builder chose the
+larger cells on K4's placement. The registers and logic draw 0.19 mW less
+on K4, with fewer repair and hold buffers.
+
+11.4 Open
+---------
+
+- Mean insertion and skew at ss: best 3.99 ns and 244 ps routed on a
+  layout that failed the SRAM balance (L1), 3.44 ns with 762 ps skew for
+  the own structure (T6); K4 keeps 4.13 ns and 219 ps. Cause: section
+  11.1.
+- Clock power below R8's: not met on K4 (10.47 mW); the L layouts were not
+  signed off, so their clock power was not measured.
+- Other repair buffers: best 5,256 (L1, SRAM balance failed); K4 keeps
+  6,290. The long channel nets were counted, not shortened.
+- Hold buffers within 600: met on K4 (465) and L1 and L2, not on L6 and
+  L7.
+- Overflow at the first global route: best 92 tracks (L7); K4 keeps 112.
+- Die under revision A's: the L layouts came to 48.26 to 48.51 %, more
+  cell area than K4, so the outline stays revision A's.
+- No per-tap skew report on a used structure and no clock picture of one:
+  the structure was not used for a layout.

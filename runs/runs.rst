@@ -88,6 +88,21 @@ RC    7e4c845     release bars, C      +0.265    0.000     +0.045   --          
 RA3   7e4c845     release bars, A      +0.125    0.000     +0.105   --          0      512,603     `revision-c`_
 RB3   7e4c845     release bars, B      +0.125    0.000     +0.105   --          0      512,603     `revision-c`_
 H4    7e4c845     clean rebuild of C   +0.265    0.000     +0.045   112         0      512,938     `revision-c`_
+T1    trial       clock tree           --        --        --       --          --     --          `revision-c`_
+T2    trial       GDS                  +0.350    0.000     +0.044   --          0      --          `revision-c`_
+T3    trial       clock tree           --        --        --       --          --     --          `revision-c`_
+T4    trial       clock tree           --        --        --       --          --     --          `revision-c`_
+T5    trial       clock tree           --        --        --       --          --     --          `revision-c`_
+T6    trial       GDS                  +0.232    0.000     +0.045   --          0      --          `revision-c`_
+T7    trial       clock tree           +0.240    --        --       --          --     --          `revision-c`_
+RA4   3f9f72f     release bars, A      +0.125    0.000     +0.105   --          0      512,603     `revision-c`_
+RB4   3f9f72f     release bars, B      +0.125    0.000     +0.105   --          0      512,603     `revision-c`_
+L1    (not kept)  GDS                  +0.224    0.000     +0.054   --          0      --          `revision-c`_
+L2    (not kept)  GDS                  +0.227    0.000     +0.065   --          0      --          `revision-c`_
+L4    (not kept)  GDS                  +0.224    0.000     +0.054   --          0      --          `revision-c`_
+L5    (not kept)  GDS                  --        --        --       --          0      --          `revision-c`_
+L6    (not kept)  GDS                  +0.173    0.000     +0.077   --          0      --          `revision-c`_
+L7    (not kept)  GDS                  +0.079    0.000     +0.045   92          0      --          `revision-c`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -120,6 +135,13 @@ session from release 1.0's files. H4 is ``make revc-final revc-image`` and
 ``make revc-signoff`` on a clean clone of 7e4c845 with an empty home
 folder, which rebuilt K4 byte for byte and signed it off. Area is the sign-off command's cell area
 for X1, K4, RC, RA3 and RB3, and the utilization check's count for K1.
+T1 to T7 are clock structures on K4's placement in a scratch copy of the
+flow, to the clock tree or, for T2 and T6, through the routed repair
+(flow's figures). L1 to L7 are whole layouts of revision C from the
+working copy of this job's settings, none of them kept; L3 stopped in the
+routed repair. RA4 and RB4 are the release bars of revisions A and B on
+the workspace at 3f9f72f, whose files for A and B equal release 1.0's
+(``make check-frozen``).
 
 .. _synthesis-lanes: synthesis-lanes.rst
 .. _placement-trial: placement-trial.rst
