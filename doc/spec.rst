@@ -1084,7 +1084,11 @@ routed on met3 and met4, which the channel's short nets leave half free.
 12.4 Unit placement
 -------------------
 
-The units are placed along the data flow:
+The flow fixes the macros, the pins, the halos and the density caps of the
+end strips and gaps. Where each unit's cells go is left to the timing-driven
+placer, which draws them along the data flow between those pins and
+macros. No script places a unit or sets a region for one. The intended
+arrangement is:
 
 - The correlator lanes lie in order along the channel between the capture
   and template memories, with the ADC pins on the west edge at the
@@ -1098,6 +1102,27 @@ The units are placed along the data flow:
   the channel, beside the spectrum pins.
 - The ring node lies in the gap between the capture and table memories,
   under the ring pins.
+
+The placement that the placer made on layout R8 is listed below, from
+``scripts/placement_report.py`` (registers only, placed origins, Manhattan
+distance from each unit's centroid). The lanes, the tracker, the ring node
+and the spectrum output lie as intended. The rotator, the FFT and the
+average reach across the die, because the rotator's shared multipliers,
+the butterfly and the average's template write sit by the memories that
+they read and write.
+
+=============  =========  ===========  ========================  ===========
+Unit           Registers  Centroid     Bounding box (um)         Over 350 um
+=============  =========  ===========  ========================  ===========
+Lanes 0 to 5   205-217    152-406,     10-506 x 35-1,246         0 to 12
+                          481-759
+Tracker        418        853, 686     675-1,108 x 560-947       0
+Ring node      375        780, 1,173   536-866 x 1,047-1,265     0
+Spectrum out   298        1,981, 706   1,915-2,009 x 492-1,210   14
+Rotator        1,637      1,378, 715   973-1,806 x 22-1,265      420
+FFT            735        838, 602     456-1,434 x 16-778        242
+Average        721        1,595, 579   458-1,992 x 16-808        401
+=============  =========  ===========  ========================  ===========
 
 Every data port register lies within one register stage of its pin.
 
