@@ -367,8 +367,9 @@ T7      the builder's tree of clock buffers and           3.61, 3.68, 3.73     s
         inverters alone
 ======  ================================================  ===================  ==================
 
-Every own structure came out earlier than the builder's tree, by up to
-0.7 ns routed, and every one came out wider. At ss a ``clkbuf_16`` takes
+The own trunks came out earlier than the builder's tree where their
+drivers were not slowed to match (T1, T5, T6; T6 by 0.69 ns routed), and
+every structure came out wider. At ss a ``clkbuf_16`` takes
 0.26 ns plus 1.1 ns per pF, and a trunk net that reaches five to nine
 loads 500 to 1,000 um apart carries 0.2 to 0.4 pF, so each trunk stage
 costs 0.55 to 0.9 ns. From the pin, the pin buffer (0.36 ns), the root
