@@ -103,6 +103,7 @@ L4    (not kept)  GDS                  +0.224    0.000     +0.054   --          
 L5    (not kept)  GDS                  --        --        --       --          0      --          `revision-c`_
 L6    (not kept)  GDS                  +0.173    0.000     +0.077   --          0      --          `revision-c`_
 L7    (not kept)  GDS                  +0.079    0.000     +0.045   92          0      --          `revision-c`_
+H5    6c1dd04     clean make signoff   +0.265    0.000     +0.045   112         0      512,938     `revision-c`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -141,7 +142,8 @@ flow, to the clock tree or, for T2 and T6, through the routed repair
 working copy of this job's settings, none of them kept; L3 stopped in the
 routed repair. RA4 and RB4 are the release bars of revisions A and B on
 the workspace at 3f9f72f, whose files for A and B equal release 1.0's
-(``make check-frozen``).
+(``make check-frozen``). H5 is a clean ``make signoff`` of 6c1dd04 from a
+fresh clone with an empty home folder (revision C's figures shown).
 
 .. _synthesis-lanes: synthesis-lanes.rst
 .. _placement-trial: placement-trial.rst
