@@ -1623,3 +1623,226 @@ own. The files that revision A's and B's builds read show no change
 against release 1.0, and the rebuilt DEF and netlists of A and B are
 compared with checksums recorded at the release (runs/release-1.0).
 ``make signoff`` runs that comparison.
+
+18 Revision D
+=============
+
+Revision D is a functional stepping of revision B. It measures the timing
+and the carrier phase of each burst from the burst's spectral phase, which
+separates the envelope delay from the carrier phase, and it turns the
+template by the predicted phase of the next window. This removes the
+limitation of section 4.3, under which a carrier-phase change reads as a
+timing change. Everything that this section does not name works as in
+revision B. Revisions A, B and C stay exactly as released (section 17.7),
+and revision D keeps revision A's outline and macro rows (section 18.8).
+
+18.1 Measurement
+----------------
+
+In revisions A to C the correlation locks to a carrier fringe. With the
+test stimulus (carrier 0.235 cycle per sample, envelope width 2.5 samples)
+a carrier-phase error e between the template and a burst moves the
+measured offset m by about 0.96 e / f_c samples, 1.02 samples at 0.25
+turn. The delay removal by m then turns the carrier bins back by nearly
+the same angle, so theta keeps only about 4 % of e.
+
+Revision D keeps the correlation, the fit and m as they are, and follows
+the fit with three passes over ``BAND`` on the split spectrum X:
+
+1. A halves pass with the offset o = m gives the residual delay r1 of the
+   envelope (section 18.2).
+2. A second halves pass with o = m + r1 gives r2.
+3. A full pass with o = m + r1 + r2 gives the cross-power C of section 6.3
+   over the whole band, and theta is its angle, the carrier phase at the
+   envelope.
+
+The tracker takes the measured offset m_D = m + r1 + r2, wrapped to 16
+bits, in place of m (section 7.2). The rotate pass, the average and the
+estimate port are unchanged. In the first burst after an enable there is
+no correlation and no pass over the band, as in revision B.
+
+The split pass of revision D forms no cross-power. Every pass over the band
+reads X[k] for k = LO to HI from the FFT banks, where the split left it, and
+forms for each bin::
+
+    X'[k] = (X[k] * conj(E(idx9((k * o * 2^7) mod 2^24)))) >>> 15     per component
+
+exactly as the delay removal of section 6.2, with o in place of m, and the
+product X'[k] conj(A16[k]) of section 6.3. Sums are wrapped to 48 bits, and
+every angle is found by the CORDIC of section 6.3.
+
+18.2 Halves and residual delay
+------------------------------
+
+With the band of N = HI - LO + 1 bins, the halves are::
+
+    MID   = (LO + HI) >> 1
+    lower = LO .. MID            upper = MID + 1 .. HI
+
+Their centres lie (LO + MID) / 2 and (MID + 1 + HI) / 2, which are N / 2
+bins apart for every N. A halves pass forms the cross-powers C_L and C_H of
+the two halves with the pass's offset o and their angles theta_L and
+theta_H. A residual delay of r samples turns bin k by -k r / 512 turn, so
+the angles differ by -(N / 2) r / 512 turn, and::
+
+    delta = (theta_H - theta_L) wrapped to 24 bits, signed
+    q     = floor(abs(delta) / (64 N))
+    r     = -q if delta > 0, else q                 1/256 sample
+
+r is rounded toward zero. abs(delta) is at most 2^23, so the unambiguous
+range of r is 512 / N samples either way (4.23 samples for ``BAND`` 60 to
+180). A residual delay beyond it wraps to the other sign.
+
+The narrowest band for which r is defined is 8 bins, for which the range
+is 64 samples and r, m + r1 and m + r1 + r2 fit 16 bits. A band of fewer
+than 8 bins, or an empty one (LO > HI, as at reset), runs no halves pass,
+and r1 = r2 = 0. The full pass then gives theta with o = m, which is
+revision B's theta, and 0 for an empty band.
+
+The angle of a half follows the weights of its bins, abs(X'[k] A16[k]),
+and not its geometric centre. Where the spectrum falls off across the band,
+the weighted centres lie closer together than N / 2, and r reads low. For
+the test stimulus over ``BAND`` 60 to 180 the weighted centres are about 37
+bins apart against 60.5 (estimate from a Gaussian spectrum of 23 bins rms),
+so one halves pass removes about 60 % of the residual delay and two remove
+about 85 %. A halves pass with no residual delay gives delta = 0 for any
+weights, so the second pass converges on the envelope. The band should
+hold the bins that carry the spectrum. A band far wider than the spectrum
+reads r lower still (section 18.6).
+
+18.3 Template turned by the predicted phase
+-------------------------------------------
+
+The inverse split of section 8.2 runs on A16 turned by the predicted phase
+phi_pred of the next window. For every k from 1 to 255::
+
+    U       = E(idx9(-phi_pred))                  loaded once per pass
+    A16t[k] = (A16[k] * U) >>> 15                  twiddle product, per component
+
+Bin 0 holds DC and the Nyquist bin, both real, and is not turned::
+
+    A16t[0] = A16[0]
+
+U turns every bin by +phi_pred, the opposite sign to the rotate pass, so
+that the template carries the carrier phase expected of the next burst and
+the correlation lands near the envelope. The inverse split then forms F, G,
+Q and Z_inv from A16t exactly as section 8.2 gives, with the same shift
+s_i = s_b(A_max >>> pa) + 1.
+
+A component of A16 lies in [-2^14, 2^14 - 1] and a table component in
+[-2^15, 2^15 - 1], so a component of A16t lies in [-2^15, 2^15] and needs
+17 bits (one more than A16). With the table word (-32768, -32768) and
+A16[k] = (-16384, -16384), the imaginary part is +32,768. F and G then fit
+18 bits. Every output component of the inverse split before its shift stays
+within 4 M + 1 with the standard table and within 6.5 M + 1 with any table,
+M being A_max >>> pa, so it cannot clip. The template bound of section 8.4
+rests on the last stage of the inverse FFT alone and holds unchanged: -1,236
+to 1,236 with the standard table and -1,536 to 1,536 with any table.
+
+phi_pred is the tracker's predicted phase for the window that is armed when
+the inverse split starts, after the predictions of any windows skipped since
+the update (section 3.3). The inverse split starts only when a window is
+armed and no skip or prediction is pending, in addition to the conditions of
+section 9.1. A chain of late skips at a short burst period therefore ends
+before the template takes its phase, and the template never takes the phase
+of a window that is skipped afterwards.
+
+18.4 Operands and resources
+---------------------------
+
+Revision D adds no multiplier, CORDIC or divider. The passes over the band
+use the rotator's two complex multipliers, one for the delay removal and
+one for the cross-power, and the CORDIC of section 6.3 runs five times per
+burst. The division by 64 N runs on the fit's serial divider, which is idle
+after the fit. The turn of the inverse split is a second product per bin on
+the rotator's second multiplier, whose other operand holds U for the whole
+pass, so the table port is read once more per pass and not once more per
+bin. The turn's operand select lies ahead of the multiplier's operand
+registers, because the rotator's multipliers carry revision A's worst
+functional path. The lower angle theta_L of a halves pass is held in a
+register while the upper half accumulates.
+
+18.5 Schedule
+-------------
+
+The steps after the fit are listed below at 6 lanes. The cycle counts are
+estimates until the RTL is measured, and section 18.9 gives the measured
+ones.
+
+===============================================  ==============================
+Step                                             Cycles (estimate, BAND 60-180)
+===============================================  ==============================
+Split without cross-power                        about 400
+Halves pass 1, two CORDIC runs, division         N + about 60
+Halves pass 2, two CORDIC runs, division         N + about 60
+Full pass and CORDIC                             N + about 40
+===============================================  ==============================
+
+With N = 121 the passes add about 500 cycles to revision B's 4,443, about
+4,950 in all at 6 lanes and 4,440 at 8, under the limit of 5,600. The first
+recursion after an enable runs no pass over the band and takes the cycles of
+revision B. The next window is armed about 500 cycles later in the
+recursion than in revision B, which moves the late-window boundaries of
+section 9.3 by the same amount.
+
+18.6 Tolerances
+---------------
+
+The timing and phase tolerances below apply to a noise-free burst of the
+test stimulus that is delayed by up to four samples against the template
+and whose carrier phase differs from the template's by up to 0.25 turn,
+with ``BAND`` 60 to 180 and K_tt = K_pp = 32767, K_rt = K_pt = 0, so that
+the estimates follow the measurement. The measured offset then lies within
+0.2 sample of the burst's envelope and ``est_phase`` within 0.05 turn of its
+carrier phase. Each is the residual delay that two halves passes leave,
+about 15 % of 0.96 x 0.25 / 0.235 = 1.02 samples, and that delay's turn at
+the weighted centre of the band (bin 120, 120 x 0.19 / 512 = 0.045 turn).
+The model gives at most 0.19 sample and 0.044 turn over delays of -3.3 to 4
+samples and phase errors of -0.25 to 0.25 turn, where revision B gives up
+to 1.10 samples. With ``BAND`` 30 to 220 the model gives up to 0.42 sample
+(section 18.2).
+
+A steady carrier-phase drift of d turn per burst with no repetition-rate
+drift and A_phi = 0 is tracked as follows. The phase prediction repeats the
+last update, so the three-state filter leaves ``est_phase`` (1 - K_pp) d /
+K_pp behind the burst and the template's phase d / K_pp behind (0.017 and
+0.067 turn at d = 0.05 and K_pp = 0.75). The rotate pass turns each burst by
+the tracked phase, so the lag enters the average, and the average's phase
+moves by about (1 - K_pp) d / (K_pp 2^AVG_SHIFT) per burst (0.002 turn at
+``AVG_SHIFT`` 3). theta is measured against the average, so ``est_phase``
+walks away from the stimulus's phase by that amount per burst. The
+template's phase error reaches the measured offset only through the 15 % of
+its fringe offset that the halves passes leave. For the steady-drift run
+(16 bursts 5,600 samples apart, d = 0.05, the tracking gains of the workload
+with A_phi = 0, ``AVG_SHIFT`` 3) the bounds are::
+
+    abs(est_timing - burst centre)    <= 0.25 sample     from burst 4 on
+    abs(est_phase - burst phase)      <= 0.1 turn        from burst 4 on
+
+with the phase counted from the first burst's. The model gives at most
+0.125 sample and 0.071 turn, both at burst 15. Revision B's model leaves
+the timing bound at burst 2 (0.33 sample) and reaches 3.2 samples at burst
+15, after a fringe jump at burst 10.
+
+18.7 What remains
+-----------------
+
+The three-state filter has no phase-rate state, so the standing lag and the
+walk of section 18.6 remain for a steady carrier-phase drift that does not
+come with repetition-rate drift. With the envelope measurement they no
+longer move the timing by a fringe. Phase drift that comes with
+repetition-rate drift is predicted through A_phi as in revisions A to C.
+A residual delay beyond 512 / N samples, as at the ends of the lag span,
+wraps and is measured with the wrong sign. The lost-lock condition of
+revision B is still taken from the peak lag p.
+
+18.8 Layout
+-----------
+
+Revision D is laid out with revision C's flow and settings on its own
+build folder, on revision A's outline and macro rows, which a stepping
+keeps. The added cells are recovered in the layout, so that utilization
+stays within 47.5 to 48.5 %. The tree builder's cell list leaves out the
+bufbuf leaf drivers, and the scan-enable fan-out is built over placement
+clusters with the SRAM clock balance held. The targets and figures are in
+section 18.9.
