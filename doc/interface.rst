@@ -568,3 +568,48 @@ or capture (low). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by ``ring_clk``, and
 both clocks run at 20 MHz in ``shift`` mode. In ``func`` mode ``scan_out``
 shows the last flop of each chain and has no function.
+
+9 Revision D
+============
+
+Revision D keeps every port, register, packet and rule of revision B. What
+a user sees change is listed below (Wenatchee-DCC Specification, section
+18).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Revision D
+   * - ``est_timing``
+     - The burst centre from the envelope of the burst's spectral phase. A
+       carrier-phase change no longer reads as a timing change. The
+       measured offset lies within 0.2 sample of the envelope for a
+       noise-free burst of the test stimulus whose carrier phase differs
+       from the prediction by up to 0.25 turn, with ``BAND`` 60 to 180.
+   * - ``est_phase``
+     - The carrier phase at the envelope, within 0.05 turn in the same
+       case. Under a steady carrier-phase drift with no repetition-rate
+       drift it lags the burst and walks slowly away from it (section 18.6
+       of the specification).
+   * - ``BAND``
+     - Also sets the halves from which the envelope delay is measured. A
+       band of fewer than 8 bins measures no envelope delay and gives
+       revision B's timing. The range of the envelope correction is
+       512 / N samples either way for a band of N bins. The band should
+       hold the bins that carry the burst's spectrum, since a band far
+       wider than the spectrum measures the delay low.
+   * - ``est_valid`` and ``RECURSION_CYCLES``
+     - A recursion after the first takes about 500 cycles more at
+       ``BAND`` 60 to 180, and ``est_valid`` comes about 500 cycles later
+       in it. ``RECURSION_CYCLES`` reads the longer count.
+   * - Skipped windows
+     - The next window is armed about 500 cycles later in a recursion, so
+       a window at a short burst period is skipped where revision B would
+       capture it. The template write waits until a window is armed and
+       no skip or prediction is pending.
+   * - Spectrum frames
+     - Unchanged in format. Their values follow from the new estimates,
+       because the rotate pass turns each burst by the tracked delay and
+       phase.

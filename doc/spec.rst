@@ -307,6 +307,13 @@ the prediction in the timing. This remedy is not built in this revision,
 because it changes the recursion and needs the same review as the plan
 (Wenatchee-DCC Design Review, finding M1).
 
+The limitation stands for revisions A, B and C. Revision D measures the
+timing and phase from the burst's spectral phase and turns the template by
+the predicted phase (section 18). What remains of the limitation there is
+a standing phase lag and a slow walk of ``est_phase`` under a steady
+carrier-phase drift, which no longer move the timing by a fringe (section
+18.7).
+
 5 FFT
 =====
 
