@@ -499,3 +499,93 @@ constraints and the logs of the trials. The reviewer did not run the
 ``leaves`` mode, clock power, congestion or the project's equivalence job
 on a netlist with gate copies, and a toy case with a copied gate and a
 tied-high gate passed the equivalence checker.
+
+4 Revision D
+============
+
+The plan of revision D (Wenatchee-DCC Specification, section 18) carried
+seven findings, RD1 to RD7, from a reviewer who read the plan, the
+specification and the model. Section 18 was then worked through by a
+reviewer who had no part in it, before the RTL, who reported only faults
+shown with a failing case (RD8 on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RD1
+     - Workload stimulus, ``BAND`` 60 to 180, a burst 0.25 turn ahead of
+       phi_pred. The fringe-locked correlation gives m of about -1.02
+       samples, the delay removal turns bin 120 back by -0.240 turn, and
+       theta moves by only 0.010 turn. At 0.05 turn per burst the error
+       reaches 1 sample at burst 5 and a fringe jump near burst 12, even
+       with the template turned.
+     - high
+     - Timing and phase are measured from the spectral phase: halves
+       passes give the envelope delay r, a full pass removes m + r and
+       gives theta, and the tracker takes m + r (sections 18.1 and 18.2).
+       The template is still turned so that r stays small.
+     - The steady-drift run's estimate check on revision D, and the
+       0.25-turn tolerance case of the model's self-test.
+   * - RD2
+     - With no repetition-rate drift, phi_pred(n + 1) = phi(n), so the
+       phase settles d / K_pp behind (0.067 turn at d = 0.05, K_pp =
+       0.75), a standing timing bias of 0.27 sample if the phase still
+       reached the timing.
+     - medium
+     - No fourth state. Section 18.6 states the lag and the walk of the
+       average's phase as properties of the three-state filter, and the
+       steady-drift phase bound is derived with them.
+     - The steady-drift run's phase bound.
+   * - RD3
+     - The turned template differs from revision C's from the first
+       burst, (32767, 0) turning +100 into 99, so revision C fails a bit
+       comparison at once, and a bound that grows with the prediction
+       error would pass.
+     - medium
+     - A fixed bound on every estimate from burst 4 on against the
+       stimulus's true centre and phase, with bursts exactly one period
+       apart and A_phi = 0, as a check separate from the bit comparison.
+       The same check runs once on revision C, where it must fail.
+     - The steady-drift run on revisions D and C.
+   * - RD4
+     - K4 holds 529,009 um2 at 48.21 % of 1,097,301 um2, so 48.5 %
+       leaves 3,182 um2. 400 added cells at about 11.6 um2 take 4,640
+       um2 (48.63 %).
+     - medium
+     - Revision A's outline is kept and the area is recovered in the
+       layout (tree cell list without bufbuf leaf drivers, scan-enable
+       fan-out over placement clusters) and by reuse in the RTL (the
+       CORDIC, the rotator's multipliers and the fit's divider).
+     - The cell-kind count and the utilization check of each revision D
+       layout.
+   * - RD5
+     - Each late skip takes 8 cycles. At 6 lanes and ``BURST_PERIOD`` of
+       98 or less, the last arm of a chain of skips comes after the
+       inverse split has started, so the template takes a skipped
+       window's phase.
+     - low
+     - The inverse split starts only with a window armed and no skip or
+       prediction pending (section 18.3).
+     - The short-period skip run on revision D.
+   * - RD6
+     - The model applied the predictions of skipped windows at the top of
+       the next burst, after the template, so its phi_pred in the skip
+       run would be one or two predictions early.
+     - low
+     - Revision D's model makes those predictions before the inverse
+       split, in the RTL's order.
+     - The skip runs on revision D, bit for bit.
+   * - RD7
+     - The saturation run's table word 192 is (-32768, -32768). With
+       A16[k] = (-16384, -16384) the turned imaginary part is +32,768.
+     - low
+     - The turned values are 17 bits wide, one more than A16 (section
+       18.3).
+     - The model's self-test of the 17-bit case, and the saturation and
+       template-limit runs on revision D.
