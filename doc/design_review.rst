@@ -589,3 +589,87 @@ shown with a failing case (RD8 on).
        18.3).
      - The model's self-test of the 17-bit case, and the saturation and
        template-limit runs on revision D.
+   * - RD8
+     - The steady-drift run continued past 16 bursts: the timing error
+       grows by about 0.008 sample a burst, to -0.262 sample at burst 35
+       and -0.62 at burst 79, and the phase leaves 0.1 turn at burst 24.
+       The drift scales with d and is 0 at d = 0.
+     - high
+     - Section 18.6 gives the cause (the 15 % of the fringe offset that
+       the halves passes leave enters the average through the tracked
+       timing) and the rate, and says over how many bursts the bounds
+       hold. Rotating by the measured values would stop it but departs
+       from the requirements' rotation by the tracked values; more halves
+       passes do not fit a 255-bin band under 5,600 cycles. Listed as
+       open.
+     - The model run of section 18.6 (60 bursts); the steady-drift run
+       holds 16.
+   * - RD9
+     - ``BAND`` 116 to 123 (8 bins on the spectrum's peak), noise-free,
+       delay -3.1 samples: the phase misses section 6.5's 0.02 turn
+       (0.031). ``BAND`` 1 to 8 and 200 to 255, which miss the spectrum,
+       give timing errors of 2.64 and 0.97 samples.
+     - medium
+     - The narrowest band is 32 bins. Section 18.2 states that section
+       6.5 holds for a band of at least 32 bins that holds the spectrum,
+       and what a band off the spectrum does.
+     - The model's delay sweep over six bands (section 18.2).
+   * - RD10
+     - ``BURST_PERIOD`` 0 and a stream that stops: the same late window
+       is skipped for ever, the inverse split waits for ever, and a
+       disable never takes effect.
+     - medium
+     - A disable during the wait takes effect at once and abandons the
+       recursion before its inverse split (section 18.3).
+     - The RTL's disable path; see the testbench's record of revision D.
+   * - RD11
+     - With ``BURST_PERIOD`` of about 3,600 to 3,850 at 6 lanes the next
+       window's capture starts before the inverse split is due. If
+       "armed" excluded a window in capture, the engine would wait for
+       ever.
+     - medium
+     - The inverse split waits while no window is armed, in capture or
+       held (section 18.3).
+     - The skip and workload runs on revision D.
+   * - RD12
+     - ``BAND`` 100 to 107, m = 2,816: r1 + r2 = 32,113, and m + r1 + r2
+       wraps to -30,607, while section 18.1 wrapped only the last offset.
+     - low
+     - Every pass's offset is wrapped to 16 bits, and the narrowest band
+       of 32 bins keeps the sum within 16 bits.
+     - The model's self-test of the halves and the narrowest band.
+   * - RD13
+     - Sections 18.5 and 18.8 cited a section 18.9 that did not exist.
+     - low
+     - Section 18.9 gives the targets and points to the figures.
+     - None needed.
+   * - RD14
+     - On revision B the check fails at its first checked burst, 4, not
+       at burst 2, and no fringe jump occurs at burst 10 (the window
+       moves by two samples there).
+     - low
+     - Section 18.6 gives both bursts and drops the fringe jump.
+     - The steady-drift check on revision C.
+   * - RD15
+     - The interface draft made the template write wait, section 18.3 the
+       inverse split, so a skip chain could end before one and after the
+       other.
+     - low
+     - The interface names the inverse split.
+     - None needed.
+   * - RD16
+     - A model comment said each halves pass removes about 40 %, where
+       section 18.2 and the model's trace give about 60 %.
+     - low
+     - The comment says each pass leaves about 40 %.
+     - None needed.
+
+Reviewed by reading section 18 with sections 2, 4, 6 to 9, the model and
+its vectors, and by model runs of the cases above. The reviewer did not
+read sections 1, 3 and 10 to 17 in full, ran no RTL, simulation,
+synthesis or flow, and found sound the halves' centres, the sign, scale,
+rounding and range of r, the sign of the turn, the 17-bit and 18-bit
+widths, the inverse split's bounds (6.0 M found by search against 6.5 M
++ 1), the template bound, the lag figures, the tolerance of section 18.6
+and the cycle estimate (about 4,937 at 6 lanes, 5,339 with ``BAND`` 1 to
+255).

@@ -595,7 +595,7 @@ a user sees change is listed below (Wenatchee-DCC Specification, section
        of the specification).
    * - ``BAND``
      - Also sets the halves from which the envelope delay is measured. A
-       band of fewer than 8 bins measures no envelope delay and gives
+       band of fewer than 32 bins measures no envelope delay and gives
        revision B's timing. The range of the envelope correction is
        512 / N samples either way for a band of N bins. The band should
        hold the bins that carry the burst's spectrum, since a band far
@@ -607,8 +607,10 @@ a user sees change is listed below (Wenatchee-DCC Specification, section
    * - Skipped windows
      - The next window is armed about 500 cycles later in a recursion, so
        a window at a short burst period is skipped where revision B would
-       capture it. The template write waits until a window is armed and
-       no skip or prediction is pending.
+       capture it. The inverse split, which takes the template's phase,
+       waits while a skip or prediction is pending or no window is armed,
+       in capture or held. A disable during that wait takes effect at once,
+       and ``STATUS.busy`` falls.
    * - Spectrum frames
      - Unchanged in format. Their values follow from the new estimates,
        because the rotate pass turns each burst by the tracked delay and

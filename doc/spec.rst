@@ -1663,8 +1663,10 @@ the fit with three passes over ``BAND`` on the split spectrum X:
    over the whole band, and theta is its angle, the carrier phase at the
    envelope.
 
-The tracker takes the measured offset m_D = m + r1 + r2, wrapped to 16
-bits, in place of m (section 7.2). The rotate pass, the average and the
+Each pass's offset is wrapped to 16 bits, so the second halves pass takes
+o = (m + r1) mod 2^16 and the full pass o = (m + r1 + r2) mod 2^16, read as
+signed. The tracker takes the full pass's offset m_D in place of m (section
+7.2). The rotate pass, the average and the
 estimate port are unchanged. In the first burst after an enable there is
 no correlation and no pass over the band, as in revision B.
 
@@ -1700,11 +1702,20 @@ r is rounded toward zero. abs(delta) is at most 2^23, so the unambiguous
 range of r is 512 / N samples either way (4.23 samples for ``BAND`` 60 to
 180). A residual delay beyond it wraps to the other sign.
 
-The narrowest band for which r is defined is 8 bins, for which the range
-is 64 samples and r, m + r1 and m + r1 + r2 fit 16 bits. A band of fewer
-than 8 bins, or an empty one (LO > HI, as at reset), runs no halves pass,
-and r1 = r2 = 0. The full pass then gives theta with o = m, which is
-revision B's theta, and 0 for an empty band.
+The narrowest band for which r is defined is 32 bins, for which the range
+is 16 samples and m + r1 + r2 stays within 16 bits. In a narrower band
+the 9-bit delay-removal angle alone can move r by up to 2 / N samples a
+pass, and an 8-bin band on the spectrum's peak missed the phase tolerance
+of section 6.5 (0.031 turn at a delay of -3.1 samples, review finding RD9).
+A band of fewer than 32 bins, or an empty one (LO > HI, as at reset), runs
+no halves pass, and r1 = r2 = 0. The full pass then gives theta with o = m,
+which is revision B's theta, and 0 for an empty band. With a band of at
+least 32 bins that holds the spectrum, the tolerance of section 6.5 holds
+in revision D (the model gives at most 0.019 sample and 0.0035 turn for
+delays of -4 to 4 samples over bands from 104 to 135 up to 40 to 190). A
+band that misses the spectrum gives r from bins with no signal, anywhere
+within 512 / N samples (0.94 sample off over ``BAND`` 200 to 255 with the
+test stimulus, whose carrier lies at bin 120).
 
 The angle of a half follows the weights of its bins, abs(X'[k] A16[k]),
 and not its geometric centre. Where the spectrum falls off across the band,
@@ -1746,13 +1757,24 @@ M being A_max >>> pa, so it cannot clip. The template bound of section 8.4
 rests on the last stage of the inverse FFT alone and holds unchanged: -1,236
 to 1,236 with the standard table and -1,536 to 1,536 with any table.
 
-phi_pred is the tracker's predicted phase for the window that is armed when
-the inverse split starts, after the predictions of any windows skipped since
-the update (section 3.3). The inverse split starts only when a window is
-armed and no skip or prediction is pending, in addition to the conditions of
-section 9.1. A chain of late skips at a short burst period therefore ends
-before the template takes its phase, and the template never takes the phase
-of a window that is skipped afterwards.
+phi_pred is the tracker's predicted phase for the next window, after the
+predictions of any windows skipped since the update (section 3.3). The
+inverse split waits, in addition to the conditions of section 9.1, while a
+skip or a prediction is pending, or while no window is armed, in capture
+or held in the capture ring. Once the next window's capture has begun, no
+prediction can come before the next update, so its phase is final. Each
+late skip takes 8 cycles, as in revision B (the capture's done, the arm, the
+registered skip and the 5-cycle prediction). A chain of late skips at a
+short burst period therefore ends before the template takes its phase, and
+the template never takes the phase of a window that is skipped afterwards.
+
+The wait can last for ever, as with ``BURST_PERIOD`` 0 and a sample stream
+that has stopped, where the same late window is skipped again and again. A
+disable that arrives during the wait takes effect at once, as for a parked
+recursion (section 9.4): the recursion is abandoned before its inverse
+split, the average keeps this burst and the template the previous one, the
+capture is disarmed and ``STATUS.busy`` falls. The next enable starts the
+average and the template again from its first window.
 
 18.4 Operands and resources
 ---------------------------
@@ -1774,7 +1796,7 @@ register while the upper half accumulates.
 
 The steps after the fit are listed below at 6 lanes. The cycle counts are
 estimates until the RTL is measured, and section 18.9 gives the measured
-ones.
+recursion.
 
 ===============================================  ==============================
 Step                                             Cycles (estimate, BAND 60-180)
@@ -1827,9 +1849,20 @@ with A_phi = 0, ``AVG_SHIFT`` 3) the bounds are::
     abs(est_phase - burst phase)      <= 0.1 turn        from burst 4 on
 
 with the phase counted from the first burst's. The model gives at most
-0.125 sample and 0.071 turn, both at burst 15. Revision B's model leaves
-the timing bound at burst 2 (0.33 sample) and reaches 3.2 samples at burst
-15, after a fringe jump at burst 10.
+0.125 sample and 0.071 turn, both at burst 15. Revision B's model first
+leaves the timing bound at burst 2 (0.34 sample), fails the check at its
+first checked burst, 4 (0.87 sample and 0.21 turn), and reaches 3.2 samples
+at burst 15.
+
+The bounds hold for the 16 bursts of the run, not for ever. The halves
+passes leave about 15 % of the template's fringe offset in m_D, a bias of
+about 0.04 sample at d = 0.05. The rotate pass aligns each burst by the
+tracked timing, which carries the bias, so the average's envelope moves by
+it, and the next measurement is taken against the moved template. The
+estimates therefore walk away from the stimulus by about 0.008 sample and
+0.0038 turn per burst at d = 0.05 (0.0013 sample and 0.0007 turn at d =
+0.01, none at d = 0). At d = 0.05 the model leaves the phase bound at burst
+24 and the timing bound at burst 35 (review finding RD8).
 
 18.7 What remains
 -----------------
@@ -1837,7 +1870,13 @@ the timing bound at burst 2 (0.33 sample) and reaches 3.2 samples at burst
 The three-state filter has no phase-rate state, so the standing lag and the
 walk of section 18.6 remain for a steady carrier-phase drift that does not
 come with repetition-rate drift. With the envelope measurement they no
-longer move the timing by a fringe. Phase drift that comes with
+longer move the timing by a fringe, but the part of the fringe offset that
+the halves passes leave walks the timing by about 0.16 of the drift's
+fringe offset each burst (section 18.6). Rotating each burst by its
+measured delay and phase in place of the tracked ones would stop the walk,
+but the requirements rotate by the tracked values, and more halves passes
+shrink it at about 200 cycles each, which a band of 255 bins cannot afford
+under the 5,600-cycle limit. Phase drift that comes with
 repetition-rate drift is predicted through A_phi as in revisions A to C.
 A residual delay beyond 512 / N samples, as at the ends of the lag span,
 wraps and is measured with the wrong sign. The lost-lock condition of
@@ -1853,3 +1892,16 @@ stays within 47.5 to 48.5 %. The tree builder's cell list leaves out the
 bufbuf leaf drivers, and the scan-enable fan-out is built over placement
 clusters with the SRAM clock balance held. The targets and figures are in
 section 18.9.
+
+18.9 Figures
+------------
+
+The figures of revision D's RTL and layout are listed with the runs that
+made them in ``runs/revision-d.rst``. Its layout targets are those of
+section 17 that layout K4 met (setup and hold at ss and ff in both modes,
+port-register skew within 300 ps, SRAM clock pins within 100 ps of their
+read registers, at most 600 hold buffers, spare share and reach, IR drop,
+no routing violation), utilization within 47.5 to 48.5 % on revision A's
+outline, ``core_clk`` insertion and skew at ss and the first global-route
+overflow no worse than K4's (4.13 ns, 219 ps and 112 tracks), and clock
+power of the workload at tt below R8's 10.03 mW.

@@ -10,9 +10,9 @@ from dcc_model import (POINTS, SPAN, WINDOW, Burst, average16, block_max, correl
                        block_shift, bitrev8, lost_lock_next)
 
 # Bands narrower than this give r = 0, as an empty band does.
-NARROWEST_BAND = 8
+NARROWEST_BAND = 32
 
-# Each halves pass removes about 40% of the residual delay that the one
+# Each halves pass leaves about 40% of the residual delay that the one
 # before it left, for the test stimulus over BAND 60 to 180.
 HALVES_PASSES = 2
 

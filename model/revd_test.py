@@ -35,8 +35,8 @@ def test_residual_delay():
     check("r at half a turn", revd_model.residual_delay(0, 1 << 23, 60, 180) == (1 << 23) // (64 * 121))
     check("halves of 60 to 180", revd_model.band_halves(60, 180) == ((60, 120), (121, 180)))
     check("halves of 60 to 179", revd_model.band_halves(60, 179) == ((60, 119), (120, 179)))
-    check("no halves under 8 bins", revd_model.band_halves(10, 16) is None)
-    check("halves at 8 bins", revd_model.band_halves(10, 17) == ((10, 13), (14, 17)))
+    check("no halves under 32 bins", revd_model.band_halves(10, 40) is None)
+    check("halves at 32 bins", revd_model.band_halves(10, 41) == ((10, 25), (26, 41)))
     check("no halves for an empty band", revd_model.band_halves(181, 180) is None)
 
 
