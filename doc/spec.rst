@@ -1789,30 +1789,48 @@ pass, so the table port is read once more per pass and not once more per
 bin. The turn's operand select lies ahead of the multiplier's operand
 registers, because the rotator's multipliers carry revision A's worst
 functional path. The lower angle theta_L of a halves pass is held in a
-register while the upper half accumulates.
+register of the fit, idle by then, while the upper half accumulates.
 
 18.5 Schedule
 -------------
 
-The steps after the fit are listed below at 6 lanes. The cycle counts are
-estimates until the RTL is measured, and section 18.9 gives the measured
-recursion.
+The steps after the fit are listed below at 6 lanes with ``BAND`` 60 to
+180 (N = 121), as measured on the RTL in the workload run. A halves pass
+takes 7 cycles to set up (the start angle LO o 2^7 is built by shift and
+add, one bit of LO a cycle), issues the lower half, drains 10 cycles,
+pauses 2 cycles so that the CORDIC has read the lower sum before it is
+cleared, issues and drains the upper half, runs the CORDIC on it (the lower
+half's run overlaps the upper half) and divides in 19 cycles. The full pass
+has the same set-up and drain and one CORDIC run.
 
-===============================================  ==============================
-Step                                             Cycles (estimate, BAND 60-180)
-===============================================  ==============================
-Split without cross-power                        about 400
-Halves pass 1, two CORDIC runs, division         N + about 60
-Halves pass 2, two CORDIC runs, division         N + about 60
-Full pass and CORDIC                             N + about 40
-===============================================  ==============================
+===============================================  ==============  ========
+Step                                             Cycles          Ends at
+===============================================  ==============  ========
+Correlation, peak search and fit                 2,102           2,102
+Split without cross-power                        394             2,498
+Halves pass 1, two CORDIC runs, division         N + 77 = 198    2,696
+Halves pass 2, two CORDIC runs, division         N + 77 = 198    2,894
+Full pass and CORDIC                             N + 46 = 167    3,061
+Tracker update, with ``est_valid``               11              3,073
+Rotate pass                                      263             3,338
+Inverse split                                    271             3,618
+Inverse FFT                                      1,092           4,710
+Template write                                   263             4,973
+===============================================  ==============  ========
 
-With N = 121 the passes add about 500 cycles to revision B's 4,443, about
-4,950 in all at 6 lanes and 4,440 at 8, under the limit of 5,600. The first
-recursion after an enable runs no pass over the band and takes the cycles of
-revision B. The next window is armed about 500 cycles later in the
-recursion than in revision B, which moves the late-window boundaries of
-section 9.3 by the same amount.
+A recursion therefore takes 4,973 cycles at 6 lanes and 4,464 at 8, with
+``BAND`` 60 to 180, under the limit of 5,600. With ``BAND`` 1 to 255 the
+passes take 3 N + 200 = 965 cycles and the recursion about 5,340 at 6
+lanes. The first recursion after an enable runs no pass over the band and
+takes 3,664 cycles, 5 fewer than revision B's, because the split drains 7
+cycles sooner without its cross-power and the inverse split takes 2 more.
+The next window is armed in cycle 3,080 of a recursion, 528 cycles later
+than in revision B (1,771 in the first), which moves the late-window
+boundaries of section 9.3 by the same amount. A recursion that waits before
+its inverse split (section 18.3) is longer by the wait. A split clip (section
+8.5) is reported with the rotator's last cycle after the band passes, not
+in the last cycle of the split pass. A recursion abandoned in the wait has
+already started its spectrum frame, which is sent whole.
 
 18.6 Tolerances
 ---------------
