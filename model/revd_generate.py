@@ -86,7 +86,212 @@ def steady_drift():
                "whose correlation follows the carrier fringe."])
 
 
-REVISION_D_RUNS = generate.REVISION_B_RUNS + [steady_drift]
+# -----------------------------------------------------------------------------
+# Chain of late skips at a short burst period
+# -----------------------------------------------------------------------------
+
+# Engine timing at 6 lanes with one valid sample a cycle, in cycles from the
+# start of a recursion (Wenatchee-DCC Specification, sections 9.3, 18.3 and
+# 18.5). A recursion that does not wait starts with sample S + 537, and one
+# that waits starts CHAIN_RESTART cycles after the template write before it.
+# Each late skip arms the next window 8 cycles after the arm before it.
+CHAIN_START = 537
+CHAIN_RESTART = 2
+CHAIN_SKIP_CYCLES = 8
+
+# First arm after the update and end of the template write, for the first
+# recursion after an enable and for later ones. A chain that is still
+# running holds the inverse split, and the template write then ends
+# CHAIN_HELD_END cycles after the arm that ends the chain. The later
+# recursion's cycles are those of revision D's RTL at BAND 60 to 180, since
+# the specification gives only estimates for them.
+CHAIN_FIRST = (1771, 3664)
+CHAIN_LATER = (3080, 4973)
+CHAIN_HELD_END = 1628
+
+CHAIN_PERIOD = 96
+CHAIN_DRIFT = 0.095
+CHAIN_COUPLING = 4096
+CHAIN_DRIFT_GAIN = 384
+CHAIN_BURSTS = 12
+
+
+def chain_burst(window):
+    """Stimulus burst of window number window, one period plus the drift after the one before."""
+    return stimulus.Centerburst(position=scenarios.WINDOW_START + 256 + window * (CHAIN_PERIOD + CHAIN_DRIFT),
+                                phase=(0.1 + window * CHAIN_COUPLING * CHAIN_DRIFT / 65536.0) % 1.0, width=2.5)
+
+
+def chain_windows(configuration, length, seed):
+    """Processed and skipped windows as the engine's timing gives them.
+
+    Returns (processed, skipped, chains, length), where chains holds
+    (window, skips, slack, held) for each processed window: the skips of the
+    chain after its update, the samples between the window that ends the
+    chain and the arm that finds it not late, and the cycles for which the
+    chain holds the inverse split. The stream is cut inside the lag span of
+    the window that follows the last chain, so that every late window of
+    that chain lies in the stream and the window itself is never complete.
+    """
+    processed = [0]
+    skipped = set()
+    chains = []
+    position = configuration.window_start & 0xFFFE
+    start = position - 12 + CHAIN_START
+    arm_cycle, end_cycle = CHAIN_FIRST
+    while True:
+        window = processed[-1]
+        samples = stimulus.interferogram(length, [chain_burst(n) for n in processed], seed=seed)
+        bursts, _ = revd_model.run_bursts(configuration, samples, skipped=skipped, window_count=window + 1)
+        timing, phase, drift = bursts[-1].estimate
+        state = dcc_model.TrackerState(window=bursts[-1].window_start, tau=timing, rho=dcc_model.wrap(drift, 24),
+                                       phi=phase)
+
+        # predictions after the update, until an arm finds its window not late
+        arm = start + arm_cycle
+        skips = 0
+        while True:
+            predicted = dcc_model.tracker_predict(state, configuration.burst_period, configuration.gains.coupling)
+            position += dcc_model.unsigned(predicted.window - state.window, 16)
+            state = predicted
+            window += 1
+            if arm + CHAIN_SKIP_CYCLES * skips - (position - 12) < 1:
+                break
+            skipped.add(window)
+            skips += 1
+        last_arm = arm + CHAIN_SKIP_CYCLES * skips
+        end = max(start + end_cycle, last_arm + CHAIN_HELD_END)
+        chains.append((processed[-1], skips, position - 12 - last_arm, end - start - end_cycle))
+
+        if len(processed) == CHAIN_BURSTS:
+            return processed, skipped, chains, position - 12 + dcc_model.SPAN - CHAIN_PERIOD // 2
+        processed.append(window)
+        start = max(position - 12 + CHAIN_START, end + CHAIN_RESTART)
+        arm_cycle, end_cycle = CHAIN_LATER
+
+
+def early_turn_bursts(scenario, lead):
+    """The model's bursts with each template turned by the phase predicted lead windows early."""
+    drift = []
+    predict = revd_model.tracker_predict
+    turn = revd_model.inverse_split_turned
+
+    def recording_predict(state, period, coupling):
+        drift[:] = [state.rho]
+        return predict(state, period, coupling)
+
+    def early_turn(average, pa, average_max, phase, table=None):
+        step = (scenario.configuration.gains.coupling * drift[0]) >> 8
+        return turn(average, pa, average_max, dcc_model.unsigned(phase - lead * step, 24), table)
+
+    revd_model.tracker_predict = recording_predict
+    revd_model.inverse_split_turned = early_turn
+    try:
+        bursts, _ = revd_model.run_bursts(scenario.configuration, scenario.samples, skipped=scenario.skipped)
+    finally:
+        revd_model.tracker_predict = predict
+        revd_model.inverse_split_turned = turn
+    return bursts
+
+
+def skip_chain():
+    seed = 89
+    gains = dcc_model.Gains(timing=24576, drift=CHAIN_DRIFT_GAIN, phase_from_timing=8192, phase=24576,
+                            coupling=CHAIN_COUPLING)
+    configuration = dcc_model.Configuration(
+        window_start=scenarios.WINDOW_START, burst_period=CHAIN_PERIOD, avg_shift=3,
+        band_low=60, band_high=180, gains=gains)
+    processed, skipped, chains, length = chain_windows(configuration, 1 << 16, seed)
+    bursts = [chain_burst(n) for n in range(max(skipped) + 1)]
+    samples = stimulus.interferogram(length, [chain_burst(n) for n in processed], seed=seed)
+    scenario = scenarios.Scenario(
+        name="skip_chain",
+        description=f"Windows {CHAIN_PERIOD} samples apart with drift, each burst followed by a chain of late skips.",
+        configuration=configuration, samples=samples, bursts=bursts, skipped=tuple(sorted(skipped)))
+
+    held = [chain for chain in chains[1:] if chain[3] > 0]
+    early = early_turn_bursts(scenario, 1)
+    reference, _ = revd_model.run_bursts(configuration, samples, skipped=scenario.skipped)
+    estimates = sum(burst.estimate != other.estimate for burst, other in zip(reference, early))
+    frames = sum(burst.frame != other.frame for burst, other in zip(reference, early))
+    scenario.notes = [
+        f"Every window is armed late, {CHAIN_START + CHAIN_FIRST[0]} samples after the lag span start of the "
+        f"first burst and about {CHAIN_START + CHAIN_LATER[0]} after later ones, so each update starts a "
+        f"chain of late skips, {CHAIN_SKIP_CYCLES} cycles a skip, until a predicted window lies ahead of the "
+        "sample count. Only the windows that end a chain hold a burst. The recursions after the first wait "
+        "for the template before them, which arms their chains later by the wait.",
+        f"The drift gain K_rt is {CHAIN_DRIFT_GAIN}, small for the 27 to 53 predictions between updates. "
+        "Drift is tracked from the second update on, so every skipped prediction after it moves phi_pred by "
+        f"(A_phi x rho) >>> 8, about {CHAIN_COUPLING * CHAIN_DRIFT / 65536.0:.4f} turn "
+        f"({CHAIN_COUPLING * CHAIN_DRIFT / 65536.0 * 512:.1f} steps of the table) once rho has settled. The "
+        "first chain runs at rho = 0 and leaves phi_pred as it is.",
+        f"{len(held)} of the {len(chains) - 1} chains after a later burst still run when the inverse split "
+        "would start, and hold it (Wenatchee-DCC Specification, section 18.3). With every template turned by "
+        f"the phase of the window one prediction before the armed one, {estimates} of {len(reference)} "
+        f"estimates and {frames} frames differ from these vectors.",
+        "Chains per processed window (skips, samples from the arm that ends the chain to the lag span "
+        "start of the window it arms, cycles for which the chain holds the inverse split):",
+        "\n".join(f"  window {window:>4}  skips {skips:>3}  margin {slack:>3}  held {max(hold, 0):>4}"
+                  for window, skips, slack, hold in chains),
+        "The stream ends inside the lag span of the window armed after the last chain, which is never "
+        "complete, so that every late window of that chain lies in the stream. spec_tready may take any "
+        "pattern: no recursion parks."]
+    return scenario
+
+
+# -----------------------------------------------------------------------------
+# Offset and Nyquist tone in bin 0
+# -----------------------------------------------------------------------------
+
+def bin_zero_turned_bursts(scenario):
+    """The model's bursts with bin 0 of A16 turned like the other bins."""
+    turned = revd_model.turned_average
+
+    def every_bin(values, phase_predicted, table=None):
+        word = revd_model.turn_word(phase_predicted, table)
+        return [dcc_model.twiddle_product(value, word) for value in values]
+
+    revd_model.turned_average = every_bin
+    try:
+        bursts, _ = revd_model.run_bursts(scenario.configuration, scenario.samples, skipped=scenario.skipped)
+    finally:
+        revd_model.turned_average = turned
+    return bursts
+
+
+def bin_zero():
+    count = 5
+    offset = 300
+    tone = 200
+    bursts = [stimulus.Centerburst(position=scenarios.WINDOW_START + 256 + n * scenarios.BURST_PERIOD,
+                                   phase=(0.1 + n * 0.1) % 1.0, width=2.5)
+              for n in range(count)]
+    configuration = dcc_model.Configuration(
+        window_start=scenarios.WINDOW_START, burst_period=scenarios.BURST_PERIOD, avg_shift=1,
+        band_low=60, band_high=180, gains=scenarios.tracking_gains(0))
+    samples = stimulus.interferogram(scenarios.stream_length(count, 0.0), bursts, seed=97)
+    samples = [stimulus.clip14(value + offset + (tone if index % 2 == 0 else -tone))
+               for index, value in enumerate(samples)]
+    scenario = scenarios.Scenario(
+        name="bin_zero",
+        description=f"Five bursts on an offset of {offset} and a Nyquist tone of {tone}, carrier phase "
+                    "advancing 0.1 turn a burst.",
+        configuration=configuration, samples=samples, bursts=bursts)
+    reference, _ = revd_model.run_bursts(configuration, samples)
+    turned = bin_zero_turned_bursts(scenario)
+    estimates = sum(burst.estimate != other.estimate for burst, other in zip(reference, turned))
+    scenario.notes = [
+        "Bin 0 of the average holds the offset in its real part and the tone in its imaginary part. The "
+        "inverse split leaves bin 0 unturned (Wenatchee-DCC Specification, section 18.3), while the "
+        "predicted phase turns every other bin. The tone reaches the template at the Nyquist rate, which "
+        "alternates the correlation from lag to lag and moves the fit, whereas the offset adds the same "
+        "amount to every lag.",
+        f"With bin 0 turned like the other bins, {estimates} of {len(reference)} estimates differ from "
+        "these vectors."]
+    return scenario
+
+
+REVISION_D_RUNS = generate.REVISION_B_RUNS + [steady_drift, skip_chain, bin_zero]
 
 
 # -----------------------------------------------------------------------------
@@ -172,7 +377,7 @@ def write_run(scenario, root):
     write(os.path.join(folder, "truth.hex"), truth_lines(scenario, bursts), 12)
 
     reference, _ = dcc_model.run_bursts(configuration, scenario.samples, skipped=scenario.skipped, revision="B")
-    text = generate.describe(scenario, bursts, skip_count, window_total, name)
+    text = generate.describe(scenario, bursts, skip_count, window_total, name).replace(generate.COMMAND, COMMAND, 1)
     text += "\n" + describe_revision_d(scenario, bursts, trace, reference)
     with open(os.path.join(folder, "README.txt"), "w") as handle:
         handle.write(text)
