@@ -17,6 +17,7 @@ include checks/frozen.mk
 -include eco/eco.mk
 -include flow/revb.mk
 -include flow/revc.mk
+-include flow/revd.mk
 
 CHECK_DIR = $(DCC_ROOT)/build/check
 
@@ -56,11 +57,12 @@ mutants:
 
 # The landing check: model, testbench and mutants, revision B's testbench,
 # then the flow through global placement with its own rules, equivalence
-# and the early sign-off, and revision C's flow through placement with its
-# early sign-off.
+# and the early sign-off, and the flows of revisions C and D through
+# placement with their early sign-off.
 .PHONY: check
 check: docs model mutants revb-bench place check-placed check-placed-selftest check-floorplan \
-       check-floorplan-fails equivalence equivalence-selftest early checks-selftest revc-place revc-check-floorplan revc-early
+       check-floorplan-fails equivalence equivalence-selftest early checks-selftest revc-place revc-check-floorplan revc-early \
+       revd-place revd-check-floorplan revd-early
 
 # -----------------------------------------------------------------------------
 # Sign-off
@@ -69,9 +71,10 @@ check: docs model mutants revb-bench place check-placed check-placed-selftest ch
 # Revision A's routed layout, the sign-off command on it, and then the
 # project's own checks of what the command does not measure, followed by the
 # same for revision B (flow/revb.mk), the comparison of both with release
-# 1.0, and revision C (flow/revc.mk). Every part runs to the end, and the
-# target fails if any failed. The clock check reads the parasitics that the
-# routed-design repair extracted, before metal fill.
+# 1.0, revision C (flow/revc.mk) and revision D (flow/revd.mk). Every part
+# runs to the end, and the target fails if any failed. The clock check
+# reads the parasitics that the routed-design repair extracted, before
+# metal fill.
 SIGNOFF_DIR   = $(DCC_ROOT)/build/signoff/dcc
 FINAL_DEF     = $(FINAL_DIR)/dcc.def
 OWN_CHECK_ARGS = UTILIZATION_DEF=$(FINAL_DEF) SPARES_DEF=$(FINAL_DEF) SCAN_DEF=$(FINAL_DEF) \
@@ -87,6 +90,7 @@ signoff: final layout-image
 	$(MAKE) --no-print-directory revb-signoff || status=1; \
 	$(MAKE) --no-print-directory check-frozen check-frozen-selftest || status=1; \
 	$(MAKE) --no-print-directory revc-signoff || status=1; \
+	$(MAKE) --no-print-directory revd-signoff || status=1; \
 	exit $$status
 
 own-checks: final

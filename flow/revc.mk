@@ -16,6 +16,12 @@ REVC_LOGS        = $(REVC_WORK)/logs/sky130hd/dcc/base
 REVC_STAMPS      = $(REVC_WORK)/stamps
 REVC_NETLIST     = $(REVC_SYNTH_DIR)/dcc.v
 REVC_DESIGN      = $(REVC_DIR)/design.json
+REVC_REVISION   ?= c
+
+# The patched design that the layout starts from. Revision D makes its own
+# design.json and file list (flow/revd.mk) and leaves the first empty.
+REVC_SOURCE_DESIGN ?= $(REVB_DESIGN)
+REVC_FILE_LIST     ?= $(REVB_FILE_LIST)
 
 # Standard-cell area of revision C's own routed layout, as the utilization
 # check counts it (run K1). At 48% the core rounds to 4,371 sites, and the
@@ -45,11 +51,15 @@ endef
 # -----------------------------------------------------------------------------
 
 # Revision B's patched design, with the layout settings of revision C.
-$(REVC_DESIGN): $(REVB_DESIGN)
+REVC_SETTINGS = $(REVC_CONFIG:$(DCC_ROOT)/%=%)
+
+ifneq ($(REVC_SOURCE_DESIGN),)
+$(REVC_DESIGN): $(REVC_SOURCE_DESIGN)
 	@mkdir -p $(REVC_DIR)
-	sed -e 's:"flow/config.mk":"flow/revc/config.mk":' $< > $@.partial
-	@grep -q '"flow/revc/config.mk"' $@.partial || { echo "revc: no flow settings in $<"; exit 1; }
+	sed -e 's:"flow/config.mk":"$(REVC_SETTINGS)":' $< > $@.partial
+	@grep -q '"$(REVC_SETTINGS)"' $@.partial || { echo "revc: no flow settings in $<"; exit 1; }
 	mv $@.partial $@
+endif
 
 REVC_VIEW_LIBS = $(SRAM_NAMES:%=$(REVC_WORK)/views/%_TT_1p8V_25C.lib)
 REVC_VIEW_LEFS = $(SRAM_NAMES:%=$(REVC_WORK)/views/%.lef)
@@ -63,7 +73,7 @@ $(REVC_VIEW_LIBS) $(REVC_VIEW_LEFS) &: $(DCC_ROOT)/flow/macro_views.py
 # own. The netlist is remade only when the content of its inputs changes.
 ifneq ($(SYNTH_DIR),$(REVC_SYNTH_DIR))
 $(REVC_NETLIST): $(REVC_DESIGN) FORCE
-	@$(MAKE) --no-print-directory -C $(DCC_ROOT) -f Makefile DCC_FILE_LIST=$(REVB_FILE_LIST) \
+	@$(MAKE) --no-print-directory -C $(DCC_ROOT) -f Makefile DCC_FILE_LIST=$(REVC_FILE_LIST) \
 	    SYNTH_DIR=$(REVC_SYNTH_DIR) FLOW_WORK=$(REVC_SYNTH_DIR)/work synth
 endif
 
@@ -83,6 +93,8 @@ $(REVC_PLATFORM)/setRC.tcl: $(REVC_HOOKS)/set_rc.tcl
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
+
+REVC_OUTLINE ?= $(REVC_WORK)/outline.mk
 
 $(eval $(call revc_stamp,outline,$(REVC_NETLIST) $(REVC_VIEW_LEFS) $(DCC_ROOT)/flow/outline.py,,\
     $(REVC_CELL_AREA) $(REVC_UTILIZATION) $(DCC_ASPECT) $(DCC_DIE_MARGIN)))
@@ -108,15 +120,15 @@ REVC_PLACE_SCRIPTS     = $(addprefix $(DCC_ROOT)/flow/, macros.tcl strip_density
                            after_resize.tcl padding.tcl) \
                          $(addprefix $(REVC_HOOKS)/, global_place_done.tcl spares.tcl scan_enable.tcl clusters.tcl)
 REVC_CTS_SCRIPTS       = $(addprefix $(DCC_ROOT)/flow/, macros.tcl padding.tcl clock_report.tcl) \
-                         $(addprefix $(REVC_HOOKS)/, clock_tree.tcl after_clock_tree.tcl sram_port_buffers.tcl \
-                           clock_structure.tcl clusters.tcl) $(DCC_TOOLS)/tree.tcl $(DCC_TOOLS)/leaf_tree.tcl
+                         $(addprefix $(REVC_HOOKS)/, clock_tree.tcl after_clock_tree.tcl sram_port_buffers.tcl) \
+                         $(DCC_TOOLS)/tree.tcl
 REVC_GRT_SCRIPTS       = $(addprefix $(DCC_ROOT)/flow/, padding.tcl before_global_route.tcl after_global_route.tcl) \
                          $(DCC_TOOLS)/routing.tcl
 REVC_ECO_SCRIPTS       = $(addprefix $(DCC_ROOT)/flow/, padding.tcl macros.tcl clock_report.tcl) \
                          $(REVC_HOOKS)/eco.tcl $(REVC_HOOKS)/extract.tcl $(DCC_TOOLS)/tree.tcl
 REVC_FINAL_SCRIPTS     = $(addprefix $(DCC_ROOT)/flow/, final_figures.tcl clock_report.tcl macros.tcl)
 
-$(eval $(call revc_stamp,floorplan,$(REVC_NETLIST) $(REVC_WORK)/outline.mk $(REVC_PLATFORM)/setRC.tcl $(REVC_FLOORPLAN_SCRIPTS) \
+$(eval $(call revc_stamp,floorplan,$(REVC_NETLIST) $(REVC_OUTLINE) $(REVC_PLATFORM)/setRC.tcl $(REVC_FLOORPLAN_SCRIPTS) \
     $(CONSTRAINTS) $(REVC_VIEW_LIBS) $(REVC_VIEW_LEFS),Design|Libraries and views|Constraints|Floorplan|Power grid|Scan|Routing layers))
 
 $(REVC_RESULTS)/2_floorplan.odb: $(REVC_STAMPS)/floorplan.sum
@@ -199,7 +211,7 @@ revc-check-floorplan: $(REVC_RESULTS)/3_place.def $(REVC_VIEW_LEFS)
 # The early sign-off of the placed layout, for the landing check.
 .PHONY: revc-early
 revc-early: $(REVC_RESULTS)/3_place.def $(REVC_DESIGN)
-	$(SIGNOFF) run signoff/dcc_revc.toml --early $(REVC_RESULTS)/3_place.def --out $(REVC_WORK)/early
+	$(SIGNOFF) run $(REVC_SIGNOFF_CONFIG) --early $(REVC_RESULTS)/3_place.def --out $(REVC_WORK)/early
 
 .PHONY: revc-floorplan revc-place revc-cts revc-global-route revc-route revc-eco revc-final revc-image
 revc-floorplan:     $(REVC_RESULTS)/2_floorplan.odb
@@ -220,13 +232,33 @@ REVC_EQUIVALENCE_BUDGET ?= 900
 REVC_ROUTED_NETLIST      = $(REVC_RESULTS)/6_final.v
 REVC_PROVE = cd $(DCC_ROOT) && $(PYTHON) $(DCC_TOOLS)/equivalence.py \
              --libs $(SLOW_LIB) $(REVC_VIEW_LIBS) --stages $(REVC_SYNTH_DIR)/reports/stages \
-             --design $(REVC_DESIGN) --signoff $(DCC_ROOT)/signoff/dcc_revc.toml \
+             --design $(REVC_DESIGN) --signoff $(DCC_ROOT)/$(REVC_SIGNOFF_CONFIG) \
              --threads $(DCC_THREADS) --budget $(REVC_EQUIVALENCE_BUDGET) \
              --synthesis-exe $(SYNTHESIS_EXE) --equivalence-exe $(EQUIVALENCE_EXE)
 
 .PHONY: revc-equivalence
 revc-equivalence: $(REVC_RESULTS)/6_final.def $(REVC_DESIGN)
-	$(REVC_PROVE) --sources $(REVB_FILE_LIST) --netlist $(REVC_ROUTED_NETLIST) --work $(REVC_DIR)/equivalence
+	$(REVC_PROVE) --sources $(REVC_FILE_LIST) --netlist $(REVC_ROUTED_NETLIST) --work $(REVC_DIR)/equivalence
+
+# The wrong netlist is the synthesized one with the outputs of u_round_tie
+# swapped, which turns revision B's template rounding off. The proof must
+# not pass on it. As for revision B, no answer within the budget counts as
+# refused, and only the equivalent verdict fails the self-test.
+REVC_WRONG_NETLIST = $(REVC_DIR)/wrong_round_tie.v
+REVC_WRONG_LOG     = $(REVC_DIR)/equivalence_selftest.log
+
+.PHONY: revc-equivalence-selftest
+revc-equivalence-selftest: $(REVC_NETLIST) $(REVC_DESIGN) $(REVC_VIEW_LIBS)
+	sed -e '/ u_round_tie (/,/);/{s/\.HI(/.SWAP(/;s/\.LO(/.HI(/;s/\.SWAP(/.LO(/}' $(REVC_NETLIST) > $(REVC_WRONG_NETLIST)
+	@! cmp -s $(REVC_NETLIST) $(REVC_WRONG_NETLIST) || { echo "revc-equivalence-selftest: u_round_tie not found"; exit 1; }
+	@if $(REVC_PROVE) --sources $(REVC_FILE_LIST) --netlist $(REVC_WRONG_NETLIST) \
+	    --work $(REVC_DIR)/equivalence_selftest > $(REVC_WRONG_LOG) 2>&1; then \
+	    cat $(REVC_WRONG_LOG); echo "revc-equivalence-selftest: the proof passed the netlist without rounding"; exit 1; \
+	fi
+	@grep -E "^  (verdict|wall time) |^equivalence: " $(REVC_WRONG_LOG)
+	@grep -q "^  verdict  " $(REVC_WRONG_LOG) && ! grep -q "^  verdict  *EQUIVALENT " $(REVC_WRONG_LOG) || \
+	    { echo "revc-equivalence-selftest: no verdict on the wrong netlist"; exit 1; }
+	@echo "revc-equivalence-selftest: the proof refused the netlist without rounding, as it must"
 
 # -----------------------------------------------------------------------------
 # Own checks
@@ -241,7 +273,7 @@ REVC_OWN_CHECK_ARGS  = CHECKS_WORK=$(REVC_CHECKS_WORK) CHECKS_RESULTS=$(REVC_RES
                        SCAN_DEF=$(REVC_FINAL_DIR)/dcc.def SKEW_DEF=$(REVC_FINAL_DIR)/dcc.def \
                        SKEW_SPEF_SLOW=$(REVC_RESULTS)/5_4_eco_after_slow.spef \
                        SKEW_SPEF_FAST=$(REVC_RESULTS)/5_4_eco_after_fast.spef \
-                       RESET_RTL=$(REVB_FILE_LIST) RESET_NETLIST=$(REVC_RESULTS)/6_final.v
+                       RESET_RTL=$(REVC_FILE_LIST) RESET_NETLIST=$(REVC_RESULTS)/6_final.v
 
 # Worst path of each group on the sign-off run's parasitics, for the record.
 .PHONY: revc-path-groups
@@ -308,11 +340,11 @@ $(REVC_HANDOFF_STAMP): FORCE
 	done
 	@{ sha256sum $(REVC_HANDOFF_DEF) $(REVC_HANDOFF_GDS) $(REVC_VIEW_LEFS) $(REVC_VIEW_LIBS) \
 	    $(HANDOFF_SCRIPTS) $(wildcard $(DCC_ROOT)/constraints/*.sdc); echo '$(REVC_CUT_RESISTANCE)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: revision c inputs changed"; fi
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: revision $(REVC_REVISION) inputs changed"; fi
 
 $(REVC_HANDOFF_SDC): $(REVC_HANDOFF_STAMP)
 	$(PYTHON) $(DCC_ROOT)/scripts/handoff_sdc.py --mode func --root $(DCC_ROOT) \
-	    --revision c --no-clock-drivers --out $@
+	    --revision $(REVC_REVISION) --no-clock-drivers --out $@
 
 # Each corner in a session of its own, as for revision A.
 define revc_handoff_corner
@@ -349,7 +381,7 @@ $(REVC_HANDOFF_WORK)/references.txt $(REVC_HANDOFF_OUT)/clocks.rst &: \
 $(REVC_HANDOFF_OUT)/dcc_func.sdc $(REVC_HANDOFF_OUT)/dcc_shift.sdc: $(REVC_HANDOFF_OUT)/dcc_%.sdc: \
         $(REVC_HANDOFF_WORK)/references.txt $(REVC_HANDOFF_STAMP)
 	$(PYTHON) $(DCC_ROOT)/scripts/handoff_sdc.py --mode $* --root $(DCC_ROOT) \
-	    --revision c --references $< --out $@
+	    --revision $(REVC_REVISION) --references $< --out $@
 
 $(REVC_HANDOFF_OUT)/dcc.gds: $(REVC_HANDOFF_STAMP)
 	@mkdir -p $(REVC_HANDOFF_OUT)
@@ -380,11 +412,11 @@ $(REVC_HANDOFF_WORK)/check.log: $(REVC_HANDOFF_VIEWS) $(DCC_ROOT)/scripts/handof
 	    status=$$?; cat $@.partial; test $$status -eq 0 || exit 1
 	mv $@.partial $@
 
-REVC_HANDOFF_SOURCES = constraints flow/revc flow/revc.mk flow/handoff.tcl flow/handoff_clocks.tcl \
+REVC_HANDOFF_SOURCES ?= constraints flow/revc flow/revc.mk flow/handoff.tcl flow/handoff_clocks.tcl \
                        scripts/handoff_sdc.py scripts/handoff_clocks.py scripts/handoff_pins.py \
                        scripts/handoff_spares.py
 $(REVC_HANDOFF_OUT)/MANIFEST: $(REVC_HANDOFF_WORK)/check.log
-	{ echo "revision   c"; \
+	{ echo "revision   $(REVC_REVISION)"; \
 	  echo "commit     $$(cd $(DCC_ROOT) && git rev-parse --short HEAD)$$(cd $(DCC_ROOT) && git diff --quiet HEAD -- $(REVC_HANDOFF_SOURCES) || echo ' (with local changes)')"; \
 	  echo "layout     $$(sha256sum $(REVC_HANDOFF_DEF))"; \
 	  echo "           $$(sha256sum $(REVC_HANDOFF_GDS))"; \

@@ -36,6 +36,11 @@ ROW_FILES = {
 LEFT_OUT = [
     ("flow/revc.mk",                 "revision C"),
     ("flow/revc/*",                  "revision C"),
+    ("flow/revd.mk",                 "revision D"),
+    ("flow/revd/*",                  "revision D"),
+    ("eco/revd/*",                   "revision D"),
+    ("model/revd*",                  "revision D"),
+    ("tests/cases/revd_*",           "revision D"),
     ("*.rst",                        "documents"),
     ("tools/logs/*",                 "log excerpts for the tools' notes"),
     ("scripts/cell_kinds.py",        "report for run records, run by hand"),
@@ -50,7 +55,6 @@ ALLOWED_NEW = {
     "scripts/compare_parasitics.tcl": "revision C's parasitic comparison, run by hand",
     "scripts/congestion_map.py":      "revision C's overflow map for its run record, run by hand",
     "scripts/placement_report.py":    "revision C's registers by clock domain and unit, for its run record",
-    "tools/leaf_tree.tcl":            "revision C's tree options below its own leaf gates",
 }
 
 CACHES = ["__pycache__"]

@@ -43,6 +43,33 @@ foreach bterm [$block getBTerms] {
     puts "[$bterm getName] gets [$buffer getName] after [[$driver getInst] getName]."
 }
 
+# The scan inputs are also stitched after the flow buffers its ports, and
+# scan_in[7] reached its chain's first flop with no buffer between (layout
+# M2), which sign-off refuses. With DCC_BUFFER_INPUTS every input port that
+# meets a cell other than a buffer gets a buffer of its own.
+proc buffered_only {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![regexp {__(clk)?(buf|inv)} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    }
+    return 1
+}
+
+if {[info exists ::env(DCC_BUFFER_INPUTS)] && $::env(DCC_BUFFER_INPUTS)} {
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+        set net [$bterm getNet]
+        if {[$net getSigType] eq "CLOCK" || [buffered_only $net]} continue
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+        set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(DCC_PORT_BUFFER_CELL) \
+            -location [list $x $y] -buffer_name port_buffer -net_name [$bterm getName]_buffered]
+        set_dont_touch [$buffer getName]
+        puts "[$bterm getName] gets [$buffer getName]."
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Constraints on the built tree
 # -----------------------------------------------------------------------------
@@ -69,24 +96,6 @@ proc sram_offset {macro port registers} {
     return [expr {$pin - $mean}]
 }
 
-# With DCC_SRAM_BALANCE = leaf each pin moves instead to the leaf net of
-# its register nearest to their mean, below its own port buffer, so that it
-# passes the same cells as its registers. Routing moved one port's leaves
-# 0.107 ns apart and its pin, a level ahead, 0.171 ns from the latest of
-# them (layout L1), and the smallest delay cell overshot (L2, L4).
-proc under_buffer {net buffer} {
-    for {set level 0} {$level < 8} {incr level} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return 0 }
-        set inst [$driver getInst]
-        if {[string match ${buffer}* [$inst getName]]} { return 1 }
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
-        set net [$input getNet]
-    }
-    return 0
-}
-
 set db [ord::get_db]
 dict for {wrapper macro} [dcc_macro_rows] {
     foreach port {0 1} {
@@ -94,26 +103,6 @@ dict for {wrapper macro} [dcc_macro_rows] {
         if {![llength $registers]} continue
         set offset [sram_offset $macro $port $registers]
 
-        if {$::env(DCC_SRAM_BALANCE) eq "leaf"} {
-            set times [dcc_arrivals $registers core_clk slow]
-            set mean [dcc_mean $times]
-            set best ""
-            foreach register $registers time $times {
-                set net [[sta::sta_to_db_pin $register] getNet]
-                if {![under_buffer $net ${wrapper}_clk${port}_buffer]} continue
-                if {$best eq "" || abs($time - $mean) < abs([lindex $best 1] - $mean)} {
-                    set best [list $net $time]
-                }
-            }
-            if {$best eq ""} { utl::error FLW 915 "No leaf net under ${wrapper}_clk${port}_buffer." }
-            set iterm [$macro findITerm clk$port]
-            $iterm disconnect
-            $iterm connect [lindex $best 0]
-            estimate_parasitics -placement
-            puts [format "%s/clk%d was %+.3f ns from its registers, on leaf net %s %+.3f ns." \
-                [$macro getName] $port $offset [[lindex $best 0] getName] [sram_offset $macro $port $registers]]
-            continue
-        }
         if {$offset >= -$::env(DCC_SRAM_LEAD)} continue
 
         set box [[$macro findITerm clk$port] getBBox]

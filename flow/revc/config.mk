@@ -152,18 +152,14 @@ export PRE_DETAIL_PLACE_TCL   = $(DCC_ROOT)/flow/padding.tcl
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# clock_tree.tcl puts the core_clk root at the die centre. With
-# DCC_CLOCK_TRUNK = tree the builder makes the tree from the root through the
-# clock gates, and each SRAM port's clock pin and registers get a buffer of
-# their own. "own" and "leaves" are the placement-cluster structure of
-# clock_structure.tcl, tried as T1 to T6 (runs/revision-c.rst), whose routed
-# skew and SRAM balance failed.
-# after_clock_tree.tcl repairs timing against the constraints read again.
+# clock_tree.tcl puts the core_clk root at the die centre, the builder makes
+# the tree from the root through the clock gates, and each SRAM port's clock
+# pin and registers get a buffer of their own. after_clock_tree.tcl repairs
+# timing against the constraints read again.
 export DCC_TOOLS             ?= $(DCC_ROOT)/tools
 export PRE_CTS_TCL            = $(DCC_HOOKS)/clock_tree.tcl
 export POST_CTS_TCL           = $(DCC_HOOKS)/after_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export DCC_CLOCK_TRUNK        = tree
 export DCC_CLOCK_ROOT_CELL    = sky130_fd_sc_hd__clkbuf_16
 export DCC_CLOCK_SKEW         = 0.15
 
@@ -173,31 +169,12 @@ export DCC_CLOCK_SKEW         = 0.15
 # (layout L6), so the list is left empty.
 export DCC_CLOCK_TREE_CELLS   =
 
-# Placement-cluster structure: registers per leaf and its span in um, the
-# fewest that a leaf keeps on its own, leaves per tap and its span, loads per
-# branch and of the root, and the rank of a level's arrivals that its
-# drivers are sized towards (negative: no sizing).
-export DCC_CLOCK_LEAF         = 32 150
-export DCC_CLOCK_LEAF_MIN     = 8
-export DCC_CLOCK_TAP          = 24 800
-export DCC_CLOCK_BRANCH       = 6
-export DCC_CLOCK_ROOT_FANOUT  = 6
-export DCC_CLOCK_BALANCE_RANK = 0.9
-export DCC_CLOCK_TRUNK_CELL   = sky130_fd_sc_hd__clkbuf_16
-export DCC_CLOCK_TAP_CELL     = sky130_fd_sc_hd__clkbuf_16
-export DCC_CLOCK_GATE_CELL    = sky130_fd_sc_hd__sdlclkp_4
-export DCC_CLOCK_TIE_CELL     = sky130_fd_sc_hd__conb_1
-export DCC_CLOCK_TRUNK_SIZES  = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
-export DCC_CLOCK_GATE_SIZES   = sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1
-
-# SRAM ports. With DCC_SRAM_BALANCE = delay, a pin that leads its read
-# registers' mean by more than DCC_SRAM_LEAD ns at placement gets a delay
-# cell after the tree (layout K4). At half that bound the smallest cell
-# overshot, to 0.107 ns behind (layout L2). With "leaf" the pin moves to the
-# leaf net of its middle register.
+# SRAM ports. A pin that leads its read registers' mean by more than
+# DCC_SRAM_LEAD ns at placement gets a delay cell after the tree, the one of
+# DCC_SRAM_DELAY_CELLS that brings it nearest to them (layout K4). At half
+# that bound the smallest cell overshot, to 0.107 ns behind (layout L2).
 export DCC_SRAM_CLOCK_CELL    = sky130_fd_sc_hd__buf_12
 export DCC_PORT_BUFFER_CELL   = sky130_fd_sc_hd__buf_4
-export DCC_SRAM_BALANCE       = delay
 export DCC_SRAM_LEAD          = 0.1
 export DCC_SRAM_DELAY_CELLS   = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
                                 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1
@@ -249,8 +226,6 @@ export DCC_ECO_SLEW_MARGIN    = 15
 export DCC_ECO_CAP_MARGIN     = 10
 export DCC_MACRO_OUTPUT_CELL  = sky130_fd_sc_hd__buf_4
 
-# An SRAM clock pin that lies more than DCC_SRAM_ROUTED_LEAD ns from any of
-# its read registers on the slow corner's extraction moves to the clock net
-# of its middle register. Left empty for layout K4, whose pins lie within
-# the check's 0.1 ns.
-export DCC_SRAM_ROUTED_LEAD   =
+# Cells for clock leaves sized again on the extraction (flow/revd/config.mk).
+# Left empty for layout K4, whose SRAM port subtrees stay as built.
+export DCC_CLOCK_LEAF_CELLS   =

@@ -166,7 +166,14 @@ proc repair_round {label route_args} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    check_placement -verbose
+
+    # A larger cell can find no room among the locked cells. The design is
+    # then legalized again as a whole, and every net whose pins moved is
+    # rerouted below.
+    if {[catch {check_placement -verbose}]} {
+        detailed_placement
+        check_placement -verbose
+    }
 
     set changed 0
     foreach net [$block getNets] {
@@ -210,11 +217,10 @@ repair_round free $route_args
 # the repair has routed, and a second repair round mends what it moved. The
 # subtree under each SRAM port buffer is held as built, because the clock
 # pin must stay level with its read registers and the tree repair weighs
-# only registers. Where the SRAM pins are judged again below, the subtrees
-# are evened out too: a held subtree left one port's registers 0.107 ns
-# apart (layout L1).
+# only registers. Evened out with the rest, one port's registers came
+# 0.122 ns apart (trial D2).
 set held 0
-foreach buffer [expr {$::env(DCC_SRAM_ROUTED_LEAD) eq "" ? [$block getInsts] : {}}] {
+foreach buffer [$block getInsts] {
     if {![string match u_*_ram_clk?_buffer* [$buffer getName]]} continue
     set nets [list [[$buffer findITerm X] getNet]]
     while {[llength $nets]} {
@@ -240,16 +246,26 @@ extract_corners 5_4_eco_tree
 eco_figures tree
 
 # -----------------------------------------------------------------------------
-# SRAM clock pins on extracted wires
+# Leaf cells on extracted wires
 # -----------------------------------------------------------------------------
 
-# A pin that led the mean of its read registers by 0.065 ns at placement led
-# the latest of them by 0.171 ns once routed (layout L1), and the smallest
-# delay cell then left it 0.116 ns behind (L4), since those registers spread
-# over 0.107 ns. Each pin is therefore judged again on the slow corner's
-# extraction, and one that lies more than DCC_SRAM_ROUTED_LEAD ns from any
-# of its read registers moves to the clock net of the register that lies
-# midway among them. The repair round then routes it.
+# The tree repair left the held SRAM subtrees as built, and leaves of one or
+# two spare flops far out as they were (trial D4: 0.17 ns after the median).
+# A port's read registers may also lie on both sides of its macro, and the
+# held subtree then reaches them over branches of up to 460 um, which
+# routing slowed by 0.1 ns more than the estimate foresaw (trial D1).
+#
+# With DCC_CLOCK_LEAF_CELLS each leaf cell whose registers lie more than
+# DCC_CLOCK_LEAF_BAND ns from the median of core_clk, and then each leaf
+# cell of an SRAM port's subtree, is sized again on the slow corner's
+# extraction, among the cells of its own polarity, towards that median.
+# Each SRAM pin's own leaf cell is sized last, towards the middle of the
+# port's read registers, since the other sizes move it (trial D8). A delay
+# cell in series adds at least 0.17 ns, where sizes step by a few tens of
+# picoseconds. No size may slow a register's clock edge beyond
+# DCC_CLOCK_LEAF_SLEW ns. The sized cells are no longer held, so that the
+# repair round can legalize them (held cells were left overlapping their
+# neighbours in trial D7), and it then routes them.
 source $::env(DCC_ROOT)/flow/macros.tcl
 source $::env(DCC_ROOT)/flow/clock_report.tcl
 
@@ -259,63 +275,140 @@ proc late_arrival {pin} {
     return $value
 }
 
-set moved 0
-if {$::env(DCC_SRAM_ROUTED_LEAD) ne ""} {
+proc late_slew {pin} {
+    set value [get_property $pin slew_max]
+    if {![string is double -strict $value]} { utl::error FLW 995 "No clock slew at [get_full_name $pin]." }
+    return $value
+}
+
+# Distance of the loads from the aim, or of the pin from the middle of the
+# registers.
+proc leaf_cost {loads aim registers} {
+    if {$aim eq "middle"} {
+        set times [lmap register $registers { late_arrival $register }]
+        set aim [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+    }
+    set worst 0.0
+    foreach load $loads {
+        if {[late_slew $load] > $::env(DCC_CLOCK_LEAF_SLEW)} { return 1e9 }
+        set worst [expr {max($worst, abs([late_arrival $load] - $aim))}]
+    }
+    return $worst
+}
+
+# Sizes one leaf cell for the least cost and returns 1 if it changed. Of
+# the sizes within 5 ps of the least cost the smallest is taken, because
+# the layout has little area to spare. A cell is left as it is where every
+# size breaks the slew bound, which took a leaf of five spare flops 1.3 ns
+# late (trial D15).
+proc size_leaf {leaf loads aim {registers {}}} {
+    set db [ord::get_db]
+    set master [[$leaf getMaster] getName]
+    set inverting [regexp {__(clk)?inv} $master]
+    unset_dont_touch [get_cells [$leaf getName]]
+    set tried {}
+    foreach cell [concat $master $::env(DCC_CLOCK_LEAF_CELLS)] {
+        if {[dict exists $tried $cell] || [regexp {__(clk)?inv} $cell] != $inverting} continue
+        $leaf swapMaster [$db findMaster $cell]
+        set area [expr {[[$db findMaster $cell] getWidth] * [[$db findMaster $cell] getHeight]}]
+        dict set tried $cell [list [leaf_cost $loads $aim $registers] $area]
+    }
+    set least [tcl::mathfunc::min {*}[lmap {cell figures} $tried { lindex $figures 0 }]]
+    set best $master
+    if {$least >= 1e9} {
+        $leaf swapMaster [$db findMaster $master]
+        return 0
+    }
+    dict for {cell figures} $tried {
+        lassign $figures cost area
+        set kept [dict get $tried $best]
+        if {$cost > $least + 0.005} continue
+        if {[lindex $kept 0] > $least + 0.005 || $area < [lindex $kept 1]} { set best $cell }
+    }
+    $leaf swapMaster [$db findMaster $best]
+    return [expr {$best ne $master}]
+}
+
+# Register clock pins by the leaf cell that drives them.
+set ::leaf_masters {__(clk)?(buf|inv|dlybuf|dlygate)}
+proc leaf_loads {pins} {
+    set leaves {}
+    foreach pin $pins {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[regexp $::leaf_masters [[$inst getMaster] getName]]} { dict lappend leaves $inst $pin }
+    }
+    return $leaves
+}
+
+proc port_spread {pin registers} {
+    set times [lmap register $registers { late_arrival $register }]
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set arrival [late_arrival $pin]
+    return [format "registers %.3f to %.3f, pin %+.3f" $low $high [expr {max($high - $arrival, $arrival - $low)}]]
+}
+
+set resized 0
+if {$::env(DCC_CLOCK_LEAF_CELLS) ne ""} {
+    set pins {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {![get_property [get_cells -of_objects $pin] is_macro]} { lappend pins $pin }
+    }
+    set times [lsort -real [lmap pin $pins { late_arrival $pin }]]
+    set median [lindex $times [expr {[llength $times] / 2}]]
+    puts [format "core_clk registers %.3f to %.3f, median %.3f ns" [lindex $times 0] [lindex $times end] $median]
+
+    # Leaves of the SRAM port subtrees, sized last
+    set port_leaves {}
+    dict for {wrapper macro} [dcc_macro_rows] {
+        foreach port {0 1} {
+            lappend port_leaves {*}[dict keys [leaf_loads [dcc_sram_port_registers $macro $port]]]
+        }
+    }
+
+    set outliers 0
+    dict for {leaf loads} [leaf_loads $pins] {
+        if {$leaf in $port_leaves} continue
+        set far 0
+        foreach load $loads {
+            if {abs([late_arrival $load] - $median) > $::env(DCC_CLOCK_LEAF_BAND)} { set far 1; break }
+        }
+        if {!$far} continue
+        incr outliers
+        incr resized [size_leaf $leaf $loads $median]
+    }
+
+    # SRAM port leaves towards the median, then each pin's own leaf
     dict for {wrapper macro} [dcc_macro_rows] {
         foreach port {0 1} {
             set registers [dcc_read_registers $macro $port]
-            if {![llength $registers]} continue
-            set times [lmap register $registers { late_arrival $register }]
-            set low  [tcl::mathfunc::min {*}$times]
-            set high [tcl::mathfunc::max {*}$times]
+            set followers [dcc_sram_port_registers $macro $port]
             set pin [dcc_macro_pins $macro clk$port]
-            set arrival [late_arrival $pin]
-            set worst [expr {max($high - $arrival, $arrival - $low)}]
-            if {$worst <= $::env(DCC_SRAM_ROUTED_LEAD)} continue
-
-            set middle [expr {($low + $high) / 2.0}]
-            set best ""
-            foreach register $registers time $times {
-                if {$best eq "" || abs($time - $middle) < abs([lindex $best 1] - $middle)} {
-                    set best [list $register $time]
-                }
+            set before [expr {[llength $registers] ? [port_spread $pin $registers] : ""}]
+            dict for {leaf loads} [leaf_loads $followers] {
+                incr resized [size_leaf $leaf $loads $median]
             }
-            set target [[sta::sta_to_db_pin [lindex $best 0]] getNet]
-            set iterm [$macro findITerm clk$port]
-            set old [$iterm getNet]
-            if {$target eq $old} continue
-
-            unset_dont_touch [get_nets [list [$old getName] [$target getName]]]
-            $iterm disconnect
-            $iterm connect $target
-
-            # A delay cell that drove the pin alone is taken out with its net.
-            set loads [lsearch -all -inline -not -exact [lmap other [$old getITerms] \
-                { expr {[$other isInputSignal] ? $other : ""} }] ""]
-            if {![llength $loads]} {
-                set driver [$old getFirstOutput]
-                if {$driver ne "NULL"} {
-                    set cell [$driver getInst]
-                    unset_dont_touch [get_cells [$cell getName]]
-                    foreach other [$cell getITerms] {
-                        if {[$other getNet] ne "NULL"} { unset_dont_touch [get_nets [[$other getNet] getName]] }
-                        $other disconnect
-                    }
-                    odb::dbInst_destroy $cell
-                }
-                odb::dbNet_destroy $old
+            if {![llength $registers]} continue
+            set net [[$macro findITerm clk$port] getNet]
+            set leaf [[$net getFirstOutput] getInst]
+            if {[llength [$net getITerms]] == 2 && [regexp $::leaf_masters [[$leaf getMaster] getName]]} {
+                incr resized [size_leaf $leaf $pin middle $registers]
             }
-            incr moved
-            puts [format "%s/clk%d lay %.3f ns from its read registers (%.3f to %.3f); moved to the net of %s at %.3f ns." \
-                [$macro getName] $port $worst $low $high [get_full_name [lindex $best 0]] [lindex $best 1]]
+            puts "[$macro getName]/clk$port $before; after sizing [port_spread $pin $registers]."
         }
     }
-}
-utl::info FLW 997 "$moved SRAM clock pins moved on extracted wires."
 
-# The tree repair and the delays can move hold and setup by tens of
+    set times [lsort -real [lmap pin $pins { late_arrival $pin }]]
+    puts [format "%d leaves beyond %.3f ns of the median; core_clk registers now %.3f to %.3f ns" \
+        $outliers $::env(DCC_CLOCK_LEAF_BAND) [lindex $times 0] [lindex $times end]]
+}
+utl::info FLW 997 "$resized clock leaf cells sized on extracted wires."
+
+# The tree repair and the sizes can move hold and setup by tens of
 # picoseconds.
-if {$moved || [hold_or_setup_missed]} {
+if {$resized || [hold_or_setup_missed]} {
     repair_round second $route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log

@@ -235,14 +235,17 @@ proc scan_enable::place {inst location} {
 }
 
 # A buffer on the items' site drives them from a net of its own, and is
-# returned as an item of the level above.
+# returned as an item of the level above. The net is not named as its
+# buffer, because sign-off's netlist reader refuses a cell that bears a
+# net's name, and the parasitics reader took the net's nodes for pins of
+# the buffer (trial D1).
 proc scan_enable::buffer {name items} {
     set block [ord::get_db_block]
     set location [site $items]
     set cell [cell [load $location $items]]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
     place $inst $location
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$inst findITerm X] connect $net
     foreach item $items {
         set iterm [lindex $item 4]
