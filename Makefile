@@ -28,6 +28,7 @@ CHECK_DIR = $(DCC_ROOT)/build/check
 .PHONY: model vectors docs
 model:
 	$(PYTHON) model/test_model.py
+	$(PYTHON) model/revd_test.py
 
 vectors:
 	$(PYTHON) model/generate.py
@@ -57,12 +58,12 @@ mutants:
 
 # The landing check: model, testbench and mutants, revision B's testbench,
 # then the flow through global placement with its own rules, equivalence
-# and the early sign-off, and the flows of revisions C and D through
-# placement with their early sign-off.
+# and the early sign-off, revision D's testbench, coverage and mutants, and
+# the flows of revisions C and D through placement with their early sign-off.
 .PHONY: check
 check: docs model mutants revb-bench place check-placed check-placed-selftest check-floorplan \
        check-floorplan-fails equivalence equivalence-selftest early checks-selftest revc-place revc-check-floorplan revc-early \
-       revd-place revd-check-floorplan revd-early
+       revd-function revd-place revd-check-floorplan revd-early
 
 # -----------------------------------------------------------------------------
 # Sign-off

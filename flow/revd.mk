@@ -89,3 +89,13 @@ $(REVD_TARGETS:%=revd-%): revd-%: revd-design
 
 # make signoff and make handoff-all take revision D too.
 handoff-all: revd-handoff
+
+# -----------------------------------------------------------------------------
+# Function
+# -----------------------------------------------------------------------------
+
+# Revision D's testbench, coverage and mutants on its patched copy, as
+# make mutants runs them for revision A.
+.PHONY: revd-function
+revd-function: revd-design
+	$(SIGNOFF) run signoff/dcc_revd.toml --only lock,design,bench,coverage,mutants --out $(DCC_ROOT)/build/check/revd_function
