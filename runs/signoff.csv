@@ -41,3 +41,17 @@ dcc_revc,setup_slack_ns,0.265366
 dcc_revc,synth_cells,35909
 dcc_revc,timed_endpoints,48217
 dcc_revc,wire_length_um,2.35145e+06
+dcc_revd,bench_burst_cycles,4973
+dcc_revd,cell_area_um2,511394
+dcc_revd,core_area_um2,2.5261e+06
+dcc_revd,die_area_um2,2.59571e+06
+dcc_revd,excepted_endpoints,6766
+dcc_revd,exceptions,9
+dcc_revd,hold_slack_ns,0.066841
+dcc_revd,max_delays_ns,12.5
+dcc_revd,period_ns,12.5
+dcc_revd,power_mw,93.7653
+dcc_revd,setup_slack_ns,0.212669
+dcc_revd,synth_cells,36414
+dcc_revd,timed_endpoints,47328
+dcc_revd,wire_length_um,2.20518e+06
