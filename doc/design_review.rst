@@ -572,7 +572,9 @@ shown with a failing case (RD8 on).
      - low
      - The inverse split starts only with a window armed and no skip or
        prediction pending (section 18.3).
-     - The short-period skip run on revision D.
+     - The short-period skip run on revision D (``revd_skip_chain``,
+       period 96, 602 skips, chains that hold the inverse split by 151 to
+       159 cycles).
    * - RD6
      - The model applied the predictions of skipped windows at the top of
        the next burst, after the template, so its phi_pred in the skip
@@ -621,7 +623,8 @@ shown with a failing case (RD8 on).
      - medium
      - A disable during the wait takes effect at once and abandons the
        recursion before its inverse split (section 18.3).
-     - The RTL's disable path; see the testbench's record of revision D.
+     - The wait-and-disable test of revision D's ``bfp`` run
+       (``BURST_PERIOD`` 0), which fails on revision B's RTL.
    * - RD11
      - With ``BURST_PERIOD`` of about 3,600 to 3,850 at 6 lanes the next
        window's capture starts before the inverse split is due. If
@@ -630,7 +633,7 @@ shown with a failing case (RD8 on).
      - medium
      - The inverse split waits while no window is armed, in capture or
        held (section 18.3).
-     - The skip and workload runs on revision D.
+     - The skip, skip-chain and workload runs on revision D.
    * - RD12
      - ``BAND`` 100 to 107, m = 2,816: r1 + r2 = 32,113, and m + r1 + r2
        wraps to -30,607, while section 18.1 wrapped only the last offset.

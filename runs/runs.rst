@@ -104,6 +104,12 @@ L5    (not kept)  GDS                  --        --        --       --          
 L6    (not kept)  GDS                  +0.173    0.000     +0.077   --          0      --          `revision-c`_
 L7    (not kept)  GDS                  +0.079    0.000     +0.045   92          0      --          `revision-c`_
 H5    6c1dd04     clean make signoff   +0.265    0.000     +0.045   112         0      512,938     `revision-c`_
+RA5   e086238     release bars, A      +0.125    0.000     +0.105   --          0      512,603     `revision-d`_
+RB5   e086238     release bars, B      +0.125    0.000     +0.105   --          0      512,603     `revision-d`_
+RC2   23661f5     release bars, C      +0.265    0.000     +0.045   --          0      512,938     `revision-d`_
+FC1   (scratch)   bench, C, drift      --        --        --       --          --     --          `revision-d`_
+FD1   679761a     function, D          --        --        --       --          --     --          `revision-d`_
+D1    7e45dbb     GDS, sign-off D1S    +0.213    0.000     +0.067   44          0      511,390     `revision-d`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -145,6 +151,18 @@ the workspace at 3f9f72f, whose files for A and B equal release 1.0's
 (``make check-frozen``). H5 is a clean ``make signoff`` of 6c1dd04 from a
 fresh clone with an empty home folder (revision C's figures shown).
 
+RA5, RB5 and RC2 are the release bars of revisions A, B and C on the
+workspace during the revision D job, on layouts R8, B1 and K4 (C's rebuilt
+byte for byte after its flow lost the unused structures). FC1 is the
+steady-drift estimate check on revision C's RTL in a scratch copy of
+revision D's testbench, which must fail and did. FD1 is revision D's
+testbench, coverage and mutants under the sign-off command. D1 is revision
+D's layout, from the flow committed in 7e45dbb, and D1S its whole sign-off
+(figures shown), whose record check failed until the rows of commit
+5364134 were written. Area is the sign-off command's cell area for RA5 to
+D1.
+
+.. _revision-d: revision-d.rst
 .. _synthesis-lanes: synthesis-lanes.rst
 .. _placement-trial: placement-trial.rst
 .. _first-pass: first-pass.rst

@@ -1,0 +1,185 @@
+.. ============================================================================
+.. revision-d.rst : revision D, envelope measurement and turned template
+.. ============================================================================
+
+=====================================================
+Revision D: function runs, layout D1 and its sign-off
+=====================================================
+
+1 Steady drift on revisions C and D
+===================================
+
+Revision D measures timing and phase from the burst's spectral phase and
+turns the template by the predicted phase (Wenatchee-DCC Specification,
+section 18). The run that decides it is the steady-drift run: 16 bursts
+exactly 5,600 samples apart whose carrier phase advances 0.05 turn a
+burst, with ``A_phi`` = 0 and the workload's tracking gains
+(``tests/cases/revd_steady_drift``). The testbench checks it bit for bit
+against revision D's model and, separately, checks every estimate from
+burst 4 on against the stimulus: within 0.25 sample of the burst centre
+and 0.1 turn of its phase (section 18.6).
+
+On revision D's RTL the run passes both checks (run FD1), with the worst
+errors at the last burst::
+
+    steady_drift: timing check PASS, worst 0.125 sample at burst 15
+    steady_drift: phase check PASS, worst 0.0706 turn at burst 15
+
+The same estimate check, on the same stimulus, ran once on revision C's
+RTL (revision B's, ``build/revb/rtl``) in a scratch copy of the testbench
+with the bit comparison removed, in the simulator and in Verilator with
+identical lines (run FC1)::
+
+    steady_drift: bursts 1 to 3, not checked: worst timing 0.617 sample at burst 3, worst phase 0.1529 turn at burst 3
+    steady_drift: first burst outside the bounds: 2
+    steady_drift: timing check FAIL, first failing burst 4, worst 3.152 sample at burst 15
+    steady_drift: phase check FAIL, first failing burst 4, worst 0.4947 turn at burst 10
+
+Revision C's fringe-locked correlation hands each phase error to the
+timing, so the windows walk off the bursts by about 0.2 sample a burst,
+and burst 4 lies 0.867 sample and 0.206 turn off. In revision D the halves
+passes take the fringe offset back (r1 + r2 of about 0.21 sample against
+m of about 1.7 in the run's README), and the error grows by only about
+0.008 sample a burst. That walk is the part of the fringe offset that two
+halves passes leave (review finding RD8): in the model the timing leaves
+0.25 sample at burst 35 and the phase leaves 0.1 turn at burst 24. It is
+listed as open.
+
+===========================  =============  =============
+Figure                       Revision C     Revision D
+===========================  =============  =============
+First burst out of bounds    2              none of 16
+Worst timing, bursts 4-15    3.152 sample   0.125 sample
+Worst phase, bursts 4-15     0.4947 turn    0.0706 turn
+===========================  =============  =============
+
+2 RTL and function sign-off
+===========================
+
+Revision D's RTL is five patches on revision B's (``eco/revd/rtl``),
+which ``make revd-design`` applies to a copy under ``build/dcc_d``. The
+split pass lost its cross-power and its second table port, and the band
+passes reuse the rotator's two multipliers, the CORDIC and the fit's serial
+divider, which also holds the lower angle in a register of the fit. The
+project's synthesis rule gave 36,421 cells against revision B's 35,916
+(+505), with 133 fewer registers and 1,541 um2 less cell area, because the
+split's delay removal and cross-power went. The recursion measured 4,973
+cycles at 6 lanes in the workload run (``FIGURE burst_cycles 4973``) and
+4,464 at 8 lanes in a scratch copy with ``LANES`` at 8.
+
+Run FD1 is ``signoff run signoff/dcc_revd.toml --only
+lock,design,bench,coverage,mutants`` on the committed testbench: every one
+of the twelve runs passed (16 of 16 items), coverage reached 99.21 % of
+lines and 98.17 % of branches, and the mutant draws caught 26 of 30
+(general, bar 26) and 17 of 20 (control, bar 14). Two survivors lie in
+revision D's own logic and have no test yet:
+
+- ``dcc_rotator.sv`` ``inverse_pass && token_valid[6]`` stuck at 1 lets
+  multiplier 1's output overwrite the held upper bin in cycles where no
+  bin is loaded. No run catches it. Which bins it reaches was not worked
+  out to the end, and no test was added for it.
+- ``dcc_rotator.sv`` ``launch`` inverted for the band registers lets
+  ``band_low_q`` follow the sequencer's copy of ``BAND`` in every cycle.
+  That copy is taken at the start of each recursion and holds through it,
+  so the mutant is equivalent at the ports.
+
+The other five survivors lie in logic shared with revision B, where revision
+C's draw leaves them as well (``runs/mutants.rst``).
+
+3 Layout D1
+===========
+
+Layout D1 is revision D's netlist laid out with revision C's flow on its
+own build folder (``make revd-final``, settings ``flow/revd/config.mk``),
+on revision A's outline and macro rows. Its settings differ from revision
+C's in two ways. The tree builder's cell list leaves out the bufbuf cells,
+which drove 100 of K4's leaves, and the scan-enable fan-out is built over
+placement clusters (``flow/revc/scan_enable.tcl``) in place of the
+repair's buffering. Revision C's trials L1 to L7 had left one or two SRAM
+clock pins more than 100 ps from their read registers once routed with
+that fan-out. On D1 every SRAM port lies within 38 ps of its read
+registers at ss and within 18 ps at ff (project's clock check). The
+structures that no layout used (the own trunk, the leaf modes and the
+SRAM pin variants) were removed from ``flow/revc``; commit db4e969 holds
+them, and layout K4 rebuilt byte for byte afterwards (DEF 608ce9fd...,
+picture b4f503e3...).
+
+Run D1S is the whole sign-off of D1 (``make revd-signoff``): 29 checks
+passed and the record check failed, because ``runs/signoff.csv`` held no
+row for ``dcc_revd`` yet. A run with ``--record`` of the checks that give
+the recorded figures wrote those rows (commit 5364134). Every own check
+passed on D1 (utilization, spares, clock tree at ss and ff, scan chains,
+reset simulation), and the routed netlist was proved equal to revision
+D's RTL (full proof, 7,526 registers in the RTL and 7,576 in the netlist,
+13.2 s). Sign-off's figures are compared with K4's and R8's below. Cells
+are counted by ``scripts/cell_kinds.py``, insertion and skew by the
+project's clock check.
+
+==============================  ==============  ==============  ==============
+Figure                          R8, F7          K4, H3          D1, D1S
+==============================  ==============  ==============  ==============
+Logic from synthesis            --              35,274          35,724
+Logic rebuilt by repair         --              698             585
+Clock buffers                   811             743             687
+Hold buffers                    1,600           465             355
+Other repair buffers            8,063           6,290           5,582
+Spares (sets, share, reach)     164, 1.74 %,    129, 1.45 %,    129, 1.47 %,
+                                78.7 um         79.6 um         77.2 um
+Placed cells                    47,237          44,334          43,770
+Utilization                     48.17 %         48.21 %         48.06 %
+Die area (um2)                  2,595,714       2,595,714       2,595,714
+Mean insertion, skew at ss      3.99 ns,        4.13 ns,        3.99 ns,
+                                215 ps          219 ps          190 ps
+Mean insertion, skew at ff      1.44 ns, --     1.52 ns, 96 ps  1.48 ns, 109 ps
+Overflow, first global route    40              112             44
+Setup slack at ss, func         +0.125 ns       +0.265 ns       +0.213 ns
+Setup slack at ss, shift        +3.508 ns       +2.158 ns       +3.899 ns
+Hold slack at ff                +0.105 ns       +0.045 ns       +0.067 ns
+Port-register skew at ss        142 ps          137 ps          120 ps
+Clock-pin slew at tt            122.9 ps        137.4 ps        131.3 ps
+Wire length                     2.22 m          2.35 m          2.21 m
+Static IR drop                  0.332 %         0.332 %         0.332 %
+Power, workload at tt           93.25 mW        93.49 mW        93.77 mW
+Clock network                   10.03 mW        10.47 mW        10.29 mW
+Registers                       13.96 mW        13.91 mW        14.15 mW
+Combinational                   4.32 mW         4.18 mW         4.38 mW
+Macros                          64.93 mW        64.93 mW        64.94 mW
+==============================  ==============  ==============  ==============
+
+D1 holds every figure that K4 met, and is better than K4 in insertion
+(3.99 against 4.13 ns), skew (190 against 219 ps), overflow (44 against 112
+tracks) and utilization (48.06 against 48.21 %) although its logic holds
+450 more cells. The recovery came from 708 fewer other repair buffers, 110
+fewer hold buffers and 56 fewer clock buffers. Clock power fell from 10.47
+to 10.29 mW but stays above R8's 10.03 mW, the one target of section 18.9
+that D1 misses; it stays in ``signoff/pending``. Registers and
+combinational logic draw 0.24 and 0.20 mW more than on K4, from the band
+passes' activity and the 450 added logic cells.
+
+4 Release bars
+==============
+
+The release bars of the three earlier revisions ran on the workspace
+during this job, with the locked folder beside it::
+
+    signoff run signoff/dcc.toml --release        SIGNOFF PASS dcc: 30 passed        (run RA5, e086238)
+    signoff run signoff/dcc_revb.toml --release   SIGNOFF PASS dcc_revb: 31 passed   (run RB5, e086238)
+    signoff run signoff/dcc_revc.toml --release   SIGNOFF PASS dcc_revc: 30 passed   (run RC2, 23661f5)
+
+@RELEASE_D@
+
+5 Open
+======
+
+- Clock power of D1 is 10.29 mW against R8's 10.03 mW (``signoff/pending``,
+  ``revd-clock-power``).
+- The steady-drift walk of section 1 (review finding RD8): the bounds hold
+  for the 16 bursts of the run, and the model leaves them at burst 24
+  (phase) and 35 (timing).
+- Two mutant survivors in revision D's rotator have no test (section 2).
+- No run turns a component beyond 2^15 - 1 (the largest is 21,782, in
+  ``revd_template_peak_table``), so the 17th bit of the turned values is
+  covered by the model's self-test alone, not by a run of the RTL.
+- ``revd_skip_chain`` is worked out for 6 lanes. Two of its chains end 9
+  and 11 samples from their window (``tests/cases/revd_skip_chain``), so
+  a change of a few cycles in the recursion breaks the run.
