@@ -391,7 +391,8 @@ revision C are named K, its trials KT and its sign-off H (``runs/runs.rst``).
 
 The plan to build revision C's clock from the placement (Wenatchee-DCC
 Specification, section 17.8) carried three findings, CK1 to CK3. Its
-structure (``flow/revc/clock_structure.tcl``) and the first routed trial
+structure (``flow/revc/clock_structure.tcl``, since removed from the
+flow and held in commit db4e969) and the first routed trial
 of it were then worked through by a reviewer who had no part in them, who
 reported only faults shown with a failing case (CK4 to CK9). Trials T0 to
 T7 and layouts L1 to L7 are in ``runs/revision-c.rst``, section 11.

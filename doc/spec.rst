@@ -1620,7 +1620,11 @@ clusters (``flow/revc/scan_enable.tcl``, 194 buffers against the repair's
 598) and the SRAM pin variants of layouts L1 to L7 each left one or two
 SRAM ports over 100 ps once routed, so they are settings that are off, and
 revision C's layout stays K4. The targets of section 17.3 that K4 misses
-stay open with the best figures of section 11 of the record.
+stay open with the best figures of section 11 of the record. The structure
+and the SRAM pin variants, which no layout used, were later removed from
+the flow. Commit db4e969 holds them. Revision D uses the
+scan-enable fan-out with the SRAM balance held by leaf sizing (section
+18.8).
 
 17.7 Revisions A and B
 ----------------------

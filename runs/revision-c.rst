@@ -339,7 +339,8 @@ free       2,552      953, 561     11-2,009 x 11-1,262   1,848
 ---------------------------------------
 
 The structures of ``flow/revc/clock_structure.tcl`` (setting
-``DCC_CLOCK_TRUNK``) were built on K4's placement in a scratch copy of the
+``DCC_CLOCK_TRUNK``, removed from the flow later and held in commit
+db4e969) were built on K4's placement in a scratch copy of the
 flow, with the clock step and, for T2 and T6, the rest of the flow. The
 arrivals at placement are the late arrivals at the ``core_clk`` register
 pins at ss on the placement estimate, with the port's driving cell. The

@@ -3,7 +3,7 @@
 .. ============================================================================
 
 =====================================================
-Revision D: function runs, layout D1 and its sign-off
+Revision D: function runs, layout M3 and its sign-off
 =====================================================
 
 1 Steady drift on revisions C and D
@@ -86,29 +86,79 @@ revision D's own logic and have no test yet:
 The other five survivors lie in logic shared with revision B, where revision
 C's draw leaves them as well (``runs/mutants.rst``).
 
-3 Layout D1
+3 Layout M3
 ===========
 
-Layout D1 is revision D's netlist laid out with revision C's flow on its
+Layout M3 is revision D's netlist laid out with revision C's flow on its
 own build folder (``make revd-final``, settings ``flow/revd/config.mk``),
 on revision A's outline and macro rows. Its settings differ from revision
-C's in two ways. The tree builder's cell list leaves out the bufbuf cells,
-which drove 100 of K4's leaves, and the scan-enable fan-out is built over
-placement clusters (``flow/revc/scan_enable.tcl``) in place of the
-repair's buffering. Revision C's trials L1 to L7 had left one or two SRAM
-clock pins more than 100 ps from their read registers once routed with
-that fan-out. On D1 every SRAM port lies within 38 ps of its read
-registers at ss and within 18 ps at ff (project's clock check). The
-structures that no layout used (the own trunk, the leaf modes and the
-SRAM pin variants) were removed from ``flow/revc``; commit db4e969 holds
-them, and layout K4 rebuilt byte for byte afterwards (DEF 608ce9fd...,
-picture b4f503e3...).
+C's in three ways. The tree builder's cell list leaves out the bufbuf
+cells, which drove 100 of K4's leaves. The scan-enable fan-out is built
+over placement clusters (``flow/revc/scan_enable.tcl``) in place of the
+repair's buffering, with each net named apart from its buffer (sign-off's
+netlist reader refused a net and a cell of the same name). Every input
+port that reaches a cell other than a buffer gets a buffer
+(``DCC_BUFFER_INPUTS``), because on layout M2 ``scan_in[7]`` reached its
+first scan flop directly and the electrical check failed.
 
-Run D1S is the whole sign-off of D1 (``make revd-signoff``): 29 checks
+The SRAM clock balance was traced on trial D1 (revision C's netlist with
+the first two changes). Port 1 of ``u_avg_re_ram`` has 10 read registers
+by its pins and 22 in the channel about 450 um south, reached over a 458
+um branch of the held port subtree. Once routed, the buf_6 at the end of
+that branch took 0.24 ns where the estimate gave 0.15, the registers spread
+from 0.028 to 0.095 ns, and the pin, on a light leaf of its own, lay 0.163
+ns from the latest register. The routed tree repair cannot touch a held
+subtree, and letting it even the subtrees spread the port to 0.122 ns (D2).
+The routed repair (``flow/revc/eco.tcl``) now keeps the port subtrees
+held and sizes, on the slow corner's extraction, the leaf cells whose
+registers lie more than 0.05 ns from the median, then each SRAM port's
+leaf cells, and each pin's own leaf last, towards the middle of its read
+registers. A size step moves a leaf by some tens of ps, where a delay cell
+adds at least 0.17 ns. A size must keep the register clock edge within 0.2
+ns at ss, and the smallest cell within 5 ps of the best is taken. On M3
+every SRAM port lies within 38 ps of its read registers at ss and within
+18 ps at ff (project's clock check).
+
+The trials ran in scratch copies of the hooks, D1 to D15 on revision C's
+netlist and DD5 to DD7 and M1 to M3 on revision D's. Figures are the
+flow's own or the project's clock check.
+
+======  ===============================================  ================  ==========================================
+Trial   Change                                           Insertion, skew   Result
+======  ===============================================  ================  ==========================================
+D1      no bufbuf cells, scan-enable fan-out             4.211 ns, 240 ps  overflow 87, hold 538, 48.19 %, one SRAM
+                                                                           pin 0.163 ns out
+D2      port subtrees evened by the tree repair          4.316 ns, 231 ps  SRAM miss, clock power 9.93 mW
+D3      skew bound 0.10 ns                               4.879 ns, 238 ps  overflow 194, hold 843
+D4      held subtrees, SRAM leaf and pin sizing          4.212 ns, 243 ps  SRAM balance met
+D6      no size 1 and 2 cells in the tree                4.428 ns, 242 ps  overflow 128
+D8-D11  outlier leaf sizing                              4.21 ns, 202-220  48.25 to 48.34 %, D8 an SRAM miss
+D12     ``SLEW_MARGIN`` 5                                3.999 ns, 266 ps  --
+DD5     ``SLEW_MARGIN`` 5 on revision D                  4.447 ns, 224 ps  hold 816
+DD7     outlier sizing off                               --                clock power 0.025 mW lower
+M1, M2  first revision D layouts                         4.00 ns, 258 ps   utilization 47.40 and 47.45 %
+M3      M2 with input-port buffers                       3.989 ns, 190 ps  every target but clock power
+======  ===============================================  ================  ==========================================
+
+D5 (skew bound 0.20 ns built D1's tree), D7 and D9 (power recovery in the
+setup repair, no change) and DD6 (port-buffer sizing, no gain) were
+dropped. D7 and D13 stopped on resized cells that did not legalize, and
+D15 on a size-1 leaf 1.3 ns late; the repair now legalizes the whole
+design again in that case and keeps a cell when every size breaks the slew
+bound. Revision D's RTL came out about 3,000 um2 smaller than estimated
+(133 fewer registers, the split's delay removal gone), so M1 and M2 fell
+under the utilization band, and M3's 48.06 % rests on small changes: the
+margin to either edge of the band is thin. The structures that no layout
+used (the own trunk, the leaf modes and the SRAM pin variants) were
+removed from ``flow/revc``; commit db4e969 holds them, and layout K4
+rebuilt byte for byte twice afterwards (DEF 608ce9fd..., picture
+b4f503e3...).
+
+Run M3S is the whole sign-off of M3 (``make revd-signoff``): 29 checks
 passed and the record check failed, because ``runs/signoff.csv`` held no
 row for ``dcc_revd`` yet. A run with ``--record`` of the checks that give
 the recorded figures wrote those rows (commit 5364134). Every own check
-passed on D1 (utilization, spares, clock tree at ss and ff, scan chains,
+passed on M3 (utilization, spares, clock tree at ss and ff, scan chains,
 reset simulation), and the routed netlist was proved equal to revision
 D's RTL (full proof, 7,526 registers in the RTL and 7,576 in the netlist,
 13.2 s). Sign-off's figures are compared with K4's and R8's below. Cells
@@ -116,7 +166,7 @@ are counted by ``scripts/cell_kinds.py``, insertion and skew by the
 project's clock check.
 
 ==============================  ==============  ==============  ==============
-Figure                          R8, F7          K4, H3          D1, D1S
+Figure                          R8, F7          K4, H3          M3, M3S
 ==============================  ==============  ==============  ==============
 Logic from synthesis            --              35,274          35,724
 Logic rebuilt by repair         --              698             585
@@ -146,13 +196,16 @@ Combinational                   4.32 mW         4.18 mW         4.38 mW
 Macros                          64.93 mW        64.93 mW        64.94 mW
 ==============================  ==============  ==============  ==============
 
-D1 holds every figure that K4 met, and is better than K4 in insertion
+M3 holds every figure that K4 met, and is better than K4 in insertion
 (3.99 against 4.13 ns), skew (190 against 219 ps), overflow (44 against 112
 tracks) and utilization (48.06 against 48.21 %) although its logic holds
 450 more cells. The recovery came from 708 fewer other repair buffers, 110
 fewer hold buffers and 56 fewer clock buffers. Clock power fell from 10.47
 to 10.29 mW but stays above R8's 10.03 mW, the one target of section 18.9
-that D1 misses; it stays in ``signoff/pending``. Registers and
+that M3 misses; it stays in ``signoff/pending``. On revision C's netlist
+the same settings drew 9.93 mW (D2), while on M3 the tree's buf_12, buf_8
+and clkbuf_16 cells draw 7.0 mW against D2's 3.6 mW with fewer buffers (687
+against 846). The cause was not found. Registers and
 combinational logic draw 0.24 and 0.20 mW more than on K4, from the band
 passes' activity and the 450 added logic cells.
 
@@ -171,7 +224,7 @@ during this job, with the locked folder beside it::
 5 Open
 ======
 
-- Clock power of D1 is 10.29 mW against R8's 10.03 mW (``signoff/pending``,
+- Clock power of M3 is 10.29 mW against R8's 10.03 mW (``signoff/pending``,
   ``revd-clock-power``).
 - The steady-drift walk of section 1 (review finding RD8): the bounds hold
   for the 16 bursts of the run, and the model leaves them at burst 24

@@ -109,7 +109,7 @@ RB5   e086238     release bars, B      +0.125    0.000     +0.105   --          
 RC2   23661f5     release bars, C      +0.265    0.000     +0.045   --          0      512,938     `revision-d`_
 FC1   (scratch)   bench, C, drift      --        --        --       --          --     --          `revision-d`_
 FD1   679761a     function, D          --        --        --       --          --     --          `revision-d`_
-D1    7e45dbb     GDS, sign-off D1S    +0.213    0.000     +0.067   44          0      511,390     `revision-d`_
+M3    7e45dbb     GDS, sign-off M3S    +0.213    0.000     +0.067   44          0      511,390     `revision-d`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -156,11 +156,11 @@ workspace during the revision D job, on layouts R8, B1 and K4 (C's rebuilt
 byte for byte after its flow lost the unused structures). FC1 is the
 steady-drift estimate check on revision C's RTL in a scratch copy of
 revision D's testbench, which must fail and did. FD1 is revision D's
-testbench, coverage and mutants under the sign-off command. D1 is revision
-D's layout, from the flow committed in 7e45dbb, and D1S its whole sign-off
+testbench, coverage and mutants under the sign-off command. M3 is revision
+D's layout, from the flow committed in 7e45dbb, and M3S its whole sign-off
 (figures shown), whose record check failed until the rows of commit
 5364134 were written. Area is the sign-off command's cell area for RA5 to
-D1.
+M3.
 
 .. _revision-d: revision-d.rst
 .. _synthesis-lanes: synthesis-lanes.rst
