@@ -219,7 +219,18 @@ during this job, with the locked folder beside it::
     signoff run signoff/dcc_revb.toml --release   SIGNOFF PASS dcc_revb: 31 passed   (run RB5, e086238)
     signoff run signoff/dcc_revc.toml --release   SIGNOFF PASS dcc_revc: 30 passed   (run RC2, 23661f5)
 
-@RELEASE_D@
+Revision D's release bars ran on layout M3 after its record was written::
+
+    signoff run signoff/dcc_revd.toml --release   SIGNOFF PASS dcc_revd: 30 passed   (run RD, 5364134)
+
+CI (``.ci/run``, which calls ``make check``) passed on a clean clone of
+5364134 with an empty home folder (run CI12), in 23 minutes on a loaded
+machine.
+
+Run H6 is a clean ``make signoff`` of 5364134 from a fresh clone beside
+the locked folder, with an empty home folder, at 6 threads. Revision A
+signed off there (SIGNOFF PASS dcc, 30 checks, the lock check among them)
+and the run goes on through revisions B, C and D.
 
 5 Open
 ======

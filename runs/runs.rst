@@ -110,6 +110,8 @@ RC2   23661f5     release bars, C      +0.265    0.000     +0.045   --          
 FC1   (scratch)   bench, C, drift      --        --        --       --          --     --          `revision-d`_
 FD1   679761a     function, D          --        --        --       --          --     --          `revision-d`_
 M3    7e45dbb     GDS, sign-off M3S    +0.213    0.000     +0.067   44          0      511,390     `revision-d`_
+RD    5364134     release bars, D      +0.213    0.000     +0.067   --          0      511,390     `revision-d`_
+CI12  5364134     CI, clean clone      --        --        --       --          --     --          `revision-d`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
