@@ -229,8 +229,11 @@ machine.
 
 Run H6 is a clean ``make signoff`` of 5364134 from a fresh clone beside
 the locked folder, with an empty home folder, at 6 threads. Revision A
-signed off there (SIGNOFF PASS dcc, 30 checks, the lock check among them)
-and the run goes on through revisions B, C and D.
+signed off there (SIGNOFF PASS dcc, 30 checks, the lock check among them),
+then revision B (SIGNOFF PASS dcc_revb, 31 checks), and ``make
+check-frozen`` passed (289 committed files, 2 row sets and 6 built results
+equal to release 1.0). Revisions C and D were still being rebuilt when
+this record was written.
 
 5 Open
 ======
