@@ -232,8 +232,10 @@ the locked folder, with an empty home folder, at 6 threads. Revision A
 signed off there (SIGNOFF PASS dcc, 30 checks, the lock check among them),
 then revision B (SIGNOFF PASS dcc_revb, 31 checks), and ``make
 check-frozen`` passed (289 committed files, 2 row sets and 6 built results
-equal to release 1.0). Revisions C and D were still being rebuilt when
-this record was written.
+equal to release 1.0), and revision C (SIGNOFF PASS dcc_revc, 30
+checks), whose rebuilt layout equals K4 byte for byte (DEF 608ce9fd...,
+picture b4f503e3...). Revision D was still being rebuilt when this record
+was written.
 
 5 Open
 ======
