@@ -234,8 +234,12 @@ then revision B (SIGNOFF PASS dcc_revb, 31 checks), and ``make
 check-frozen`` passed (289 committed files, 2 row sets and 6 built results
 equal to release 1.0), and revision C (SIGNOFF PASS dcc_revc, 30
 checks), whose rebuilt layout equals K4 byte for byte (DEF 608ce9fd...,
-picture b4f503e3...). Revision D was still being rebuilt when this record
-was written.
+picture b4f503e3...), and revision D (SIGNOFF PASS dcc_revd, 30 checks),
+whose rebuilt layout equals M3 (DEF 05221fcd...). Each sign-off passed its
+lock check and its record check (16 of 16), and every own check and
+equivalence proof of the four revisions passed. The run took 2.5 hours,
+beside other runs, and ended with exit 0. Its figures equal those of
+section 3 and of the README, whose record rows it matched.
 
 5 Open
 ======

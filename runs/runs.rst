@@ -112,6 +112,7 @@ FD1   679761a     function, D          --        --        --       --          
 M3    7e45dbb     GDS, sign-off M3S    +0.213    0.000     +0.067   44          0      511,390     `revision-d`_
 RD    5364134     release bars, D      +0.213    0.000     +0.067   --          0      511,390     `revision-d`_
 CI12  5364134     CI, clean clone      --        --        --       --          --     --          `revision-d`_
+H6    5364134     clean make signoff   +0.213    0.000     +0.067   44          0      511,390     `revision-d`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -161,8 +162,10 @@ revision D's testbench, which must fail and did. FD1 is revision D's
 testbench, coverage and mutants under the sign-off command. M3 is revision
 D's layout, from the flow committed in 7e45dbb, and M3S its whole sign-off
 (figures shown), whose record check failed until the rows of commit
-5364134 were written. Area is the sign-off command's cell area for RA5 to
-M3.
+5364134 were written. RD is revision D's release bars, CI12 CI on a clean
+clone and H6 a clean ``make signoff`` of all four revisions from a fresh
+clone beside the locked folder (revision D's figures shown). Area is the
+sign-off command's cell area for RA5 to H6.
 
 .. _revision-d: revision-d.rst
 .. _synthesis-lanes: synthesis-lanes.rst
