@@ -18,6 +18,7 @@ include checks/frozen.mk
 -include flow/revb.mk
 -include flow/revc.mk
 -include flow/revd.mk
+-include flow/reve.mk
 
 CHECK_DIR = $(DCC_ROOT)/build/check
 

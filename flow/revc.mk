@@ -30,6 +30,11 @@ REVC_FILE_LIST     ?= $(REVB_FILE_LIST)
 REVC_CELL_AREA   ?= 526864
 REVC_UTILIZATION ?= 0.4802
 
+# Constraints that the stages read, and the layout SDC that the floorplan
+# copies into place. Revision E names its own (flow/reve.mk).
+REVC_CONSTRAINTS ?= $(CONSTRAINTS)
+REVC_LAYOUT_SDC  ?= $(DCC_ROOT)/constraints/dcc_layout.sdc
+
 # -----------------------------------------------------------------------------
 # Stage stamps
 # -----------------------------------------------------------------------------
@@ -71,10 +76,16 @@ $(REVC_VIEW_LIBS) $(REVC_VIEW_LEFS) &: $(DCC_ROOT)/flow/macro_views.py
 
 # Revision A's synthesis rule on the patched file list, in a make of its
 # own. The netlist is remade only when the content of its inputs changes.
+# A revision that synthesizes by a rule of its own sets REVC_NETLIST_RULE
+# to no.
+REVC_NETLIST_RULE ?= yes
+
 ifneq ($(SYNTH_DIR),$(REVC_SYNTH_DIR))
+ifeq ($(REVC_NETLIST_RULE),yes)
 $(REVC_NETLIST): $(REVC_DESIGN) FORCE
 	@$(MAKE) --no-print-directory -C $(DCC_ROOT) -f Makefile DCC_FILE_LIST=$(REVC_FILE_LIST) \
 	    SYNTH_DIR=$(REVC_SYNTH_DIR) FLOW_WORK=$(REVC_SYNTH_DIR)/work synth
+endif
 endif
 
 .PHONY: revc-design revc-synth
@@ -129,13 +140,13 @@ REVC_ECO_SCRIPTS       = $(addprefix $(DCC_ROOT)/flow/, padding.tcl macros.tcl c
 REVC_FINAL_SCRIPTS     = $(addprefix $(DCC_ROOT)/flow/, final_figures.tcl clock_report.tcl macros.tcl)
 
 $(eval $(call revc_stamp,floorplan,$(REVC_NETLIST) $(REVC_OUTLINE) $(REVC_PLATFORM)/setRC.tcl $(REVC_FLOORPLAN_SCRIPTS) \
-    $(CONSTRAINTS) $(REVC_VIEW_LIBS) $(REVC_VIEW_LEFS),Design|Libraries and views|Constraints|Floorplan|Power grid|Scan|Routing layers))
+    $(REVC_CONSTRAINTS) $(REVC_VIEW_LIBS) $(REVC_VIEW_LEFS),Design|Libraries and views|Constraints|Floorplan|Power grid|Scan|Routing layers))
 
 $(REVC_RESULTS)/2_floorplan.odb: $(REVC_STAMPS)/floorplan.sum
 	rm -f $(REVC_RESULTS)/1_* $(REVC_RESULTS)/2_* $(REVC_RESULTS)/3_*
 	mkdir -p $(REVC_RESULTS)
 	cp $(REVC_NETLIST) $(REVC_RESULTS)/1_2_yosys.v
-	cp $(DCC_ROOT)/constraints/dcc_layout.sdc $(REVC_RESULTS)/1_2_yosys.sdc
+	cp $(REVC_LAYOUT_SDC) $(REVC_RESULTS)/1_2_yosys.sdc
 	$(REVC_ORFS) floorplan
 
 $(eval $(call revc_stamp,place,$(REVC_RESULTS)/2_floorplan.odb $(REVC_PLACE_SCRIPTS),Placement|Legalization))
@@ -147,7 +158,7 @@ $(REVC_RESULTS)/3_place.odb: $(REVC_STAMPS)/place.sum
 $(REVC_RESULTS)/3_place.def: $(REVC_RESULTS)/3_place.odb
 	ODB_FILE=$< DEF_FILE=$@ $(LAYOUT) $(FLOW_HOME)/scripts/write_def.tcl
 
-$(eval $(call revc_stamp,cts,$(REVC_RESULTS)/3_place.odb $(REVC_CTS_SCRIPTS) $(CONSTRAINTS),Clock tree))
+$(eval $(call revc_stamp,cts,$(REVC_RESULTS)/3_place.odb $(REVC_CTS_SCRIPTS) $(REVC_CONSTRAINTS),Clock tree))
 
 $(REVC_RESULTS)/4_cts.odb: $(REVC_STAMPS)/cts.sum
 	$(REVC_ORFS) do-cts
@@ -162,7 +173,7 @@ $(eval $(call revc_stamp,route,$(REVC_RESULTS)/5_1_grt.odb,Detailed route and fi
 $(REVC_RESULTS)/5_3_fillcell.odb: $(REVC_STAMPS)/route.sum
 	$(REVC_ORFS) do-5_2_route do-5_3_fillcell
 
-$(eval $(call revc_stamp,eco,$(REVC_RESULTS)/5_3_fillcell.odb $(REVC_ECO_SCRIPTS) $(CONSTRAINTS),ECO on the routed design))
+$(eval $(call revc_stamp,eco,$(REVC_RESULTS)/5_3_fillcell.odb $(REVC_ECO_SCRIPTS) $(REVC_CONSTRAINTS),ECO on the routed design))
 
 $(REVC_RESULTS)/5_route.odb: $(REVC_STAMPS)/eco.sum
 	rm -f $(REVC_RESULTS)/5_4_eco.odb

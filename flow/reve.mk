@@ -1,0 +1,224 @@
+# =============================================================================
+# reve.mk : revision E design copy, synthesis, layout and checks
+# =============================================================================
+
+# Revision E is revision D's design at a core_clk period of 10.0 ns, with
+# patches of its own, laid out by revision C's rules with settings under
+# flow/reve and a build folder of its own.
+REVE_DIR       = $(DCC_ROOT)/build/dcc_e
+REVE_STAGING   = $(REVE_DIR)/staging
+REVE_DESIGN    = $(REVE_DIR)/design.json
+REVE_FILE_LIST = $(REVE_DIR)/rtl/files.f
+REVE_CONFIG    = $(DCC_ROOT)/flow/reve/config.mk
+REVE_WORK      = $(REVE_DIR)/flow
+REVE_PERIOD    = 10.0
+
+# -----------------------------------------------------------------------------
+# Patched design
+# -----------------------------------------------------------------------------
+
+# The copy starts from revision D's patched design. Left empty, revision D's
+# copy is read as it stands and not remade first.
+REVE_SOURCE_DESIGN ?= $(REVD_DESIGN)
+
+# RTL patches first, then testbench patches, each set in name order, with
+# paths from the project root as revision D's. Whole testbench files of
+# eco/reve/tb are copied into tb/ after the patches.
+REVE_PATCHES = $(sort $(wildcard $(DCC_ROOT)/eco/reve/rtl/*.patch)) $(sort $(wildcard $(DCC_ROOT)/eco/reve/tb/*.patch))
+REVE_BENCHES = $(sort $(wildcard $(DCC_ROOT)/eco/reve/tb/*.sv))
+REVE_CASES   = $(sort $(wildcard $(DCC_ROOT)/tests/cases/reve_*))
+REVE_INPUTS  = $(REVE_PATCHES:$(DCC_ROOT)/%=%) $(REVE_BENCHES:$(DCC_ROOT)/%=%) flow/reve.mk
+
+$(REVE_DIR)/inputs.sum: $(REVE_SOURCE_DESIGN) FORCE
+	@mkdir -p $(REVE_DIR)
+	@cd $(DCC_ROOT) && { sha256sum $(REVE_INPUTS); \
+	    find build/dcc_d/design.json build/dcc_d/rtl build/dcc_d/tb build/dcc_d/tests \
+	        $(REVE_CASES:$(DCC_ROOT)/%=%) -type f | sort | xargs sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "reve-design: inputs changed"; fi
+
+# Revision D's copy is taken back to the project's paths for the patches and
+# moved under build/dcc_e/ afterwards, with core_clk at 10.0 ns and revision
+# E's settings and constraints. design.json is written last, so that a
+# failed patch leaves no copy that looks complete.
+$(REVE_DESIGN): $(REVE_DIR)/inputs.sum
+	rm -rf $(REVE_STAGING) $@
+	mkdir -p $(REVE_STAGING)
+	cp -r $(REVD_DIR)/rtl $(REVD_DIR)/tb $(REVD_DIR)/tests $(REVE_STAGING)/
+	sed -e 's:"build/dcc_d/:":' $(REVD_DIR)/design.json > $(REVE_STAGING)/design.json
+	sed -i -e 's:^build/dcc_d/rtl/:rtl/:' $(REVE_STAGING)/rtl/files.f
+	@for patch in $(REVE_PATCHES); do \
+	    echo "applying $${patch#$(DCC_ROOT)/}"; \
+	    patch -d $(REVE_STAGING) -p1 --batch --forward --fuzz=0 --reject-file=- \
+	        --no-backup-if-mismatch < $$patch || { echo "reve-design: $${patch#$(DCC_ROOT)/} does not apply"; exit 1; }; \
+	done
+	$(if $(REVE_BENCHES),cp $(REVE_BENCHES) $(REVE_STAGING)/tb/)
+	$(if $(REVE_CASES),cp -r $(REVE_CASES) $(REVE_STAGING)/tests/cases/)
+	@cd $(REVE_STAGING) && $(PYTHON) -c 'import json, sys; \
+	    listed = [line.strip() for line in open("rtl/files.f") if line.strip()]; \
+	    named = json.load(open("design.json"))["files"]; \
+	    sys.exit(0 if listed == named else "reve-design: rtl/files.f and design.json name different sources")'
+	sed -i -e 's:^rtl/:build/dcc_e/rtl/:' $(REVE_STAGING)/rtl/files.f
+	sed -i -e 's:"rtl/:"build/dcc_e/rtl/:' -e 's:"tb/:"build/dcc_e/tb/:' -e 's:"tests/:"build/dcc_e/tests/:' \
+	    $(REVE_STAGING)/design.json
+	cd $(REVE_STAGING) && $(PYTHON) -c 'import json, sys; \
+	    design = json.load(open("design.json")); \
+	    clocks = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]; \
+	    len(clocks) == 1 or sys.exit("reve-design: design.json has no single core_clk"); \
+	    clocks[0].update(period_ns=$(REVE_PERIOD), target_ns=$(REVE_PERIOD)); \
+	    design["flow"] = {"config": "flow/reve/config.mk", "sdc": ["constraints/reve/dcc_func.sdc"]}; \
+	    open("design.json", "w").write(json.dumps(design, indent=2) + "\n")'
+	@grep -q '"flow/reve/config.mk"' $(REVE_STAGING)/design.json || { echo "reve-design: no flow settings"; exit 1; }
+	rm -rf $(REVE_DIR)/rtl $(REVE_DIR)/tb $(REVE_DIR)/tests
+	mv $(REVE_STAGING)/rtl $(REVE_STAGING)/tb $(REVE_STAGING)/tests $(REVE_DIR)/
+	mv $(REVE_STAGING)/design.json $@
+	rmdir $(REVE_STAGING)
+
+.PHONY: reve-design
+reve-design: $(REVE_DESIGN)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# Revision A's synthesis with the same libraries, barred cells and kept
+# registers, against revision E's functional constraints. flow.mk names
+# revision A's SDC in its recipe, so the rule is written out here.
+REVE_SYNTH_DIR   = $(REVE_DIR)/synth
+REVE_NETLIST     = $(REVE_SYNTH_DIR)/dcc.v
+REVE_SYNTH_SDC   = constraints/reve/dcc_func.sdc
+REVE_CONSTRAINTS = $(wildcard $(DCC_ROOT)/constraints/reve/*.sdc)
+REVE_SYNTH_LIBS  = $(SRAM_NAMES:%=$(REVE_SYNTH_DIR)/work/views/%_TT_1p8V_25C.lib)
+REVE_SYNTH_LEFS  = $(SRAM_NAMES:%=$(REVE_SYNTH_DIR)/work/views/%.lef)
+
+$(REVE_SYNTH_LIBS) $(REVE_SYNTH_LEFS) &: $(DCC_ROOT)/flow/macro_views.py
+	$(PYTHON) $< --out $(REVE_SYNTH_DIR)/work/views \
+	    --lib $(SRAM_NAMES:%=$(SRAM_DIR)/lib/%_TT_1p8V_25C.lib) \
+	    --lef $(SRAM_NAMES:%=$(SRAM_DIR)/lef/%.lef)
+
+# The sources are read from the copy's file list when the stamp is written,
+# since the list does not exist before the copy is made.
+$(REVE_SYNTH_DIR)/inputs.sum: $(REVE_DESIGN) $(REVE_SYNTH_LIBS) FORCE
+	@mkdir -p $(REVE_SYNTH_DIR)
+	@cd $(DCC_ROOT) && { sha256sum $(REVE_FILE_LIST) \
+	    $$(sed -e 's://.*::' -e 's:#.*::' $(REVE_FILE_LIST) | tr ' ' '\n' | grep -v '^[+-]') \
+	    $(REVE_SYNTH_LIBS) $(REVE_CONSTRAINTS) $(DCC_TOOLS)/synthesize.tcl; \
+	    echo '$(SYNTH_DONT_USE) $(SYNTH_KEEP_REGISTERS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "reve-synth: inputs changed"; fi
+
+$(REVE_NETLIST): $(REVE_SYNTH_DIR)/inputs.sum
+	cd $(DCC_ROOT) && \
+	SYNTH_TOP=dcc \
+	SYNTH_FILE_LIST=$(REVE_FILE_LIST) \
+	SYNTH_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(REVE_SYNTH_LIBS)" \
+	SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_KEEP_REGISTERS="$(SYNTH_KEEP_REGISTERS)" \
+	SYNTH_SDC=$(REVE_SYNTH_SDC) \
+	SYNTH_THREADS=$(DCC_THREADS) \
+	SYNTH_NETLIST=$@.partial \
+	SYNTH_REPORTS=$(REVE_SYNTH_DIR)/reports \
+	$(SYNTHESIZE) > $(REVE_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(REVE_SYNTH_DIR)/synth.log; exit 1; }
+	mv $@.partial $@
+	@grep -m1 " cells$$" $(REVE_SYNTH_DIR)/reports/cell_usage.txt
+
+.PHONY: reve-synth
+reve-synth: $(REVE_NETLIST)
+
+# -----------------------------------------------------------------------------
+# Layout, checks and sign-off
+# -----------------------------------------------------------------------------
+
+# Revision A's outline serves until revision E's own cell area is known.
+# With REVE_CELL_AREA set, outline.py derives the outline at 48% and 1.6:1,
+# and the settings read it in place of revision A's.
+REVE_CELL_AREA   ?=
+REVE_UTILIZATION  = 0.48
+REVE_OUTLINE      = $(if $(REVE_CELL_AREA),$(REVE_WORK)/outline.mk)
+
+# Revision C's rules in a make of their own, on revision E's copy, netlist,
+# constraints, settings and folders.
+REVE_MAKE = $(MAKE) --no-print-directory -C $(DCC_ROOT) -f Makefile \
+            REVC_REVISION=e REVC_DIR=$(REVE_DIR) REVC_CONFIG=$(REVE_CONFIG) \
+            REVC_SOURCE_DESIGN= REVC_FILE_LIST=$(REVE_FILE_LIST) REVC_NETLIST_RULE=no \
+            REVC_OUTLINE=$(REVE_OUTLINE) DCC_OUTLINE=$(REVE_OUTLINE) \
+            $(if $(REVE_CELL_AREA),REVC_CELL_AREA=$(REVE_CELL_AREA) REVC_UTILIZATION=$(REVE_UTILIZATION)) \
+            REVC_CONSTRAINTS="$(REVE_CONSTRAINTS)" REVC_LAYOUT_SDC=$(DCC_ROOT)/constraints/reve/dcc_layout.sdc \
+            REVC_CHECKS_WORK=$(DCC_ROOT)/build/checks_e SKEW_SDC=$(DCC_ROOT)/constraints/reve/dcc_func.sdc \
+            REVC_SIGNOFF_CONFIG=signoff/dcc_reve.toml REVC_SIGNOFF_DIR=$(DCC_ROOT)/build/signoff/dcc_reve
+
+REVE_TARGETS = floorplan place check-floorplan early cts global-route route eco final image \
+               own-checks cell-kinds placement-report signoff equivalence equivalence-selftest
+
+.PHONY: $(REVE_TARGETS:%=reve-%)
+$(REVE_TARGETS:%=reve-%): reve-%: reve-design
+	$(REVE_MAKE) revc-$*
+
+# -----------------------------------------------------------------------------
+# Timing after placement
+# -----------------------------------------------------------------------------
+
+# Scripts of revision E's own on the placed database, through the flow's run
+# target with revision E's settings.
+REVE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(REVE_CONFIG) WORK_HOME=$(REVE_WORK) DCC_BUILD=$(REVE_WORK) \
+            DCC_OUTLINE=$(REVE_OUTLINE) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(DCC_THREADS)
+
+.PHONY: reve-mode-timing
+reve-mode-timing: reve-place
+	$(REVE_ORFS) run RUN_SCRIPT=$(DCC_ROOT)/flow/reve/mode_timing.tcl RUN_LOG_NAME_STEM=timing_func DCC_MODE=func
+	$(REVE_ORFS) run RUN_SCRIPT=$(DCC_ROOT)/flow/reve/mode_timing.tcl RUN_LOG_NAME_STEM=timing_shift DCC_MODE=shift
+
+# Each clock gate's lead over the registers that it clocks, on layout M3
+# (revision D's routed layout and the extraction of its final report). The
+# flow's clock report gives register and port arrivals only, so the gates
+# are measured here with the same arrival figure, on the same parasitics.
+REVE_LEAD_DEF    ?= $(REVD_DIR)/final/dcc.def
+REVE_LEAD_SPEF   ?= $(REVD_DIR)/flow/results/sky130hd/dcc/base/6_final.spef
+REVE_LEAD_VIEWS  ?= $(REVD_DIR)/flow/views
+REVE_LEAD_SDC    ?= constraints/dcc_func.sdc
+REVE_GATE_REPORT ?= $(REVE_DIR)/clock_gates_m3.txt
+
+$(REVE_GATE_REPORT): $(REVE_LEAD_DEF) $(REVE_LEAD_SPEF) $(DCC_ROOT)/flow/reve/gate_leads.tcl $(DCC_ROOT)/flow/reve.mk
+	@mkdir -p $(dir $@)
+	cd $(DCC_ROOT) && \
+	LEAD_LIBS="$(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_NAMES:%=$(REVE_LEAD_VIEWS)/%_TT_1p8V_25C.lib)" \
+	LEAD_LEFS="$(SRAM_NAMES:%=$(REVE_LEAD_VIEWS)/%.lef)" \
+	LEAD_DEF=$(REVE_LEAD_DEF) LEAD_SPEF=$(REVE_LEAD_SPEF) LEAD_SDC=$(REVE_LEAD_SDC) LEAD_REPORT=$@.partial \
+	$(LAYOUT) $(DCC_ROOT)/flow/reve/gate_leads.tcl > $(basename $@).log 2>&1 \
+	    || { tail -20 $(basename $@).log; exit 1; }
+	mv $@.partial $@
+	@cat $@
+
+.PHONY: reve-gate-leads
+reve-gate-leads: $(REVE_GATE_REPORT)
+
+# Setup at ss on the placed database, first on ideal clocks as the flow
+# times it, then with each clock gate's clock pin ahead of its registers by
+# the lead in the gate report.
+REVE_PLACED_TIMING = $(REVE_ORFS) run RUN_SCRIPT=$(DCC_ROOT)/flow/reve/placed_timing.tcl
+
+.PHONY: reve-placed-timing reve-placed-timing-selftest
+reve-placed-timing: reve-place $(REVE_GATE_REPORT)
+	$(REVE_PLACED_TIMING) RUN_LOG_NAME_STEM=placed_timing DCC_GATE_REPORT=$(REVE_GATE_REPORT)
+
+# The script must stop on a gate report that is missing and on one whose
+# leads are zero, rather than time the gates on the ideal edge.
+REVE_SELFTEST = $(REVE_DIR)/selftest
+
+reve-placed-timing-selftest: reve-place $(REVE_GATE_REPORT)
+	@mkdir -p $(REVE_SELFTEST)
+	rm -f $(REVE_SELFTEST)/no_report.txt
+	sed -E 's/[0-9.]+$$/0.000/' $(REVE_GATE_REPORT) > $(REVE_SELFTEST)/zero_leads.txt
+	$(call expect_failure,placed_timing,$(REVE_PLACED_TIMING) RUN_LOG_NAME_STEM=placed_timing_missing \
+	    DCC_GATE_REPORT=$(REVE_SELFTEST)/no_report.txt,$(REVE_SELFTEST)/missing.log,no clock-gate report)
+	$(call expect_failure,placed_timing,$(REVE_PLACED_TIMING) RUN_LOG_NAME_STEM=placed_timing_zero \
+	    DCC_GATE_REPORT=$(REVE_SELFTEST)/zero_leads.txt,$(REVE_SELFTEST)/zero.log,leads its registers by 0.000)
+
+# -----------------------------------------------------------------------------
+# Function
+# -----------------------------------------------------------------------------
+
+# Revision E's testbench, coverage and mutants on its patched copy.
+.PHONY: reve-function
+reve-function: reve-design
+	$(SIGNOFF) run signoff/dcc_reve.toml --only lock,design,bench,coverage,mutants --out $(DCC_ROOT)/build/check/reve_function
