@@ -5,7 +5,9 @@
 # Revision E is revision D's design at a core_clk period of 10.0 ns, with
 # patches of its own, laid out by revision C's rules with settings under
 # flow/reve and a build folder of its own.
-REVE_DIR       = $(DCC_ROOT)/build/dcc_e
+# A trial can take a folder of its own under build/ (REVE_DIR).
+REVE_DIR      ?= $(DCC_ROOT)/build/dcc_e
+REVE_FOLDER    = $(REVE_DIR:$(DCC_ROOT)/%=%)
 REVE_STAGING   = $(REVE_DIR)/staging
 REVE_DESIGN    = $(REVE_DIR)/design.json
 REVE_FILE_LIST = $(REVE_DIR)/rtl/files.f
@@ -57,8 +59,8 @@ $(REVE_DESIGN): $(REVE_DIR)/inputs.sum
 	    listed = [line.strip() for line in open("rtl/files.f") if line.strip()]; \
 	    named = json.load(open("design.json"))["files"]; \
 	    sys.exit(0 if listed == named else "reve-design: rtl/files.f and design.json name different sources")'
-	sed -i -e 's:^rtl/:build/dcc_e/rtl/:' $(REVE_STAGING)/rtl/files.f
-	sed -i -e 's:"rtl/:"build/dcc_e/rtl/:' -e 's:"tb/:"build/dcc_e/tb/:' -e 's:"tests/:"build/dcc_e/tests/:' \
+	sed -i -e 's:^rtl/:$(REVE_FOLDER)/rtl/:' $(REVE_STAGING)/rtl/files.f
+	sed -i -e 's:"rtl/:"$(REVE_FOLDER)/rtl/:' -e 's:"tb/:"$(REVE_FOLDER)/tb/:' -e 's:"tests/:"$(REVE_FOLDER)/tests/:' \
 	    $(REVE_STAGING)/design.json
 	cd $(REVE_STAGING) && $(PYTHON) -c 'import json, sys; \
 	    design = json.load(open("design.json")); \
