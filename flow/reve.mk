@@ -224,3 +224,37 @@ reve-placed-timing-selftest: reve-place $(REVE_GATE_REPORT)
 .PHONY: reve-function
 reve-function: reve-design
 	$(SIGNOFF) run signoff/dcc_reve.toml --only lock,design,bench,coverage,mutants --out $(DCC_ROOT)/build/check/reve_function
+
+# -----------------------------------------------------------------------------
+# Clock power by gated domain
+# -----------------------------------------------------------------------------
+
+# Each layout's clock tree traced by domain on its sign-off power run's
+# parasitics and activity, then compared with the first layout. A layout is
+# NAME:BUILD_FOLDER:SIGNOFF_RUN, and the power runs must exist.
+CLOCK_DOMAIN_LAYOUTS ?= K4:$(DCC_ROOT)/build/dcc_c:$(DCC_ROOT)/build/signoff/k4_power \
+                        M3:$(DCC_ROOT)/build/dcc_d:$(DCC_ROOT)/build/signoff/m3_power
+CLOCK_DOMAIN_PERIOD  ?= 12.5
+CLOCK_DOMAIN_WORK    ?= $(DCC_ROOT)/build/clock_domains
+TYPICAL_LIB           = $(SC_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+.PHONY: clock-power-domains
+clock-power-domains:
+	@mkdir -p $(CLOCK_DOMAIN_WORK)
+	@for layout in $(CLOCK_DOMAIN_LAYOUTS); do \
+	    name=$${layout%%:*}; rest=$${layout#*:}; build=$${rest%%:*}; run=$${rest#*:}; \
+	    echo "clock-power-domains: $$name"; \
+	    cd $(DCC_ROOT) && \
+	    DOMAIN_LIBS="$(TYPICAL_LIB) $$run/power/macro0.lib $$run/power/macro1.lib" \
+	    DOMAIN_LEFS="$(SRAM_NAMES:%=$$build/flow/views/%.lef)" \
+	    DOMAIN_DEF=$$build/final/dcc.def DOMAIN_SPEF=$$run/parasitics/tt_025C_1v80.spef \
+	    DOMAIN_PORTS_SDC=$$run/power/ports.sdc DOMAIN_ACTIVITY=$$run/activity/activity.tcl \
+	    DOMAIN_OUT=$(CLOCK_DOMAIN_WORK)/$$name.tsv \
+	    $(OPENROAD) -no_splash -no_init -threads $(DCC_THREADS) -exit scripts/clock_power_domains.tcl \
+	        > $(CLOCK_DOMAIN_WORK)/$$name.log 2>&1 || { tail -5 $(CLOCK_DOMAIN_WORK)/$$name.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/clock_power_domains.py --period-ns $(CLOCK_DOMAIN_PERIOD) --out $(CLOCK_DOMAIN_WORK)/domains.tsv \
+	    $(foreach layout,$(CLOCK_DOMAIN_LAYOUTS),--layout $(word 1,$(subst :, ,$(layout))) \
+	        $(CLOCK_DOMAIN_WORK)/$(word 1,$(subst :, ,$(layout))).tsv $(word 3,$(subst :, ,$(layout)))) \
+	    > $(CLOCK_DOMAIN_WORK)/summary.txt || { cat $(CLOCK_DOMAIN_WORK)/summary.txt; exit 1; }
+	@cat $(CLOCK_DOMAIN_WORK)/summary.txt

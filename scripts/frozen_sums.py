@@ -62,6 +62,8 @@ ALLOWED_NEW = {
     "scripts/compare_parasitics.tcl": "revision C's parasitic comparison, run by hand",
     "scripts/congestion_map.py":      "revision C's overflow map for its run record, run by hand",
     "scripts/placement_report.py":    "revision C's registers by clock domain and unit, for its run record",
+    "scripts/clock_power_domains.tcl": "clock power by gated domain, for the run records of revisions D and E",
+    "scripts/clock_power_domains.py":  "clock power by gated domain, for the run records of revisions D and E",
 }
 
 CACHES = ["__pycache__"]
