@@ -64,6 +64,7 @@ ALLOWED_NEW = {
     "scripts/placement_report.py":    "revision C's registers by clock domain and unit, for its run record",
     "scripts/clock_power_domains.tcl": "clock power by gated domain, for the run records of revisions D and E",
     "scripts/clock_power_domains.py":  "clock power by gated domain, for the run records of revisions D and E",
+    "tools/mutant_equivalence.sh":     "equivalence of a mutant with the RTL, run by hand for revision D's survivors",
 }
 
 CACHES = ["__pycache__"]

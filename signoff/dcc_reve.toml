@@ -117,3 +117,14 @@ output_ns = [0.0, 5.0]
 [[timing.macro_pin]]
 name   = ["u_*_ram.u_macro/addr0[*]", "u_*_ram.u_macro/addr1[*]", "u_*_ram.u_macro/wmask0[*]"]
 reason = "the macros' 0.04 ns transition limit on address and mask pins lies below what any kit cell gives at ss; they are driven from the wrapper's request flops beside the macro and held to the SDC's design limit"
+
+# -----------------------------------------------------------------------------
+# Extra testbench
+# -----------------------------------------------------------------------------
+
+# Revision E's own runs, beside the locked testbench's twelve. Each reads its
+# vectors from the design copy's tests/cases.
+[[extra_bench]]
+top      = "dcc_reve_tb"
+files    = ["$revision_e/tb/dcc_tb_reve.sv"]
+plusargs = ["+test=turn_limit +cases=$revision_e/tests/cases"]
