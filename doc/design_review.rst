@@ -585,13 +585,17 @@ shown with a failing case (RD8 on).
        split, in the RTL's order.
      - The skip runs on revision D, bit for bit.
    * - RD7
-     - The saturation run's table word 192 is (-32768, -32768). With
-       A16[k] = (-16384, -16384) the turned imaginary part is +32,768.
+     - A loaded table may hold the word (-32768, -32768). With A16[k] =
+       (-16384, -16384) the turned imaginary part is +32,768. (The plan
+       took the saturation run's word 192 for that word. It is (-32767,
+       -32767), so no locked run reaches +32,768.)
      - low
      - The turned values are 17 bits wide, one more than A16 (section
        18.3).
-     - The model's self-test of the 17-bit case, and the saturation and
-       template-limit runs on revision D.
+     - The model's self-test of the 17-bit case, and revision E's extra
+       run ``turn_limit`` (word 193 loaded as (-32768, -32768), turned
+       component 32,768), bit for bit on revision D's RTL, where a turn
+       cut to 16 bits fails at estimate 2 (runs TE1 to TE3).
    * - RD8
      - The steady-drift run continued past 16 bursts: the timing error
        grows by about 0.008 sample a burst, to -0.262 sample at burst 35

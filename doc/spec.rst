@@ -1927,3 +1927,171 @@ no routing violation), utilization within 47.5 to 48.5 % on revision A's
 outline, ``core_clk`` insertion and skew at ss and the first global-route
 overflow no worse than K4's (4.13 ns, 219 ps and 112 tracks), and clock
 power of the workload at tt below R8's 10.03 mW.
+
+19 Revision E
+=============
+
+Revision E is revision D's function for a 100 MS/s ADC. ``core_clk`` runs
+at 100 MHz (10.0 ns) in ``func``, and ``ring_clk`` and the ``shift`` mode
+stay at 20 MHz. The interfaces, memories, modes, scan chains and respin
+provisions are revision D's, and everything that this section does not name
+works as in revision D. Revisions A to D stay exactly as released.
+
+19.1 Clocks and budgets
+-----------------------
+
+The corners, the 5 % OCV derate and the uncertainties are revision A's (375
+ps setup, 50 ps hold, 1.5 ns on ``ring_clk``), because the jitter of the ADC
+clock does not shrink with its period. Each port budget keeps its share of
+the period, since the chip's interface timing scales with the sample clock.
+As in section 15, every port budget counts from the mean clock arrival at
+the port registers, so the clock insertion does not come off it, and the
+inside budget is the period less the external delay and the uncertainty.
+The budgets at ss, 1.60 V, 100 C are listed below.
+
+=========================================  ================  =====================================
+Path                                       External          Budget
+=========================================  ================  =====================================
+core_clk register to register              --                10.0 ns less 375 ps uncertainty,
+                                                             5 % OCV derate (10 % on the SRAMs)
+ring_clk register to register              --                50 ns less 1.5 ns uncertainty
+SRAM read data to wrapper register         --                the half cycle, 5.0 ns, after the
+                                                             falling edge
+``adc_*`` inputs                           4.0 ns, 40 %      5.625 ns inside
+``spec_tready`` input                      5.0 ns, 50 %      4.625 ns inside
+``spec_*`` outputs                         5.0 ns, 50 %      4.625 ns inside, clock to output
+``est_*`` outputs                          4.48 ns, 44.8 %   5.145 ns inside
+``ring_*`` in and out                      20 ns             28.5 ns inside
+``scan_*`` ports in ``func``               5.0 ns, 50 %      4.625 ns inside
+Scan shift, every port                     10 ns at 50 ns    as revision D
+Crossings, reset ports                     --                set_max_delay 10.0 ns
+Placed timing before the clock tree        --                worst slack within -0.5 ns (5 %),
+                                                             with the clock-gate lead applied
+=========================================  ================  =====================================
+
+The scan ports carry no traffic in ``func``: ``scan_in`` feeds only the
+scan multiplexers, which ``scan_en`` holds, and ``scan_out`` shows a chain's
+last flop. Revision D gave them shift's 10 ns in ``func`` too, which a 10
+ns period cannot hold, so revision E gives them half the period, as the
+spectrum interface has. ``scan_en`` is timed by the layout at the
+functional period with 2.0 ns, the share of the period that the 10 ns shift
+budget takes at 50 ns. The throughput limit stays 5,600 cycles a burst
+(17.9 kHz at 100 MHz) and the ceiling 78,000 synthesized cells.
+
+19.2 Where the time goes
+------------------------
+
+The uncertainty, the setup time and the derates do not shrink with the
+period, so every register path loses exactly 2.5 ns from 12.5 ns to 10.0
+ns. Layout M3 re-timed at 10.0 ns on sign-off's extraction with propagated
+clocks (run RE1) confirms it endpoint by endpoint: register paths lose
+2.4999 to 2.5001 ns, crossings 2.5 ns, SRAM reads 1.25 ns (half the period),
+and the ports their budgets' change. 956 endpoints fail at ss, the worst by
+1.850 ns. The failing endpoints and the worst path of each class are listed
+below.
+
+==============================  =======  ========  =====  =====================================
+Class                           Failing  Worst     Cells  Worst path
+==============================  =======  ========  =====  =====================================
+Rotator multiplier 1, stage 1   78       -1.850    30     ``multiplier1_b_im`` to ``im_im``
+Rotator multiplier 0, stage 1   84       -1.728    24     ``multiplier0_b_im`` to ``re_im``
+Peak fit and divider            95       -1.680    27     ``peak_value`` to ``fall``
+Lane products                   128      -1.540    22     ``template_hold`` to ``partial_high``
+Butterfly, three stages         152      -1.356    28     ``operand_lower`` to ``br_wi_low``
+Rotator control and operands    145      -1.243    16     ``band_low_q`` to ``state``
+Lane result                     46       -1.237    16     ``acc_sum`` to ``result_out``
+CORDIC                          45       -1.169    26     ``normal_im`` to ``y``
+Average update                  95       -0.983    30     ``value_re`` to ``step_re``
+Tracker multiplier, stage 1     53       -0.961    24     ``multiplier_b`` to ``partial_high``
+Rotator multipliers, stage 2    19       -0.850    29     ``conjugate_1`` to ``product_re``
+FFT block maximum               15       -0.588    30     ``lower_re_magnitude`` to
+                                                          ``butterfly_max``
+Capture                         1        -0.066    29     ``sample_count`` to ``capture_end``
+==============================  =======  ========  =====  =====================================
+
+The ports (+0.125 ns, ``spec_tready`` to the output flops), the SRAM
+half-cycle reads (+2.371 ns), the clock-gate enables (+2.126 ns), the
+crossings, the scan ports and the template broadcast into the lanes (+7.4
+ns, one cell) pass. Each clock gate leads the registers that it clocks by
+0.91 to 1.56 ns at ss (mean 1.14 ns), not the 2 ns of the plan, and every
+enable keeps more than 2 ns. The lanes' accumulators, which are one-cycle
+loops, keep +4.15 ns.
+
+M3's netlist was synthesized for 12.5 ns. Revision D's RTL synthesized for
+10.0 ns and placed (the second run) meets placement at +0.280 ns with ideal
+clocks and with the clock-gate leads applied, at 39,039 cells against
+36,421 and 398,216 um2 against 385,455, because synthesis takes faster
+adder and multiplier structures and the placement repair buffers some
+3,650 paths. Routed and signed off on revision A's outline (run E0), the
+same RTL passes every timing check at 10.0 ns (setup +0.522 ns at ss, hold
++0.098 ns at ff), at 50.40 % utilization.
+
+19.3 Cuts
+---------
+
+Every cut keeps its unit's latency. The rotator's complex multiplier is
+the one unit whose form changes. Each 18 x 16 product of stage 1 is formed
+as two rows, the 18-bit operand times the signed high byte of the 16-bit
+operand and times its unsigned low byte (9 bits with a zero sign), as the
+butterfly of section 5 forms its products. Each row fits 26 bits. Stage 2
+adds, for each output, the four rows of its two products and a constant in
+one sum of five operands: the product that the conjugate subtracts enters
+with its rows inverted, and the two carries of +1 enter as one operand of
+2. The outputs are those of revision D for every input, the table word
+-32768 and the 18-bit extremes included, cycle by cycle after the two
+stages fill (proved for the module on its own, section 19.7). Stage 1
+gains 144 flops over both multipliers.
+
+Every other class of section 19.2 keeps its RTL. Synthesis for 10.0 ns
+closes them with faster adder and multiplier structures, and the placement
+repair with buffers and sizes, and no form that adds registers would earn
+its flops. The slack of both stages of each two-stage product on revision
+E's first placement at ss is listed below, with revision D's RTL
+synthesized for 10.0 ns beside it.
+
+======================  =====  ==================  ==================
+Product                 Stage  Revision D's RTL    Revision E
+======================  =====  ==================  ==================
+Rotator multiplier 0    1      +0.350 ns           +0.618 ns
+Rotator multiplier 0    2      +0.625 ns           +0.636 ns
+Rotator multiplier 1    1      +0.299 ns           +0.566 ns
+Rotator multiplier 1    2      +0.449 ns           +0.862 ns
+Butterfly               1      +0.289 ns           +0.577 ns
+Butterfly               2      +0.641 ns           +0.773 ns
+Butterfly               3      +1.327 ns           +1.205 ns
+Tracker multiplier      2      +1.077 ns           +1.013 ns
+Lane product            1      +0.325 ns           +0.757 ns
+Lane product            2      +0.280 ns           +0.816 ns
+======================  =====  ==================  ==================
+
+The tracker's first stage is bound only by its reset (+5.2 ns). The worst
+slack of the placement is +0.447 ns against +0.280 ns.
+
+19.4 Schedule
+-------------
+
+No unit's latency changes, so the recursion, the arm cycle and every skip
+boundary are those of revision D (section 18.5): 4,973 cycles at 6 lanes
+(``FIGURE burst_cycles``), 4,464 at 8, and 3,664 for the first recursion
+after an enable. At 100 MHz the longest recursion takes 49.7 us, a refresh
+of 20.1 kHz. Revision D's model and vectors serve revision E unchanged.
+
+19.5 Outline
+------------
+
+Revision E's outline is derived at its RTL freeze from its own standard-cell
+area, as revision A's was (section 12): the area of the routed layout, with
+taps, spares, clock and repair buffers, as the utilization check counts
+it, gives the free core at 48 %, the macros' area is added, and the core is
+drawn 1.6:1 with the long edges north and south and a 10 um margin to the
+die. Revision A's macro rows, orientations and pin edges are kept, and the
+floorplan scripts place them from the outline, so a larger outline widens
+the channel and the gaps. The first full pass runs on revision A's outline.
+The derived die area is given in section 19.8.
+
+19.6 Power
+----------
+
+Every dynamic figure grows by a quarter at 100 MHz, so the clock network
+is judged by its energy a cycle, no more than M3's 129 pJ (10.29 mW at 80
+MHz). The SRAMs' 6 mW each, which the IR-drop limit assumes, do not change.
