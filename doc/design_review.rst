@@ -681,3 +681,143 @@ widths, the inverse split's bounds (6.0 M found by search against 6.5 M
 + 1), the template bound, the lag figures, the tolerance of section 18.6
 and the cycle estimate (about 4,937 at 6 lanes, 5,339 with ``BAND`` 1 to
 255).
+
+5 Revision E
+============
+
+The plan of revision E, the 100 MHz speed grade (Wenatchee-DCC
+Specification, section 19), carried four findings, RE1 to RE4, from a
+reviewer who read the requirements and the plan. Section 19 was then worked
+through by a reviewer who had no part in it, before the RTL, who reported
+only faults shown with a failing case (RE5 on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RE1
+     - Placement is timed on ideal clocks, but each clock gate sits ahead
+       of the registers that launch its enable, so an enable placed at
+       -0.4 ns could end near -2.5 ns once the tree is built.
+     - medium
+     - The first run re-times layout M3 at 10.0 ns on propagated clocks
+       and sign-off's extraction, and placed timing is judged with each
+       gate's clock pin given its lead from M3 (0.91 to 1.56 ns measured).
+     - Run RE1 (enables +2.126 ns) and ``make reve-placed-timing`` on
+       each revision E placement.
+   * - RE2
+     - The carried targets included revision A's die, which revision E
+       outgrows, and clock power in mW, which grows by a quarter at 100
+       MHz.
+     - medium
+     - The targets are listed one by one. Clock power is judged as energy
+       a cycle (M3's 129 pJ), and the die is revision E's own, derived at
+       its RTL freeze.
+     - The power check of each revision E sign-off run, and the die of
+       section 19.5.
+   * - RE3
+     - Every register path loses exactly 2.5 ns, not about 2.2 ns, and
+       the cut was sized on layout R8 rather than on revision D's layout.
+     - medium
+     - The threshold is +2.5 ns, the failing paths come from M3 re-timed
+       at 10.0 ns, and each complex multiplier's form states the slack of
+       both stages.
+     - Run RE1 (2.4999 to 2.5001 ns on every register path) and the
+       stage slacks of section 19.3.
+   * - RE4
+     - With the external delay counted from the ``core_clk`` pin, a
+       ``spec_`` output would keep 0.43 ns after a 4.2 ns insertion.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the port
+       registers, as sign-off's constraints set them (section 19.1).
+     - The port groups of run RE1 (+0.125 ns) and of every revision E
+       sign-off run.
+   * - RE5
+     - Section 19.3 called the multiplier's equality with revision D's
+       proved, but the proof run ended undecided after 30 minutes.
+     - medium
+     - A proof that completes, or the claim weakened to what was run
+       (section 19.3).
+     - See section 19.3 and its run.
+   * - RE6
+     - The tracker's first stage was said to be bound only by its reset
+       (+5.2 ns), a figure that ends on a reset pin. Its data inputs had
+       +0.348 ns on the same placement.
+     - medium
+     - The stage report takes data pins only, and the tracker's first
+       stage is given with the others.
+     - The routed stage slacks of section 19.3.
+   * - RE7
+     - Run E0 drew 132.3 pJ of clock energy a cycle against 129 pJ, the
+       multiplier cut adds 144 gated flops, and the workload runs more
+       core cycles at 10 ns (63,560 against 60,728), so energy a cycle is
+       not the same basis as on M3.
+     - medium
+     - Section 19.6 gives the figures of each revision E layout, a cycle
+       and a burst, and the target stays open where it is missed.
+     - The power check of each revision E sign-off run, and ``make
+       clock-power-domains``.
+   * - RE8
+     - The placement figures alone did not show that the cut helps:
+       products whose RTL did not change moved by -0.12 to +0.54 ns
+       between the two placements.
+     - medium
+     - Like for like: revision D's and revision E's RTL through routing
+       and sign-off with the same settings on the same outline.
+     - Runs E0 and E1 (section 19.3).
+   * - RE9
+     - Chain 7's scan ports are timed against ``ring_clk``, so half the
+       core period is 10 % of their clock and leaves 43.5 ns inside.
+     - low
+     - The budget table gives chains 0 to 6 and chain 7 apart, and
+       ``scan_en`` on its own row.
+     - None needed.
+   * - RE10
+     - The tracker's row of the failing classes counted its state
+       registers (34 of 53 endpoints) as multiplier stage 1.
+     - low
+     - The row is named for both, with the split.
+     - None needed.
+   * - RE11
+     - Section 19 cited sections 19.7 and 19.8, which did not exist, and
+       section 5 for a partial-product form that only the butterfly's
+       RTL has.
+     - low
+     - References corrected.
+     - None needed.
+   * - RE12
+     - Inverting the 26-bit high row before its shift would leave the
+       five-operand sum 255 low. The constant 2 holds only for operands
+       inverted after the shift, as the RTL does.
+     - low
+     - Section 19.3 says so.
+     - The module's check of section 19.3.
+   * - RE13
+     - The inside budgets left out the port register's skew from the mean
+       that section 15 subtracts (``spec_tdata[37]`` 0.130 ns late on E0).
+     - low
+     - Section 19.1 states the term and that the table leaves it out.
+     - None needed.
+   * - RE14
+     - Run E0 failed sign-off on its record check, and its 50.40 % on
+       revision A's outline fails the utilization band, which the first
+       full pass on that outline must show too.
+     - low
+     - Section 19.2 gives E0's verdict, and section 19.5 lists the first
+       pass's utilization miss as expected.
+     - Runs E0 and E1.
+
+Reviewed by reading section 19 against sections 5 to 9, 12, 15 and 18,
+the constraints and the run outputs of RE1, the placements and E0, and by
+arithmetic of each case above. The reviewer ran no layout, timing run,
+proof or sign-off, did not read the interface document, model or
+testbench beyond their results, and found sound the budget arithmetic,
+the 2.5 ns loss on every register path, the class table of RE1, the
+multiplier's row widths, signs, conjugate and 35-bit sum (largest
+magnitude 2^33), the 144 added flops, the schedule, the power and IR-drop
+scaling and the outline rule.

@@ -1945,9 +1945,10 @@ ps setup, 50 ps hold, 1.5 ns on ``ring_clk``), because the jitter of the ADC
 clock does not shrink with its period. Each port budget keeps its share of
 the period, since the chip's interface timing scales with the sample clock.
 As in section 15, every port budget counts from the mean clock arrival at
-the port registers, so the clock insertion does not come off it, and the
-inside budget is the period less the external delay and the uncertainty.
-The budgets at ss, 1.60 V, 100 C are listed below.
+the port registers, so the clock insertion does not come off it. The inside
+budget is the period less the external delay and the uncertainty, less the
+port register's own skew from the mean, which the table leaves out. The
+budgets at ss, 1.60 V, 100 C are listed below.
 
 =========================================  ================  =====================================
 Path                                       External          Budget
@@ -1962,7 +1963,9 @@ SRAM read data to wrapper register         --                the half cycle, 5.0
 ``spec_*`` outputs                         5.0 ns, 50 %      4.625 ns inside, clock to output
 ``est_*`` outputs                          4.48 ns, 44.8 %   5.145 ns inside
 ``ring_*`` in and out                      20 ns             28.5 ns inside
-``scan_*`` ports in ``func``               5.0 ns, 50 %      4.625 ns inside
+Scan chains 0 to 6, ``func``               5.0 ns, 50 %      4.625 ns inside, on ``core_clk``
+Scan chain 7, ``func``                     5.0 ns, 10 %      43.5 ns inside, on ``ring_clk``
+``scan_en`` in the layout                  2.0 ns, 20 %      held low by sign-off in ``func``
 Scan shift, every port                     10 ns at 50 ns    as revision D
 Crossings, reset ports                     --                set_max_delay 10.0 ns
 Placed timing before the clock tree        --                worst slack within -0.5 ns (5 %),
@@ -1971,11 +1974,12 @@ Placed timing before the clock tree        --                worst slack within 
 
 The scan ports carry no traffic in ``func``: ``scan_in`` feeds only the
 scan multiplexers, which ``scan_en`` holds, and ``scan_out`` shows a chain's
-last flop. Revision D gave them shift's 10 ns in ``func`` too, which a 10
-ns period cannot hold, so revision E gives them half the period, as the
-spectrum interface has. ``scan_en`` is timed by the layout at the
-functional period with 2.0 ns, the share of the period that the 10 ns shift
-budget takes at 50 ns. The throughput limit stays 5,600 cycles a burst
+last flop. Revision D gave them shift's 10 ns in ``func`` too, which the 10
+ns period of chains 0 to 6 cannot hold (-0.375 ns inside), so revision E
+gives every chain port 5.0 ns, half the core period, as the spectrum
+interface has. Chain 7 runs on ``ring_clk`` and keeps ample room. The
+layout times ``scan_en`` at the functional period with 2.0 ns, the share
+of the period that the 10 ns shift budget takes at 50 ns. The throughput limit stays 5,600 cycles a burst
 (17.9 kHz at 100 MHz) and the ceiling 78,000 synthesized cells.
 
 19.2 Where the time goes
@@ -2002,14 +2006,16 @@ Rotator control and operands    145      -1.243    16     ``band_low_q`` to ``st
 Lane result                     46       -1.237    16     ``acc_sum`` to ``result_out``
 CORDIC                          45       -1.169    26     ``normal_im`` to ``y``
 Average update                  95       -0.983    30     ``value_re`` to ``step_re``
-Tracker multiplier, stage 1     53       -0.961    24     ``multiplier_b`` to ``partial_high``
+Tracker multiplier and state    53       -0.961    24     ``multiplier_b`` to ``partial_high``
 Rotator multipliers, stage 2    19       -0.850    29     ``conjugate_1`` to ``product_re``
 FFT block maximum               15       -0.588    30     ``lower_re_magnitude`` to
                                                           ``butterfly_max``
 Capture                         1        -0.066    29     ``sample_count`` to ``capture_end``
 ==============================  =======  ========  =====  =====================================
 
-The ports (+0.125 ns, ``spec_tready`` to the output flops), the SRAM
+19 of the tracker's 53 endpoints lie in its multiplier's first stage, and
+the other 34 in its state registers (-0.652 to -0.226 ns). The ports
+(+0.125 ns, ``spec_tready`` to the output flops), the SRAM
 half-cycle reads (+2.371 ns), the clock-gate enables (+2.126 ns), the
 crossings, the scan ports and the template broadcast into the lanes (+7.4
 ns, one cell) pass. Each clock gate leads the registers that it clocks by
