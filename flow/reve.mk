@@ -130,10 +130,11 @@ reve-synth: $(REVE_NETLIST)
 # Layout, checks and sign-off
 # -----------------------------------------------------------------------------
 
-# Revision A's outline serves until revision E's own cell area is known.
-# With REVE_CELL_AREA set, outline.py derives the outline at 48% and 1.6:1,
-# and the settings read it in place of revision A's.
-REVE_CELL_AREA   ?=
+# Standard-cell area of revision E's routed layout at RTL freeze on revision
+# A's outline, as the utilization check counts it (run E1: 521,513.9 um2 of
+# logic, 8,074.0 of spares and 16,009.1 of taps). outline.py derives the
+# outline from it at 48% and 1.6:1. Left empty, revision A's outline serves.
+REVE_CELL_AREA   ?= 545597
 REVE_UTILIZATION  = 0.48
 REVE_OUTLINE      = $(if $(REVE_CELL_AREA),$(REVE_WORK)/outline.mk)
 
