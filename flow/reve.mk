@@ -259,3 +259,32 @@ clock-power-domains:
 	        $(CLOCK_DOMAIN_WORK)/$(word 1,$(subst :, ,$(layout))).tsv $(word 3,$(subst :, ,$(layout)))) \
 	    > $(CLOCK_DOMAIN_WORK)/summary.txt || { cat $(CLOCK_DOMAIN_WORK)/summary.txt; exit 1; }
 	@cat $(CLOCK_DOMAIN_WORK)/summary.txt
+
+# -----------------------------------------------------------------------------
+# Multiplier against revision D's
+# -----------------------------------------------------------------------------
+
+# The rotator's complex multiplier of revision E against revision D's, on
+# every combination of edge operands and 50 million random ones. The bad
+# input carries 1 in place of 2 for the subtracted rows.
+MULTIPLIER_WORK  = $(DCC_ROOT)/build/checks_e/multiplier
+MULTIPLIER_BENCH = $(DCC_ROOT)/eco/reve/check/complex_multiplier_tb.sv
+
+.PHONY: reve-multiplier-compare reve-multiplier-compare-selftest
+reve-multiplier-compare: reve-design
+	@mkdir -p $(MULTIPLIER_WORK)
+	sed 's/^module dcc_complex_multiplier/module revd_complex_multiplier/' $(REVD_DIR)/rtl/dcc_complex_multiplier.sv \
+	    > $(MULTIPLIER_WORK)/revd_complex_multiplier.sv
+	$(SIMULATE) $(MULTIPLIER_WORK)/revd_complex_multiplier.sv $(REVE_DIR)/rtl/dcc_complex_multiplier.sv \
+	    $(MULTIPLIER_BENCH) --top complex_multiplier_tb --seed 1 > $(MULTIPLIER_WORK)/compare.log 2>&1 \
+	    || { tail -5 $(MULTIPLIER_WORK)/compare.log; exit 1; }
+	@grep -q 'complex_multiplier_compare: PASS' $(MULTIPLIER_WORK)/compare.log || { tail -5 $(MULTIPLIER_WORK)/compare.log; exit 1; }
+	@grep 'complex_multiplier_compare' $(MULTIPLIER_WORK)/compare.log
+
+reve-multiplier-compare-selftest: reve-multiplier-compare
+	sed "s/{33'd0, negate_real, 1'b0}/{34'd0, negate_real}/" $(REVE_DIR)/rtl/dcc_complex_multiplier.sv \
+	    > $(MULTIPLIER_WORK)/broken.sv
+	@! cmp -s $(MULTIPLIER_WORK)/broken.sv $(REVE_DIR)/rtl/dcc_complex_multiplier.sv \
+	    || { echo "reve-multiplier-compare-selftest: the bad input equals the RTL"; exit 1; }
+	$(call expect_failure,complex_multiplier_compare,$(SIMULATE) $(MULTIPLIER_WORK)/revd_complex_multiplier.sv \
+	    $(MULTIPLIER_WORK)/broken.sv $(MULTIPLIER_BENCH) --top complex_multiplier_tb --seed 1,$(MULTIPLIER_WORK)/broken.log,vector)
