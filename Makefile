@@ -75,10 +75,10 @@ check: docs model mutants revb-bench place check-placed check-placed-selftest ch
 # Revision A's routed layout, the sign-off command on it, and then the
 # project's own checks of what the command does not measure, followed by the
 # same for revision B (flow/revb.mk), the comparison of both with release
-# 1.0, revision C (flow/revc.mk) and revision D (flow/revd.mk). Every part
-# runs to the end, and the target fails if any failed. The clock check
-# reads the parasitics that the routed-design repair extracted, before
-# metal fill.
+# 1.0, revision C (flow/revc.mk), revision D (flow/revd.mk) and revision E
+# (flow/reve.mk). Every part runs to the end, and the target fails if any
+# failed. The clock check reads the parasitics that the routed-design repair
+# extracted, before metal fill.
 SIGNOFF_DIR   = $(DCC_ROOT)/build/signoff/dcc
 FINAL_DEF     = $(FINAL_DIR)/dcc.def
 OWN_CHECK_ARGS = UTILIZATION_DEF=$(FINAL_DEF) SPARES_DEF=$(FINAL_DEF) SCAN_DEF=$(FINAL_DEF) \
@@ -95,6 +95,7 @@ signoff: final layout-image
 	$(MAKE) --no-print-directory check-frozen check-frozen-selftest || status=1; \
 	$(MAKE) --no-print-directory revc-signoff || status=1; \
 	$(MAKE) --no-print-directory revd-signoff || status=1; \
+	$(MAKE) --no-print-directory reve-signoff || status=1; \
 	exit $$status
 
 own-checks: final
