@@ -2028,9 +2028,11 @@ M3's netlist was synthesized for 12.5 ns. Revision D's RTL synthesized for
 clocks and with the clock-gate leads applied, at 39,039 cells against
 36,421 and 398,216 um2 against 385,455, because synthesis takes faster
 adder and multiplier structures and the placement repair buffers some
-3,650 paths. Routed and signed off on revision A's outline (run E0), the
-same RTL passes every timing check at 10.0 ns (setup +0.522 ns at ss, hold
-+0.098 ns at ff), at 50.40 % utilization.
+3,650 paths. Routed on revision A's outline and run through the whole sign-off (run
+E0), the same RTL passes every timing check at 10.0 ns (setup +0.522 ns at
+ss, hold +0.098 ns at ff). The run fails on its record check alone, and the
+layout lies at 50.40 % utilization with 894 hold buffers and 896 tracks of
+first global-route overflow.
 
 19.3 Cuts
 ---------
@@ -2039,39 +2041,62 @@ Every cut keeps its unit's latency. The rotator's complex multiplier is
 the one unit whose form changes. Each 18 x 16 product of stage 1 is formed
 as two rows, the 18-bit operand times the signed high byte of the 16-bit
 operand and times its unsigned low byte (9 bits with a zero sign), as the
-butterfly of section 5 forms its products. Each row fits 26 bits. Stage 2
+butterfly's RTL forms its 16 x 16 products. Each row fits 26 bits. Stage 2
 adds, for each output, the four rows of its two products and a constant in
-one sum of five operands: the product that the conjugate subtracts enters
-with its rows inverted, and the two carries of +1 enter as one operand of
-2. The outputs are those of revision D for every input, the table word
--32768 and the 18-bit extremes included, cycle by cycle after the two
-stages fill (proved for the module on its own, section 19.7). Stage 1
-gains 144 flops over both multipliers.
+one sum of five operands. Each row is sign-extended to 35 bits and the
+high row shifted by 8 bits. The two 35-bit operands of the product that
+the conjugate subtracts are inverted after the shift, and their two
+carries of +1 enter as one operand of 2 (inverting the 26-bit high row
+before the shift would leave the sum 255 low). The largest magnitude of a
+sum is 2^33, so the 35-bit sum cannot overflow. Stage 1 gains 144 flops
+over both multipliers.
+
+The outputs equal revision D's for every operand and conjugate tried,
+cycle by cycle after the two stages fill: every combination of the edge
+operands and 50 million random ones (``make reve-multiplier-compare``,
+section 19.7). That is a test and not a proof. A proof from any state did
+not decide within 30 minutes.
 
 Every other class of section 19.2 keeps its RTL. Synthesis for 10.0 ns
-closes them with faster adder and multiplier structures, and the placement
-repair with buffers and sizes, and no form that adds registers would earn
-its flops. The slack of both stages of each two-stage product on revision
-E's first placement at ss is listed below, with revision D's RTL
-synthesized for 10.0 ns beside it.
+closes them with faster adder and multiplier structures, and the repair
+with buffers and sizes. The cut was judged like for like, on revision A's
+outline with the same settings through routing and sign-off: revision D's
+RTL (run E0) against revision E's (run E1).
 
-======================  =====  ==================  ==================
-Product                 Stage  Revision D's RTL    Revision E
-======================  =====  ==================  ==================
-Rotator multiplier 0    1      +0.350 ns           +0.618 ns
-Rotator multiplier 0    2      +0.625 ns           +0.636 ns
-Rotator multiplier 1    1      +0.299 ns           +0.566 ns
-Rotator multiplier 1    2      +0.449 ns           +0.862 ns
-Butterfly               1      +0.289 ns           +0.577 ns
-Butterfly               2      +0.641 ns           +0.773 ns
-Butterfly               3      +1.327 ns           +1.205 ns
-Tracker multiplier      2      +1.077 ns           +1.013 ns
-Lane product            1      +0.325 ns           +0.757 ns
-Lane product            2      +0.280 ns           +0.816 ns
-======================  =====  ==================  ==================
+==============================  ==============  ==============
+Figure                          E0, D's RTL     E1, E's RTL
+==============================  ==============  ==============
+Synthesized cells               39,039          38,698
+Placed cells                    51,192          48,257
+Hold buffers                    894             489
+Other repair buffers            8,611           7,451
+Utilization                     50.40 %         49.72 %
+First global-route overflow     896             405
+Setup at ss, func               +0.522 ns       +0.239 ns
+Hold at ff                      +0.098 ns       +0.079 ns
+Clock network, workload at tt   13.23 mW        12.70 mW
+==============================  ==============  ==============
 
-The tracker's first stage is bound only by its reset (+5.2 ns). The worst
-slack of the placement is +0.447 ns against +0.280 ns.
+E0's worst setup lies in the ``spec_tready`` path and E1's in multiplier
+0's first stage, whose rows the repair no longer sizes up. The cut leaves
+2,935 fewer cells, halves the hold buffers and the overflow and
+saves 0.53 mW of clock power. The slack of every stage of each two-stage
+product on revision E's routed layout E2 at ss, on sign-off's extraction,
+is listed below.
+
+======================  ==============  ==============  ==============
+Product                 Stage 1         Stage 2         Stage 3
+======================  ==============  ==============  ==============
+Rotator multiplier 0    +0.139 ns       +0.780 ns       --
+Rotator multiplier 1    +0.963 ns       +1.004 ns       --
+Butterfly               +0.993 ns       +1.054 ns       +1.273 ns
+Tracker multiplier      +1.080 ns       +1.280 ns       --
+Lane multiplier         +1.044 ns       +1.121 ns       --
+======================  ==============  ==============  ==============
+
+Multiplier 0's first stage holds E2's worst setup path (``multiplier0_b_re``
+to ``re_re_high``, 28 cells). The tracker's first stage is timed on its
+data inputs here.
 
 19.4 Schedule
 -------------
@@ -2092,12 +2117,86 @@ it, gives the free core at 48 %, the macros' area is added, and the core is
 drawn 1.6:1 with the long edges north and south and a 10 um margin to the
 die. Revision A's macro rows, orientations and pin edges are kept, and the
 floorplan scripts place them from the outline, so a larger outline widens
-the channel and the gaps. The first full pass runs on revision A's outline.
-The derived die area is given in section 19.8.
+the channel and the gaps. The first full pass ran on revision A's outline, where revision E's
+cells fill 49.72 % of the free core, above the utilization band (run E1).
+
+At the RTL freeze the standard-cell area of run E1 was 545,597 um2
+(521,514 um2 of logic, 8,074 of spares and 16,009 of taps). The derivation
+is listed below.
+
+=========================================  ======================
+Quantity                                   Value
+=========================================  ======================
+Standard cells at RTL freeze               545,597 um2
+Free core at 48 %                          1,136,660 um2
+Seven macros                               1,428,814 um2
+Core, 1.6:1, on the row and site grid      2025.84 x 1267.52 um
+Die, 10 um margin on the grid              2046.08 x 1289.28 um
+Die area                                   2,637,970 um2
+=========================================  ======================
+
+The die is 1.63 % larger than revision A's (2,595,714 um2). The die area
+is revision E's die goal.
 
 19.6 Power
 ----------
 
 Every dynamic figure grows by a quarter at 100 MHz, so the clock network
-is judged by its energy a cycle, no more than M3's 129 pJ (10.29 mW at 80
-MHz). The SRAMs' 6 mW each, which the IR-drop limit assumes, do not change.
+is judged by its energy a cycle, no more than M3's 128.6 pJ (10.289 mW at
+80 MHz, 129 pJ rounded). Layout E2 draws 12.642 mW on the workload at tt,
+126.4 pJ a cycle. The workload runs 63,560 core cycles at 10 ns against
+60,728 on M3, because the ring's transfers keep their 50 ns clock, and the
+added cycles are mostly gated idle. Over the whole workload the clock
+network takes 8,035 nJ on E2 against 7,810 nJ on M3, 2.9 % more for the
+same eight bursts. The workload draws 106.20 mW in all, and the static
+drop is 0.385 % against the 2 % limit. The SRAMs' 6 mW each, which the drop
+analysis assumes, do not change.
+
+19.7 Verification
+-----------------
+
+Revision E runs revision D's locked testbench, its twelve runs on revision
+D's vectors, at ``+period_ns=10.0`` with the design description giving
+``core_clk`` 10.0 ns, so the workload and the power run at 100 MHz. Its
+own runs stand in an extra testbench of the sign-off configuration beside
+the locked one. The run ``turn_limit`` loads table word 193 as (-32768,
+-32768) and a template bin of (-16384, -16384), so that a turned component
+reaches +32,768 and needs its seventeenth bit (section 18.3). Mutants and
+coverage run on revision E's RTL with revision A's bars. The multiplier is
+compared with revision D's as section 19.3 gives, and the routed netlist
+is proved equal to revision E's RTL.
+
+19.8 Layout and targets
+-----------------------
+
+Revision E uses revision D's flow and settings on its own build folder and
+settings file (``flow/reve``), on the outline of section 19.5. The targets
+of revision D that carry over at 10 ns are listed below with the figures
+of layout E2. Insertion and skew are those of the project's clock check at
+ss on the routed repair's extraction, as for K4 and M3.
+
+==========================================  ====================  =====================
+Target                                      Bound                 Layout E2
+==========================================  ====================  =====================
+Setup at ss, func and shift                 0 ns                  +0.139 ns, +1.807 ns
+Hold at ff, func and shift                  0 ns                  +0.083 ns, +0.106 ns
+Port-register skew                          300 ps                295 ps
+SRAM clock pins to their read registers     100 ps                78 ps (ss), 34 ps (ff)
+Hold buffers                                600                   492
+Spare sets, share and reach                 about 1.5 %, 80 um    135, 1.41 %, 76.8 um
+Static IR drop                              2 %                   0.385 %
+Routing violations                          0                     0
+Utilization                                 47.5 to 48.5 %        48.05 %
+Mean insertion at ss                        4.13 ns (K4)          4.435 ns, missed
+Skew at ss                                  219 ps (K4)           396 ps, missed
+First global-route overflow                 112 tracks (K4)       35 tracks
+Clock energy a cycle                        128.6 pJ (M3)         126.4 pJ
+==========================================  ====================  =====================
+
+The tree stands 0.08 ns later than M3's when it is built (3.727 against
+3.647 ns in the flow's report) but 0.39 ns later once routed and repaired
+(4.024 against 3.632 ns), so the insertion grows between the tree and the
+routed repair on revision E's larger outline. Most of the skew comes
+from one held subtree: the 32 read registers of ``u_fft0_ram`` port 1 lie
+0.23 to 0.31 ns after the mean, with the macro's clock pin among them,
+while the other 7,302 registers span 250 ps. Both stay open for revision E's closure.

@@ -30,7 +30,8 @@ RESET_PORTS = {"core_rst_n", "ring_rst_n"}
 # scan reset mux, whose arc the case analysis of scan_mode cuts.
 RESET_MUX_INPUT = re.compile(r"^_\d+_/A[01]$")
 
-MULTIPLIER_PRODUCTS = r"(re_re|im_im|im_re|re_im|conjugate_1)"
+# Revision D's product registers, and revision E's rows of each product.
+MULTIPLIER_PRODUCTS = r"((re_re|im_im|im_re|re_im)(_high|_low)?|conjugate_1)"
 LANE = r"u_correlator\.g_lane\[\]\.u_lane\."
 FIT = r"u_correlator\.(peak_\w+|rise|fall|numerator\w*|denominator|remainder|quotient\w*|offset|fit_\w+|residual|adjust\w*)"
 
