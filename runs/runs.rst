@@ -113,6 +113,14 @@ M3    7e45dbb     GDS, sign-off M3S    +0.213    0.000     +0.067   44          
 RD    5364134     release bars, D      +0.213    0.000     +0.067   --          0      511,390     `revision-d`_
 CI12  5364134     CI, clean clone      --        --        --       --          --     --          `revision-d`_
 H6    5364134     clean make signoff   +0.213    0.000     +0.067   44          0      511,390     `revision-d`_
+RE1   b159f91     re-timing M3, 10 ns  -1.850    -581.97   +0.067   --          --     511,390     `revision-e`_
+EP1   eb14d25     placement, D at 10   +0.280    0.000     --       --          --     516,027     `revision-e`_
+E0    eb14d25     GDS, sign-off E0     +0.522    0.000     +0.098   896         0      537,040     `revision-e`_
+E1    aabb187     GDS, sign-off E1     +0.239    0.000     +0.079   405         0      529,588     `revision-e`_
+E2    5bca6c3     GDS, sign-off E2     +0.139    0.000     +0.083   35          0      530,399     `revision-e`_
+TE1   (scratch)   bench, D at 10 ns    --        --        --       --          --     --          `revision-e`_
+TE3   ea9daf1     function, extra      --        --        --       --          --     --          `revision-e`_
+CP1   a6e3a10     clock power, K4, M3  --        --        --       --          --     --          `revision-e`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -167,7 +175,21 @@ clone and H6 a clean ``make signoff`` of all four revisions from a fresh
 clone beside the locked folder (revision D's figures shown). Area is the
 sign-off command's cell area for RA5 to H6.
 
+RE1 is layout M3 re-timed at 10.0 ns with revision E's constraints on
+sign-off's extraction (hold at ff shown). EP1 is revision D's RTL
+synthesized for 10.0 ns and placed on revision A's outline (placed area),
+and E0 the same through GDS and a whole sign-off. E1 is revision E's RTL
+(the multiplier cut of aabb187) through GDS and sign-off on revision A's
+outline, the first full pass, and E2 the same on revision E's derived
+outline, with E2R the ``--record`` run of its figures (commit 616018f) and
+E2S its whole sign-off after them. TE1 and TE3 are the locked testbench at
+10 ns and revision E's function runs on scratch copies of revision D's
+design. CP1 is the clock power by gated domain on power runs PK4 and PM3
+of layouts K4 and M3. Area is the sign-off command's cell area for RE1 and
+E0 to E2.
+
 .. _revision-d: revision-d.rst
+.. _revision-e: revision-e.rst
 .. _synthesis-lanes: synthesis-lanes.rst
 .. _placement-trial: placement-trial.rst
 .. _first-pass: first-pass.rst

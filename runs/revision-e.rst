@@ -1,0 +1,293 @@
+.. ============================================================================
+.. revision-e.rst : revision E, the 100 MHz speed grade
+.. ============================================================================
+
+=================================================================
+Revision E: re-timing at 10 ns, the multiplier cut and first pass
+=================================================================
+
+1 Layout M3 at 10.0 ns
+======================
+
+Run RE1 is layout M3 (revision D, synthesized and laid out for 12.5 ns)
+re-timed at 10.0 ns with revision E's constraints, on sign-off's own
+extraction with propagated clocks. Sign-off's timing checks on a copy of
+M3 whose design description gives ``core_clk`` 10.0 ns
+(``signoff run signoff/dcc_reve.toml --only parasitics,slack,clocks,constrained``)
+failed on slack, as expected, and passed the rest. The project's own
+sessions (``scripts/reve_retime.tcl``, one mode and corner each) agree with
+sign-off on every one of 19,128 endpoints to within 0.06 ps, and
+``scripts/reve_path_classes.py`` sorts the failing ones by unit and path
+class.
+
+=============  ======================  ======================  ==========
+Mode, corner   Worst setup             Failing endpoints       Worst hold
+=============  ======================  ======================  ==========
+func, ss       -1.850 ns               956 (TNS -582.0 ns)     +0.257 ns
+func, ff       +3.148 ns               0                       +0.067 ns
+shift, ss      +1.399 ns               0                       +0.266 ns
+shift, ff      +7.439 ns               0                       +0.067 ns
+=============  ======================  ======================  ==========
+
+Compared endpoint by endpoint with the same layout at 12.5 ns and revision
+D's constraints, every register path loses 2.4999 to 2.5001 ns, crossings
+and the reset release 2.500 ns, the SRAM half-cycle reads 1.250 ns, the
+``adc_`` inputs 1.50 ns, the ``spec_`` ports 1.25 ns and the ``est_``
+outputs 1.38 ns, and the scan ports gain 2.50 ns from their new budget.
+M3's +0.213 ns at 12.5 ns is a scan-port path. Its worst register path has
++0.650 ns there.
+
+The failing endpoints by unit, and the slack of both stages of each
+two-stage product, are listed below. The classes and their worst paths are
+in the Wenatchee-DCC Specification, section 19.2.
+
+============  =======  =========  ==========
+Unit          Failing  Worst      TNS
+============  =======  =========  ==========
+u_rotator     371      -1.850 ns  -242.6 ns
+u_correlator  269      -1.680 ns  -171.4 ns
+u_fft         167      -1.356 ns  -106.7 ns
+u_average     95       -0.983 ns  -42.2 ns
+u_tracker     53       -0.961 ns  -19.0 ns
+u_capture     1        -0.066 ns  -0.07 ns
+============  =======  =========  ==========
+
+======================  ==========  ==========  ==========
+Product                 Stage 1     Stage 2     Stage 3
+======================  ==========  ==========  ==========
+Rotator multiplier 0    -1.728 ns   -0.850 ns   --
+Rotator multiplier 1    -1.850 ns   -0.795 ns   --
+Butterfly               -1.356 ns   -1.124 ns   -1.107 ns
+Tracker multiplier      -0.961 ns   +0.232 ns   --
+Lane multiplier         -1.540 ns   -1.378 ns   --
+======================  ==========  ==========  ==========
+
+The plan's classes hold for the rotator's and the butterfly's products and
+the tracker's multiplier. The template broadcast into the lanes (+7.7 ns,
+one cell) and the clock-gate enables (+2.126 ns) pass. Each gate leads the
+registers that it clocks by 0.91 to 1.56 ns at ss, 1.14 ns on average, not
+the 2 ns of the plan (which is about the gate's own insertion from the
+pin). Stage 2 of both rotator multipliers fails too, from the conjugate
+select. Classes that the plan did not name fail as well: the peak fit and
+its divider, the lanes' products and result, the CORDIC, the average
+update, the rotator's control and the FFT's block maximum. The worst
+paths have 16 to 36 cells at 0.25 to 0.7 ns a cell.
+
+2 Revision D's RTL synthesized for 10.0 ns
+==========================================
+
+The second run (EP1) synthesizes revision D's RTL against revision E's
+constraints and places it on revision A's outline (``make reve-synth
+reve-place`` with no revision E patch). Synthesis recovers most of RE1's
+deficit by itself: it takes faster adders and multipliers and some larger
+cells, and the placement repair buffers the rest. Placed timing at ss is
+met with ideal clocks and again with each clock gate's clock pin given its
+lead from M3 (``make reve-placed-timing``), which moves only the enables
+(from +4.25 ns to +2.72 ns at worst).
+
+==============================  ==============  ==============
+Figure                          M3 (12.5 ns)    10.0 ns
+==============================  ==============  ==============
+Synthesized cells               36,421          39,039
+Standard-cell area, synthesis   385,455 um2     398,216 um2
+Registers                       7,437           7,437
+Timing repair at placement      163 buffers     3,651 buffers
+Placed utilization              45.9 %          47.0 %
+Worst placed slack at ss        --              +0.280 ns
+Worst slack, gate leads         --              +0.280 ns
+==============================  ==============  ==============
+
+3 Revision D's RTL routed at 10.0 ns
+====================================
+
+Run E0 took the second run through the clock tree, routing, the routed
+repair and GDS with revision E's settings, and ran the whole sign-off
+(``signoff run signoff/dcc_reve.toml``). 29 checks passed, and the run
+failed on its record check alone, since ``runs/signoff.csv`` held no row
+for ``dcc_reve``. Setup at ss is +0.522 ns in func (the ``spec_tready`` path)
+and +2.062 ns in shift, hold at ff +0.098 ns, and the workload draws 106.84
+mW at tt. The layout misses three carried targets. Its utilization on
+revision A's outline is 50.40 %, its first global route overflows 896
+tracks (K4 112), and it takes 894 hold buffers (at most 600). Its clock
+network draws 13.23 mW, 132.3 pJ a cycle against M3's 129 pJ.
+
+
+==============================  ==============  ==============
+Figure                          M3, M3S         E0
+==============================  ==============  ==============
+Logic from synthesis            35,724          36,841
+Logic rebuilt by repair         585             3,267
+Clock buffers                   687             696
+Hold buffers                    355             894
+Other repair buffers            5,582           8,611
+Placed cells                    43,770          51,192
+Utilization                     48.06 %         50.40 %
+==============================  ==============  ==============
+
+E0's netlist was overwritten before its cells were counted, so the count
+uses a second synthesis of the same RTL in another folder, which gave the
+same 39,039 cells as E0's sign-off.
+
+4 First full pass of revision E
+===============================
+
+Revision E's RTL is revision D's with one patch,
+``eco/reve/rtl/01-complex-multiplier.patch``, which forms each product of
+the rotator's complex multiplier as two rows (Wenatchee-DCC Specification,
+section 19.3). Run E1 took it through the whole flow on revision A's
+outline and through the whole sign-off: 29 checks passed and the record
+check failed, as in E0. The cut is judged against E0 in section 19.3,
+where it saves 2,935 cells, 405 hold buffers and 491 tracks of overflow.
+E1's setup at ss is +0.239 ns (multiplier 0's first stage), hold at ff
++0.079 ns, and its clock network draws 12.697 mW. The failing items, by
+class:
+
+- Sign-off: the record check, which needs the rows of a ``--record`` run.
+- Own checks: utilization 49.72 % on revision A's outline, above 48.5 %,
+  which the outline of section 19.5 is derived to remove.
+
+No failure called for an RTL change, so the RTL was frozen at aabb187,
+and the outline was derived from E1's 545,597 um2 of standard cells: die
+2046.08 x 1289.28 um, 2,637,970 um2 (commit 5bca6c3).
+
+5 Layout E2 on revision E's outline
+===================================
+
+Layout E2 is the RTL of aabb187 on the derived outline, built by ``make
+reve-final`` with 6 threads. Its whole sign-off (run E2) passed 29 checks
+and failed the record check. A ``--record`` run of the checks that give
+the recorded figures wrote revision E's rows (run E2R, commit 616018f),
+and run E2S is the whole sign-off after it. The routed netlist is proved
+equal to revision E's RTL (``make reve-equivalence``: 7,670 registers in
+the RTL, 7,726 in the netlist, 14.5 s), and every own check passed
+(utilization, spares, clock tree with the SRAM balance at ss and ff, scan
+chains, reset simulation).
+
+.. image:: ../doc/images/dcc_reve_routed.png
+   :width: 600
+
+The figures of E2 are listed below against M3's. Cells are counted by
+``scripts/cell_kinds.py``, insertion and skew by the project's clock check.
+
+==============================  ==============  ==============
+Figure                          M3, M3S         E2, E2
+==============================  ==============  ==============
+Logic from synthesis            35,724          37,440
+Logic rebuilt by repair         585             1,006
+Clock buffers                   687             730
+Hold buffers                    355             492
+Other repair buffers            5,582           7,215
+Spares (sets, share, reach)     129, 1.47 %,    135, 1.41 %,
+                                77.2 um         76.8 um
+Placed cells                    43,770          47,769
+Utilization                     48.06 %         48.05 %
+Die area (um2)                  2,595,714       2,637,970
+Mean insertion, skew at ss      3.99 ns,        4.435 ns,
+                                190 ps          396 ps
+Mean insertion, skew at ff      1.48 ns, 109    1.628 ns, 188
+                                ps              ps
+Overflow, first global route    44              35
+Setup slack at ss, func         +0.213 ns       +0.139 ns
+Setup slack at ss, shift        +3.899 ns       +1.807 ns
+Hold slack at ff                +0.067 ns       +0.083 ns
+Port-register skew at ss        120 ps          295 ps
+Clock-pin slew at tt            131.3 ps        128.1 ps
+Wire length                     2.21 m          2.32 m
+Static IR drop                  0.332 %         0.385 %
+Power, workload at tt           93.77 mW        106.20 mW
+Clock network                   10.29 mW        12.64 mW
+Clock energy a cycle            128.6 pJ        126.4 pJ
+Registers                       14.15 mW        17.48 mW
+Combinational                   4.38 mW         5.43 mW
+Macros                          64.94 mW        70.65 mW
+==============================  ==============  ==============
+
+Two carried targets are missed: the mean insertion (4.435 against 4.13 ns)
+and the skew at ss (396 against 219 ps). The tree is only 0.08 ns later
+than M3's when built, and 0.39 ns later after routing and the routed
+repair (the flow's own report, 4.024 against 3.632 ns), which was not
+traced further. The skew comes mostly from the 32 read registers of
+``u_fft0_ram`` port 1, whose held subtree lies 0.23 to 0.31 ns after the
+mean. The port-register skew, 295 ps, lies just under its 300 ps bound.
+
+6 Function
+==========
+
+Run TE1 is the locked testbench (its twelve runs) on revision D's RTL at
+10 ns, and TE3 the same with revision E's extra testbench, coverage and
+mutants. Every run passed, with ``FIGURE burst_cycles 4973``, and the
+steady-drift check gave 0.125 sample and 0.0706 turn at worst. The sign-off
+runs E1, E2 and E2S repeat them on revision E's RTL: 16 of 16 bench items,
+99.21 % of lines and 98.17 % of branches, and 26 of 30 general and 17 of
+20 control mutants caught (bars 26 and 14). The extra run ``turn_limit``
+(``eco/reve/tb``) turns a component to +32,768 and passes bit for bit,
+and on a scratch RTL with the turned values cut to 16 bits it fails from
+estimate 2 while all twelve locked runs pass. ``make
+reve-multiplier-compare`` compares the multiplier with revision D's on
+50,009,800 operand sets and fails at vector 2 on the bad input of its
+self-test.
+
+7 Findings of revision D's review
+=================================
+
+The two survivors in revision D's rotator remain.
+
+- ``inverse_pass && token_valid[6]`` stuck at 1 (survivor 90) reloads the
+  held upper bin in cycles where no value is read from it. A probe over
+  the twelve locked runs counted about 203,000 extra loads and no read of
+  a wrong value, and the only loads near bin 0 of the inverse split see
+  the wrapped indices of the rotate pass that always precedes it. No test
+  can show it, and none was added.
+- ``launch`` inverted for ``band_low_q`` (survivor 92) follows the
+  sequencer's copy of ``BAND``, which changes only while the rotator is
+  idle. A probe saw no difference over about 83,000 reads.
+
+The equivalence tool was run on each mutant against revision D's RTL at
+the ports from reset (``tools/mutant_equivalence.sh``). Neither ended
+within its budget (1,200 s and 1,041 s), so neither is proved. On a known
+difference (the ring node's identifier) the same job reported a difference
+at ``ring_out_data[0]`` in 109 s.
+
+Revision D's clock power was traced by gated domain (run CP1, ``make
+clock-power-domains`` on power runs PK4 and PM3 of layouts K4 and M3,
+which gave 10.469 and 10.289 mW as before). Revision D's band passes keep
+the rotator's clock gate open 1,425 cycles a burst against 962, which
+raises its subtree from 0.394 to 0.581 mW. Every other gate, the FFT's
+included, opens as on K4. At K4's enable duties M3's tree would draw
+10.114 mW, so about 0.18 mW of its 0.26 mW over R8 comes from the workload
+and 0.08 mW from the tree, whose free trunk grew by 0.59 mW where the free
+leaves without bufbuf cells saved 1.04 mW. The cause stands in the
+pending row ``revd-clock-power``.
+
+==============  ========  ===========  ============  ============
+Domain          Enable    Cycles a     Tree K4       Tree M3
+                K4, M3    burst K4/M3  (mW)          (mW)
+==============  ========  ===========  ============  ============
+free core_clk   1, 1      always       8.795         8.343
+free ring_clk   1, 1      always       0.226         0.260
+u_rotator       0.128,    962, 1,425   0.394         0.581
+                0.188
+u_fft           0.291,    2,186        0.455         0.432
+                0.288
+u_average       0.072,    538          0.118         0.109
+                0.071
+lanes 0 to 5    0.243,    1,831        0.475         0.560
+                0.241
+u_tracker       0.003     20           0.005         0.004
+Sum             --        --           10.469        10.289
+==============  ========  ===========  ============  ============
+
+8 Open
+======
+
+- Mean insertion and skew at ss on E2 (4.435 ns and 396 ps against 4.13 ns
+  and 219 ps).
+- The multiplier's equality with revision D's is tested, not proved.
+- Survivors 90 and 92 of revision D's rotator, neither caught nor proved.
+- The extra testbench binds in coverage and mutants only, since sign-off's
+  bench check and release bars do not run it.
+- The locked testbench reads its vectors from ``build/dcc_d``, so revision
+  E's bench needs revision D's design copy, which ``make reve-design``
+  makes first.
+- Run E0's clock figures and its cell count were read from copies after
+  its build folder was rebuilt (section 3).
