@@ -2195,8 +2195,12 @@ Clock energy a cycle                        128.6 pJ (M3)         126.4 pJ
 
 The tree stands 0.08 ns later than M3's when it is built (3.727 against
 3.647 ns in the flow's report) but 0.39 ns later once routed and repaired
-(4.024 against 3.632 ns), so the insertion grows between the tree and the
-routed repair on revision E's larger outline. Most of the skew comes
-from one held subtree: the 32 read registers of ``u_fft0_ram`` port 1 lie
-0.23 to 0.31 ns after the mean, with the macro's clock pin among them,
-while the other 7,302 registers span 250 ps. Both stay open for revision E's closure.
+(4.024 against 3.632 ns). The routed tree repair evens the tree against
+one held subtree that it cannot touch, ``u_fft0_ram`` port 1, whose port
+buffer is fed from a leaf on the south edge 360 um away and whose leaves
+reach 430 um across the gap. It slows the rest of the tree to meet it: the
+pin buffer of ``core_clk`` goes from clkbuf_16 to clkbuf_8, and trunk
+cells from clkbuf_16 to buf_8 and from clkinv_16 to clkinv_8. The 32 read
+registers of that port still lie 0.23 to 0.31 ns after the mean, with the
+macro's clock pin among them, while the other 7,302 registers span 250 ps.
+Both misses stay open for revision E's closure.

@@ -205,10 +205,18 @@ Macros                          64.94 mW        70.65 mW
 Two carried targets are missed: the mean insertion (4.435 against 4.13 ns)
 and the skew at ss (396 against 219 ps). The tree is only 0.08 ns later
 than M3's when built, and 0.39 ns later after routing and the routed
-repair (the flow's own report, 4.024 against 3.632 ns), which was not
-traced further. The skew comes mostly from the 32 read registers of
-``u_fft0_ram`` port 1, whose held subtree lies 0.23 to 0.31 ns after the
-mean. The port-register skew, 295 ps, lies just under its 300 ps bound.
+repair (the flow's own report, 4.024 against 3.632 ns). The routed tree
+repair (5_4_eco: skew 277 ps routed, 208 ps kept after one round, 464
+cells changed) evens the tree against the held subtree of ``u_fft0_ram``
+port 1, which it cannot touch, by slowing the rest: the ``core_clk`` pin
+buffer went from clkbuf_16 to clkbuf_8 between the tree and the routed
+layout, and trunk cells on the way to a sequencer register from clkbuf_16
+to buf_8 and from clkinv_16 to clkinv_8. That port's buffer is fed from a
+leaf on the south edge about 360 um away, and its leaves reach 430 um
+across the gap, so its 32 read registers still lie 0.23 to 0.31 ns after
+the mean, while the other 7,302 span 250 ps. Traced with the cell names
+and places of the trunk in the tree's and the routed databases, and
+arrivals on the repair's extraction. The port-register skew, 295 ps, lies just under its 300 ps bound.
 
 6 Function
 ==========
