@@ -157,9 +157,13 @@ Layout E2 is the RTL of aabb187 on the derived outline, built by ``make
 reve-final`` with 6 threads. Its whole sign-off (run E2) passed 29 checks
 and failed the record check. A ``--record`` run of the checks that give
 the recorded figures wrote revision E's rows (run E2R, commit 616018f),
-and run E2S is the whole sign-off after it. The routed netlist is proved
-equal to revision E's RTL (``make reve-equivalence``: 7,670 registers in
-the RTL, 7,726 in the netlist, 14.5 s), and every own check passed
+and run E2S is the whole sign-off after it::
+
+    SIGNOFF PASS dcc_reve: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The routed netlist is proved equal to revision E's RTL (``make
+reve-equivalence``: 7,670 registers in the RTL, 7,726 in the netlist,
+14.5 s), and every own check passed
 (utilization, spares, clock tree with the SRAM balance at ss and ff, scan
 chains, reset simulation).
 
@@ -284,6 +288,10 @@ lanes 0 to 5    0.243,    1,831        0.475         0.560
 u_tracker       0.003     20           0.005         0.004
 Sum             --        --           10.469        10.289
 ==============  ========  ===========  ============  ============
+
+CI (``.ci/run``, which runs ``make check`` with revision E's function,
+multiplier check and placement with early sign-off) passed on a clean
+clone of 1b17fed with an empty home folder in about 8 minutes (run CI20).
 
 8 Open
 ======
