@@ -60,13 +60,14 @@ mutants:
 # The landing check: model, testbench and mutants, revision B's testbench,
 # then the flow through global placement with its own rules, equivalence
 # and the early sign-off, and revision E's testbench, coverage and mutants
-# with its multiplier against revision D's, and its flow through placement
-# with its early sign-off. Revisions C and D are released, and make signoff
-# and check-frozen hold them.
+# with its multiplier proved and compared against revision D's, and its flow
+# through placement with its early sign-off. Revisions C and D are released,
+# and make signoff and check-frozen hold them.
 .PHONY: check
 check: docs model mutants revb-bench place check-placed check-placed-selftest check-floorplan \
        check-floorplan-fails equivalence equivalence-selftest early checks-selftest \
-       reve-function reve-multiplier-compare reve-multiplier-compare-selftest reve-place reve-check-floorplan reve-early
+       reve-function reve-multiplier-proof reve-multiplier-compare reve-multiplier-compare-selftest \
+       reve-place reve-check-floorplan reve-early
 
 # -----------------------------------------------------------------------------
 # Sign-off

@@ -741,9 +741,11 @@ only faults shown with a failing case (RE5 on).
      - Section 19.3 called the multiplier's equality with revision D's
        proved, but the proof run ended undecided after 30 minutes.
      - medium
-     - A proof that completes, or the claim weakened to what was run
-       (section 19.3).
-     - See section 19.3 and its run.
+     - A proof that completes: each output of both modules as an exact
+       integer polynomial in the input bits, equal modulo 2^35 (section
+       19.3). The SAT-based run is not counted.
+     - ``make reve-multiplier-proof`` (equal, 0.5 s, and a wrong carry
+       found different) and ``make reve-multiplier-compare``.
    * - RE6
      - The tracker's first stage was said to be bound only by its reset
        (+5.2 ns), a figure that ends on a reset pin. Its data inputs had

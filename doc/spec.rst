@@ -2051,11 +2051,17 @@ before the shift would leave the sum 255 low). The largest magnitude of a
 sum is 2^33, so the 35-bit sum cannot overflow. Stage 1 gains 144 flops
 over both multipliers.
 
-The outputs equal revision D's for every operand and conjugate tried,
-cycle by cycle after the two stages fill: every combination of the edge
-operands and 50 million random ones (``make reve-multiplier-compare``,
-section 19.7). That is a test and not a proof. A proof from any state did
-not decide within 30 minutes.
+The outputs equal revision D's for every input, cycle by cycle from the
+third edge on, from any state. The project's proof (``make
+reve-multiplier-proof``) writes each output of both modules' netlists as
+an exact integer polynomial in the input bits of two cycles before, with
+bounds that show every row fits its width, and finds the two equal modulo
+2^35. It finds a variant with a carry of 1 in place of 2 different, with an
+operand set that simulation confirms. The proof rests on the netlists that
+the open synthesis tool reads from the RTL. Every combination of the edge
+operands and 50 million random ones also compare equal in simulation
+(``make reve-multiplier-compare``). A SAT-based proof of the same
+equality did not decide within 30 minutes.
 
 Every other class of section 19.2 keeps its RTL. Synthesis for 10.0 ns
 closes them with faster adder and multiplier structures, and the repair

@@ -270,6 +270,13 @@ clock-power-domains:
 MULTIPLIER_WORK  = $(DCC_ROOT)/build/checks_e/multiplier
 MULTIPLIER_BENCH = $(DCC_ROOT)/eco/reve/check/complex_multiplier_tb.sv
 
+# The same equality proved by exact algebra on both modules' netlists from
+# any state, from the third edge on. The script fails unless the wrong
+# variant of its own self-test comes out different.
+.PHONY: reve-multiplier-proof
+reve-multiplier-proof:
+	cd $(DCC_ROOT) && sh eco/reve/proof/complex_multiplier.sh $(DCC_ROOT)/build/proof/complex_multiplier
+
 .PHONY: reve-multiplier-compare reve-multiplier-compare-selftest
 reve-multiplier-compare: reve-design
 	@mkdir -p $(MULTIPLIER_WORK)

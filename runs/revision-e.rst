@@ -235,9 +235,13 @@ runs E1, E2 and E2S repeat them on revision E's RTL: 16 of 16 bench items,
 (``eco/reve/tb``) turns a component to +32,768 and passes bit for bit,
 and on a scratch RTL with the turned values cut to 16 bits it fails from
 estimate 2 while all twelve locked runs pass. ``make
-reve-multiplier-compare`` compares the multiplier with revision D's on
-50,009,800 operand sets and fails at vector 2 on the bad input of its
-self-test.
+reve-multiplier-proof`` proves the multiplier equal to revision D's from
+any state (each output as an exact integer polynomial of the input bits,
+864 terms each, equal modulo 2^35, in 0.5 s) and finds a wrong carry
+different with an operand set that simulation confirms. ``make
+reve-multiplier-compare`` compares both on 50,009,800 operand sets and
+fails at vector 2 on the bad input of its self-test. A SAT-based proof did
+not decide within 30 minutes and is not counted.
 
 7 Findings of revision D's review
 =================================
@@ -298,7 +302,8 @@ clone of 1b17fed with an empty home folder in about 8 minutes (run CI20).
 
 - Mean insertion and skew at ss on E2 (4.435 ns and 396 ps against 4.13 ns
   and 219 ps).
-- The multiplier's equality with revision D's is tested, not proved.
+- The multiplier's proof is the project's own algebra on the open
+  synthesis tool's netlists, not an equivalence tool's.
 - Survivors 90 and 92 of revision D's rotator, neither caught nor proved.
 - The extra testbench binds in coverage and mutants only, since sign-off's
   bench check and release bars do not run it.

@@ -18,6 +18,8 @@ conjugate settings, then 50 million random operands. ``make
 reve-multiplier-compare`` runs it, and the self-test gives it the RTL with
 a carry of 1 in place of 2 for the subtracted rows, which must fail.
 
-The comparison is a test and not a proof. ``complex_multiplier.sby`` with
-``complex_multiplier_miter.sv`` states the equality as a proof from any
-state, but its run did not decide within 30 minutes, so it is not counted.
+The comparison is a test. The proof is ``eco/reve/proof`` (``make
+reve-multiplier-proof``). ``complex_multiplier.sby`` with
+``complex_multiplier_miter.sv`` states the same equality for a SAT-based
+proof from any state, whose run did not decide within 30 minutes, so it is
+not counted.
