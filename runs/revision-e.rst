@@ -146,6 +146,38 @@ class:
 - Own checks: utilization 49.72 % on revision A's outline, above 48.5 %,
   which the outline of section 19.5 is derived to remove.
 
+E1 is compared with M3 below. Cells are counted by ``scripts/cell_kinds.py``.
+E1's build folder was rebuilt for E2 before the project's clock check ran
+on it, so its insertion and skew are sign-off's own figures (mean arrival
+and spread at ss), which read lower than the project's check.
+
+==============================  ==============  ==============
+Figure                          M3, M3S         E1
+==============================  ==============  ==============
+Logic from synthesis            35,724          37,094
+Logic rebuilt by repair         585             1,699
+Clock buffers                   687             672
+Hold buffers                    355             489
+Other repair buffers            5,582           7,451
+Placed cells                    43,770          48,257
+Utilization                     48.06 %         49.72 %
+Die area (um2)                  2,595,714       2,595,714
+Insertion, skew at ss           --              3.64 ns, 202 ps
+(sign-off's figures)                            
+Overflow, first global route    44              405
+Setup at ss, func and shift     +0.213, +3.899  +0.239, +1.706
+                                ns              ns
+Hold at ff, func and shift      +0.067 ns       +0.079, +0.079
+                                                ns
+Wire length                     2.21 m          2.29 m
+Static IR drop                  0.332 %         0.36 %
+Power, workload at tt           93.77 mW        106.29 mW
+Clock network                   10.29 mW        12.70 mW
+Registers                       14.15 mW        17.44 mW
+Combinational                   4.38 mW         5.51 mW
+Macros                          64.94 mW        70.65 mW
+==============================  ==============  ==============
+
 No failure called for an RTL change, so the RTL was frozen at aabb187,
 and the outline was derived from E1's 545,597 um2 of standard cells: die
 2046.08 x 1289.28 um, 2,637,970 um2 (commit 5bca6c3).
