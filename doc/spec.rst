@@ -2100,7 +2100,10 @@ Tracker multiplier      +1.080 ns       +1.280 ns       --
 Lane multiplier         +1.044 ns       +1.121 ns       --
 ======================  ==============  ==============  ==============
 
-Multiplier 0's first stage holds E2's worst setup path (``multiplier0_b_re``
+Placed on its own outline before the clock tree, revision E meets the
+placement gate of section 19.1 with +0.610 ns at ss, with ideal clocks and
+again with each clock gate's clock pin given its lead from M3 (``make
+reve-placed-timing``). Multiplier 0's first stage holds E2's worst setup path (``multiplier0_b_re``
 to ``re_re_high``, 28 cells). The tracker's first stage is timed on its
 data inputs here.
 
