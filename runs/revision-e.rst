@@ -327,7 +327,8 @@ Sum             --        --           10.469        10.289
 
 CI (``.ci/run``, which runs ``make check`` with revision E's function,
 multiplier check and placement with early sign-off) passed on a clean
-clone of 1b17fed with an empty home folder in about 8 minutes (run CI20).
+clone of 1b17fed with an empty home folder in about 8 minutes (run CI20),
+and again on c40d46c, which adds the multiplier proof (run CI21).
 
 8 Open
 ======
