@@ -330,6 +330,12 @@ multiplier check and placement with early sign-off) passed on a clean
 clone of 1b17fed with an empty home folder in about 8 minutes (run CI20),
 and again on c40d46c, which adds the multiplier proof (run CI21).
 
+Revisions C and D were rebuilt from synthesis with the committed flow of
+2de2a56, revc.mk's new variables included, and layouts K4 (DEF
+608ce9fd...) and M3 (DEF 05221fcd...) came out byte for byte (run BB1).
+The source entries of ``make check-frozen`` all match. Its built-file
+entries need revisions A and B built, which this job did not do.
+
 8 Open
 ======
 

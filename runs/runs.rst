@@ -124,6 +124,7 @@ CP1   a6e3a10     clock power, K4, M3  --        --        --       --          
 E2S   616018f     sign-off E2, record  +0.139    0.000     +0.083   --          0      530,399     `revision-e`_
 CI20  1b17fed     CI, clean clone      --        --        --       --          --     --          `revision-e`_
 CI21  c40d46c     CI, clean clone      --        --        --       --          --     --          `revision-e`_
+BB1   2de2a56     rebuild K4 and M3    --        --        --       --          --     --          `revision-e`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -189,7 +190,7 @@ E2S its whole sign-off after them. TE1 and TE3 are the locked testbench at
 10 ns and revision E's function runs on scratch copies of revision D's
 design. CP1 is the clock power by gated domain on power runs PK4 and PM3
 of layouts K4 and M3. CI20 and CI21 are CI on a clean clone with an empty
-home folder. Area is the sign-off command's cell area for RE1 and E0 to E2S.
+home folder, and BB1 the rebuild of K4 and M3 from synthesis. Area is the sign-off command's cell area for RE1 and E0 to E2S.
 
 .. _revision-d: revision-d.rst
 .. _revision-e: revision-e.rst
