@@ -128,13 +128,3 @@ reason = "the macros' 0.04 ns transition limit on address and mask pins lies bel
 top      = "dcc_reve_tb"
 files    = ["$revision_e/tb/dcc_tb_reve.sv"]
 plusargs = ["+test=turn_limit +cases=$revision_e/tests/cases"]
-
-# -----------------------------------------------------------------------------
-# Goals
-# -----------------------------------------------------------------------------
-
-# Revision E's die, derived at its RTL freeze (Wenatchee-DCC Specification,
-# section 19.5): 2046.08 x 1289.28 um.
-[[goal]]
-figure = "die_area_um2"
-max    = 2637971
