@@ -35,6 +35,13 @@ REVC_UTILIZATION ?= 0.4802
 REVC_CONSTRAINTS ?= $(CONSTRAINTS)
 REVC_LAYOUT_SDC  ?= $(DCC_ROOT)/constraints/dcc_layout.sdc
 
+# Hooks of a revision's own that the clock tree stage also reads. Revision E
+# names its own (flow/reve.mk).
+REVC_EXTRA_CTS_SCRIPTS ?=
+
+# The routed repair's script. Revision E runs a script of its own.
+REVC_ECO_SCRIPT ?= $(REVC_HOOKS)/eco.tcl
+
 # -----------------------------------------------------------------------------
 # Stage stamps
 # -----------------------------------------------------------------------------
@@ -132,11 +139,11 @@ REVC_PLACE_SCRIPTS     = $(addprefix $(DCC_ROOT)/flow/, macros.tcl strip_density
                          $(addprefix $(REVC_HOOKS)/, global_place_done.tcl spares.tcl scan_enable.tcl clusters.tcl)
 REVC_CTS_SCRIPTS       = $(addprefix $(DCC_ROOT)/flow/, macros.tcl padding.tcl clock_report.tcl) \
                          $(addprefix $(REVC_HOOKS)/, clock_tree.tcl after_clock_tree.tcl sram_port_buffers.tcl) \
-                         $(DCC_TOOLS)/tree.tcl
+                         $(DCC_TOOLS)/tree.tcl $(REVC_EXTRA_CTS_SCRIPTS)
 REVC_GRT_SCRIPTS       = $(addprefix $(DCC_ROOT)/flow/, padding.tcl before_global_route.tcl after_global_route.tcl) \
                          $(DCC_TOOLS)/routing.tcl
 REVC_ECO_SCRIPTS       = $(addprefix $(DCC_ROOT)/flow/, padding.tcl macros.tcl clock_report.tcl) \
-                         $(REVC_HOOKS)/eco.tcl $(REVC_HOOKS)/extract.tcl $(DCC_TOOLS)/tree.tcl
+                         $(REVC_ECO_SCRIPT) $(REVC_HOOKS)/extract.tcl $(DCC_TOOLS)/tree.tcl
 REVC_FINAL_SCRIPTS     = $(addprefix $(DCC_ROOT)/flow/, final_figures.tcl clock_report.tcl macros.tcl)
 
 $(eval $(call revc_stamp,floorplan,$(REVC_NETLIST) $(REVC_OUTLINE) $(REVC_PLATFORM)/setRC.tcl $(REVC_FLOORPLAN_SCRIPTS) \
@@ -177,7 +184,7 @@ $(eval $(call revc_stamp,eco,$(REVC_RESULTS)/5_3_fillcell.odb $(REVC_ECO_SCRIPTS
 
 $(REVC_RESULTS)/5_route.odb: $(REVC_STAMPS)/eco.sum
 	rm -f $(REVC_RESULTS)/5_4_eco.odb
-	$(REVC_ORFS) run RUN_SCRIPT=$(REVC_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(REVC_ORFS) run RUN_SCRIPT=$(REVC_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(REVC_RESULTS)/5_4_eco.odb
 	cp $(REVC_RESULTS)/5_4_eco.odb $@
 	$(REVC_ORFS) do-5_route.sdc

@@ -138,6 +138,10 @@ REVE_CELL_AREA   ?= 545597
 REVE_UTILIZATION  = 0.48
 REVE_OUTLINE      = $(if $(REVE_CELL_AREA),$(REVE_WORK)/outline.mk)
 
+# Revision E's own hooks of the clock tree and of the routed repair.
+REVE_CTS_SCRIPTS = $(DCC_ROOT)/flow/reve/clock_tree.tcl
+REVE_ECO_SCRIPT  = $(DCC_ROOT)/flow/reve/eco.tcl
+
 # Revision C's rules in a make of their own, on revision E's copy, netlist,
 # constraints, settings and folders.
 REVE_MAKE = $(MAKE) --no-print-directory -C $(DCC_ROOT) -f Makefile \
@@ -145,7 +149,9 @@ REVE_MAKE = $(MAKE) --no-print-directory -C $(DCC_ROOT) -f Makefile \
             REVC_SOURCE_DESIGN= REVC_FILE_LIST=$(REVE_FILE_LIST) REVC_NETLIST_RULE=no \
             REVC_OUTLINE=$(REVE_OUTLINE) DCC_OUTLINE=$(REVE_OUTLINE) \
             $(if $(REVE_CELL_AREA),REVC_CELL_AREA=$(REVE_CELL_AREA) REVC_UTILIZATION=$(REVE_UTILIZATION)) \
-            REVC_CONSTRAINTS="$(REVE_CONSTRAINTS)" REVC_LAYOUT_SDC=$(DCC_ROOT)/constraints/reve/dcc_layout.sdc \
+            REVC_CONSTRAINTS="$(REVE_CONSTRAINTS)" REVC_EXTRA_CTS_SCRIPTS="$(REVE_CTS_SCRIPTS)" \
+            REVC_ECO_SCRIPT=$(REVE_ECO_SCRIPT) \
+            REVC_LAYOUT_SDC=$(DCC_ROOT)/constraints/reve/dcc_layout.sdc \
             REVC_CHECKS_WORK=$(DCC_ROOT)/build/checks_e SKEW_SDC=$(DCC_ROOT)/constraints/reve/dcc_func.sdc \
             REVC_SIGNOFF_CONFIG=signoff/dcc_reve.toml REVC_SIGNOFF_DIR=$(DCC_ROOT)/build/signoff/dcc_reve
 

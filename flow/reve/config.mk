@@ -160,13 +160,16 @@ export PRE_DETAIL_PLACE_TCL   = $(DCC_ROOT)/flow/padding.tcl
 # clock_tree.tcl puts the core_clk root at the die centre, the builder makes
 # the tree from the root through the clock gates, and each SRAM port's clock
 # pin and registers get a buffer of their own. after_clock_tree.tcl repairs
-# timing against the constraints read again.
+# timing against the constraints read again. Revision E's own clock_tree.tcl
+# first moves each read register that lies across its macro from its pin to
+# DCC_READ_OFFSET um outside the macro edge, beside the pin.
 export DCC_TOOLS             ?= $(DCC_ROOT)/tools
-export PRE_CTS_TCL            = $(DCC_HOOKS)/clock_tree.tcl
+export PRE_CTS_TCL            = $(DCC_ROOT)/flow/reve/clock_tree.tcl
 export POST_CTS_TCL           = $(DCC_HOOKS)/after_clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export DCC_CLOCK_ROOT_CELL    = sky130_fd_sc_hd__clkbuf_16
 export DCC_CLOCK_SKEW         = 0.15
+export DCC_READ_OFFSET        = 16
 
 # The builder's buffers and inverters without bufbuf_8 and bufbuf_16. On
 # layout K4 it drove 100 leaves from bufbuf_16 at 47 uW each, where revision
