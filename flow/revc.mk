@@ -351,17 +351,24 @@ REVC_HANDOFF_STAMP  = $(REVC_HANDOFF_WORK)/inputs.sum
 REVC_HANDOFF_SDC    = $(REVC_HANDOFF_WORK)/view_func.sdc
 REVC_CUT_RESISTANCE = $(shell sed -n 's/^export DCC_CUT_RESISTANCE *= *//p' $(REVC_CONFIG))
 
+# Constraints and SDC script of the views. Revision E writes its SDC from
+# constraints/reve by a script of its own (flow/reve.mk).
+REVC_HANDOFF_CONSTRAINTS ?= $(REVC_CONSTRAINTS)
+REVC_HANDOFF_SDC_SCRIPT  ?= $(DCC_ROOT)/scripts/handoff_sdc.py
+REVC_HANDOFF_SDC_OPTIONS ?=
+REVC_HANDOFF_SCRIPTS     ?= $(HANDOFF_SCRIPTS)
+
 $(REVC_HANDOFF_STAMP): FORCE
 	@mkdir -p $(REVC_HANDOFF_WORK)
 	@for file in $(REVC_HANDOFF_DEF) $(REVC_HANDOFF_GDS) $(REVC_VIEW_LEFS) $(REVC_VIEW_LIBS); do \
 	    test -s $$file || { echo "handoff: FAIL (no file $$file)"; exit 1; }; \
 	done
 	@{ sha256sum $(REVC_HANDOFF_DEF) $(REVC_HANDOFF_GDS) $(REVC_VIEW_LEFS) $(REVC_VIEW_LIBS) \
-	    $(HANDOFF_SCRIPTS) $(wildcard $(DCC_ROOT)/constraints/*.sdc); echo '$(REVC_CUT_RESISTANCE)'; } > $@.new
+	    $(REVC_HANDOFF_SCRIPTS) $(REVC_HANDOFF_CONSTRAINTS); echo '$(REVC_CUT_RESISTANCE)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: revision $(REVC_REVISION) inputs changed"; fi
 
 $(REVC_HANDOFF_SDC): $(REVC_HANDOFF_STAMP)
-	$(PYTHON) $(DCC_ROOT)/scripts/handoff_sdc.py --mode func --root $(DCC_ROOT) \
+	$(PYTHON) $(REVC_HANDOFF_SDC_SCRIPT) --mode func --root $(DCC_ROOT) $(REVC_HANDOFF_SDC_OPTIONS) \
 	    --revision $(REVC_REVISION) --no-clock-drivers --out $@
 
 # Each corner in a session of its own, as for revision A.
@@ -398,7 +405,7 @@ $(REVC_HANDOFF_WORK)/references.txt $(REVC_HANDOFF_OUT)/clocks.rst &: \
 
 $(REVC_HANDOFF_OUT)/dcc_func.sdc $(REVC_HANDOFF_OUT)/dcc_shift.sdc: $(REVC_HANDOFF_OUT)/dcc_%.sdc: \
         $(REVC_HANDOFF_WORK)/references.txt $(REVC_HANDOFF_STAMP)
-	$(PYTHON) $(DCC_ROOT)/scripts/handoff_sdc.py --mode $* --root $(DCC_ROOT) \
+	$(PYTHON) $(REVC_HANDOFF_SDC_SCRIPT) --mode $* --root $(DCC_ROOT) $(REVC_HANDOFF_SDC_OPTIONS) \
 	    --revision $(REVC_REVISION) --references $< --out $@
 
 $(REVC_HANDOFF_OUT)/dcc.gds: $(REVC_HANDOFF_STAMP)

@@ -163,6 +163,33 @@ $(REVE_TARGETS:%=reve-%): reve-%: reve-design
 	$(REVE_MAKE) revc-$*
 
 # -----------------------------------------------------------------------------
+# Hand-off
+# -----------------------------------------------------------------------------
+
+# Revision C's hand-off rules on revision E's layout. scripts/handoff_sdc.py
+# reads the mode files of constraints/ alone, so the SDC views are written
+# from constraints/reve, at 10.0 ns and with revision E's port budgets, by a
+# script of revision E's own.
+REVE_HANDOFF_OUT     ?= $(HANDOFF_ROOT)/rev_e
+REVE_HANDOFF_WORK    ?= $(HANDOFF_ROOT)/work/rev_e
+REVE_HANDOFF_SDC      = $(DCC_ROOT)/scripts/reve_handoff_sdc.py
+REVE_HANDOFF_SOURCES  = constraints eco/revd eco/reve flow/revc flow/reve flow/revc.mk flow/revd.mk flow/reve.mk \
+                        flow/handoff.tcl flow/handoff_clocks.tcl scripts/handoff_sdc.py scripts/reve_handoff_sdc.py \
+                        scripts/handoff_clocks.py scripts/handoff_pins.py scripts/handoff_spares.py
+
+REVE_HANDOFF_MAKE = $(REVE_MAKE) REVC_HANDOFF_OUT=$(REVE_HANDOFF_OUT) REVC_HANDOFF_WORK=$(REVE_HANDOFF_WORK) \
+                    REVC_HANDOFF_SDC_SCRIPT=$(REVE_HANDOFF_SDC) REVC_HANDOFF_SDC_OPTIONS="--constraints constraints/reve" \
+                    REVC_HANDOFF_SCRIPTS="$(HANDOFF_SCRIPTS) $(REVE_HANDOFF_SDC)" \
+                    REVC_HANDOFF_SOURCES="$(REVE_HANDOFF_SOURCES)"
+
+.PHONY: reve-handoff
+reve-handoff: reve-design
+	$(REVE_HANDOFF_MAKE) revc-handoff
+
+# make handoff-all writes revision E's views too.
+handoff-all: reve-handoff
+
+# -----------------------------------------------------------------------------
 # Timing after placement
 # -----------------------------------------------------------------------------
 
