@@ -2150,16 +2150,47 @@ is revision E's die goal.
 19.6 Power
 ----------
 
-Every dynamic figure grows by a quarter at 100 MHz, so the clock network
-is judged by its energy a cycle, no more than M3's 128.6 pJ (10.289 mW at
-80 MHz, 129 pJ rounded). Layout E2 draws 12.642 mW on the workload at tt,
-126.4 pJ a cycle. The workload runs 63,560 core cycles at 10 ns against
-60,728 on M3, because the ring's transfers keep their 50 ns clock, and the
-added cycles are mostly gated idle. Over the whole workload the clock
-network takes 8,035 nJ on E2 against 7,810 nJ on M3, 2.9 % more for the
-same eight bursts. The workload draws 106.20 mW in all, and the static
-drop is 0.385 % against the 2 % limit. The SRAMs' 6 mW each, which the drop
-analysis assumes, do not change.
+Every dynamic figure grows by a quarter at 100 MHz, so revision E's clock
+network is judged by its energy a cycle. The target is no more than M3's
+128.6 pJ (10.289 mW at 12.5 ns, 129 pJ rounded). Layout E2 draws 12.642 mW
+in its clock network on the workload at tt, 126.4 pJ a cycle at 10.0 ns,
+and meets it. The clock energy over the whole workload is not the target,
+because the workload does not take the same number of core cycles at both
+periods. It is 8,035.2 nJ on E2 against 7,810.6 nJ on M3, 2.9 % more for
+the same eight bursts.
+
+Each figure comes from the sign-off power run of its layout, run PM3 for M3
+and run E2S for E2. The workload's length is the time from the start of
+the testbench's workload run to its end, as the sign-off report gives it
+(``workload_ns``), and its cycle count is that length over the period. The
+activity run's log also counts the whole periods between rising edges of
+``core_clk``, which come to one fewer. The energy over the workload is the
+clock network's power times its length. The figures of both runs are
+listed below.
+
+==================================  ================  ================
+Figure                              M3, run PM3       E2, run E2S
+==================================  ================  ================
+``core_clk`` period                 12.5 ns           10.0 ns
+Workload length                     759,097.6 ns      635,602.8 ns
+Core cycles, length over period     60,728            63,560
+Whole periods counted               60,727            63,559
+Cycles with ``adc_valid`` high      40,804            40,804
+Clock network at tt                 10.289 mW         12.642 mW
+Clock energy a cycle (target)       128.6 pJ          126.4 pJ
+Clock energy over the workload      7,810.6 nJ        8,035.2 nJ
+==================================  ================  ================
+
+The 40,804 samples take one core cycle each at either period, so the 2,832
+added cycles lie in parts of the workload whose length is set in time and
+not in core cycles. ``ring_clk`` keeps its period, and ``ring_in_valid`` is
+high for the same 86.3 us in both runs, 8,634 core cycles at 10.0 ns
+against 6,907 at 12.5 ns. The runs' files break the added cycles down no
+further, and do not show how long the clock gates stay closed in them.
+
+The workload draws 106.20 mW in all on E2, and the static drop is 0.385 %
+against the 2 % limit. The SRAMs' 6 mW each, which the drop analysis
+assumes, do not change.
 
 19.7 Verification
 -----------------

@@ -254,6 +254,37 @@ the mean, while the other 7,302 span 250 ps. Traced with the cell names
 and places of the trunk in the tree's and the routed databases, and
 arrivals on the repair's extraction. The port-register skew, 295 ps, lies just under its 300 ps bound.
 
+E2's clock network is compared with M3's by energy a cycle, which is
+revision E's target (Wenatchee-DCC Specification, section 19.6), and not
+over the whole workload, which takes more core cycles at 10.0 ns. Each
+figure comes from the layout's sign-off power run, E2S for E2 and PM3 for
+M3. The report gives the workload's length (``workload_ns`` 635602.81 and
+759097.63), the time from the start of the workload run to its end, and
+the cycle count is that length over the period. The activity run's log
+counts the whole periods between rising edges, one fewer::
+
+    SIGNOFF clock core_clk 10.000000 63559     (E2S)
+    SIGNOFF clock core_clk 12.500000 60727     (PM3)
+
+==============================  ==============  ==============
+Figure                          M3, PM3         E2, E2S
+==============================  ==============  ==============
+Workload length                 759,097.6 ns    635,602.8 ns
+Core cycles                     60,728          63,560
+Cycles with ``adc_valid`` high  40,804          40,804
+``ring_in_valid`` high          86.3 us         86.3 us
+Clock network at tt             10.289 mW       12.642 mW
+Clock energy a cycle            128.6 pJ        126.4 pJ
+Clock energy, whole workload    7,810.6 nJ      8,035.2 nJ
+==============================  ==============  ==============
+
+Both runs stream the same 40,804 samples, one a cycle, so the 2,832 added
+cycles lie in parts of the workload whose length is set in time and not in
+core cycles. The ring's transfers keep ``ring_clk`` and take the same 86.3
+us, 1,727 more core cycles at 10.0 ns. The other 1,105 are not broken down
+by the runs' files, and no run measured how long the clock gates stay
+closed in them.
+
 6 Function
 ==========
 
