@@ -55,9 +55,10 @@ export DCC_SDC_FILE = $(DCC_ROOT)/constraints/reve/dcc_layout.sdc
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# Revision E's outline is derived from its own area at 48% and 1.6:1 once
-# that area is known (make reve-place REVE_CELL_AREA=..., which sets
-# DCC_OUTLINE). Until then it is revision A's.
+# Revision E's outline is derived by outline.py from its standard cells at
+# RTL freeze (REVE_CELL_AREA in flow/reve.mk, 545,597 um2) at 48% and 1.6:1,
+# a die of 2,046.08 x 1,289.28 um. A run with REVE_CELL_AREA left empty, as
+# the first passes E0 and E1 were, takes revision A's outline below.
 ifneq ($(DCC_OUTLINE),)
 include $(DCC_OUTLINE)
 else
