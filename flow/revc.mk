@@ -150,7 +150,7 @@ $(eval $(call revc_stamp,floorplan,$(REVC_NETLIST) $(REVC_OUTLINE) $(REVC_PLATFO
     $(REVC_CONSTRAINTS) $(REVC_VIEW_LIBS) $(REVC_VIEW_LEFS),Design|Libraries and views|Constraints|Floorplan|Power grid|Scan|Routing layers))
 
 $(REVC_RESULTS)/2_floorplan.odb: $(REVC_STAMPS)/floorplan.sum
-	rm -f $(REVC_RESULTS)/1_* $(REVC_RESULTS)/2_* $(REVC_RESULTS)/3_*
+	rm -f $(REVC_RESULTS)/1_* $(REVC_RESULTS)/2_* $(REVC_RESULTS)/3_* $(REVC_STAMPS)/place.sum
 	mkdir -p $(REVC_RESULTS)
 	cp $(REVC_NETLIST) $(REVC_RESULTS)/1_2_yosys.v
 	cp $(REVC_LAYOUT_SDC) $(REVC_RESULTS)/1_2_yosys.sdc
