@@ -75,9 +75,9 @@ check: docs model mutants revb-bench place check-placed check-placed-selftest ch
 
 # Revision A's routed layout, the sign-off command on it, and then the
 # project's own checks of what the command does not measure, followed by the
-# same for revision B (flow/revb.mk), the comparison of both with release
-# 1.0, revision C (flow/revc.mk), revision D (flow/revd.mk) and revision E
-# (flow/reve.mk). Every part runs to the end, and the target fails if any
+# same for revision B (flow/revb.mk), revision C (flow/revc.mk), revision D
+# (flow/revd.mk) and revision E (flow/reve.mk), and last the comparison of A
+# and B with release 1.0 and of the layouts of C, D and E with release 1.3. Every part runs to the end, and the target fails if any
 # failed. The clock check reads the parasitics that the routed-design repair
 # extracted, before metal fill.
 SIGNOFF_DIR   = $(DCC_ROOT)/build/signoff/dcc
@@ -93,10 +93,10 @@ signoff: final layout-image
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory revb-signoff || status=1; \
-	$(MAKE) --no-print-directory check-frozen check-frozen-selftest || status=1; \
 	$(MAKE) --no-print-directory revc-signoff || status=1; \
 	$(MAKE) --no-print-directory revd-signoff || status=1; \
 	$(MAKE) --no-print-directory reve-signoff || status=1; \
+	$(MAKE) --no-print-directory check-frozen check-frozen-selftest || status=1; \
 	exit $$status
 
 own-checks: final
