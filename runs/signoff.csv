@@ -56,16 +56,16 @@ dcc_revd,synth_cells,36414
 dcc_revd,timed_endpoints,47328
 dcc_revd,wire_length_um,2.20518e+06
 dcc_reve,bench_burst_cycles,4973
-dcc_reve,cell_area_um2,530399
+dcc_reve,cell_area_um2,528899
 dcc_reve,core_area_um2,2.56779e+06
 dcc_reve,die_area_um2,2.63797e+06
 dcc_reve,excepted_endpoints,6778
 dcc_reve,exceptions,9
-dcc_reve,hold_slack_ns,0.082828
+dcc_reve,hold_slack_ns,0.065092
 dcc_reve,max_delays_ns,10
 dcc_reve,period_ns,10
-dcc_reve,power_mw,106.197
-dcc_reve,setup_slack_ns,0.139448
+dcc_reve,power_mw,106.117
+dcc_reve,setup_slack_ns,0.350004
 dcc_reve,synth_cells,38691
 dcc_reve,timed_endpoints,48078
-dcc_reve,wire_length_um,2.31537e+06
+dcc_reve,wire_length_um,2.31544e+06
