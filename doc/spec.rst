@@ -2189,7 +2189,9 @@ against 6,907 at 12.5 ns. The runs' files break the added cycles down no
 further, and do not show how long the clock gates stay closed in them.
 
 The workload draws 106.20 mW in all on E2, and the static drop is 0.385 %
-against the 2 % limit. The SRAMs' 6 mW each, which the drop analysis
+against the 2 % limit. On the released layout E5 (run RE) the clock
+network draws 12.55 mW, 125.5 pJ a cycle, the workload 106.12 mW in all,
+and the static drop is 0.384 %. The SRAMs' 6 mW each, which the drop analysis
 assumes, do not change.
 
 19.7 Verification
@@ -2210,37 +2212,40 @@ is proved equal to revision E's RTL.
 -----------------------
 
 Revision E uses revision D's flow and settings on its own build folder and
-settings file (``flow/reve``), on the outline of section 19.5. The targets
-of revision D that carry over at 10 ns are listed below with the figures
-of layout E2. Insertion and skew are those of the project's clock check at
-ss on the routed repair's extraction, as for K4 and M3.
+settings file (``flow/reve``), on the outline of section 19.5, with three
+changes to the clock tree that the first layout on this outline (E2)
+showed to be needed. The targets of revision D that carry over at 10 ns
+are listed below with the figures of layouts E2 and E5, the released one.
+Insertion and skew are those of the project's clock check at ss on the
+routed repair's extraction, as for K4 and M3.
 
-==========================================  ====================  =====================
-Target                                      Bound                 Layout E2
-==========================================  ====================  =====================
-Setup at ss, func and shift                 0 ns                  +0.139 ns, +1.807 ns
-Hold at ff, func and shift                  0 ns                  +0.083 ns, +0.106 ns
-Port-register skew                          300 ps                295 ps
-SRAM clock pins to their read registers     100 ps                78 ps (ss), 34 ps (ff)
-Hold buffers                                600                   492
-Spare sets, share and reach                 about 1.5 %, 80 um    135, 1.41 %, 76.8 um
-Static IR drop                              2 %                   0.385 %
-Routing violations                          0                     0
-Utilization                                 47.5 to 48.5 %        48.05 %
-Mean insertion at ss                        4.13 ns (K4)          4.435 ns, missed
-Skew at ss                                  219 ps (K4)           396 ps, missed
-First global-route overflow                 112 tracks (K4)       35 tracks
-Clock energy a cycle                        128.6 pJ (M3)         126.4 pJ
-==========================================  ====================  =====================
+=======================================  ==================  ======================  ======================
+Target                                   Bound               Layout E2               Layout E5
+=======================================  ==================  ======================  ======================
+Setup at ss, func and shift              0 ns                +0.139 ns, +1.807 ns    +0.350 ns, +1.368 ns
+Hold at ff, func and shift               0 ns                +0.083 ns, +0.106 ns    +0.065 ns, +0.065 ns
+Port-register skew                       300 ps              295 ps                  102 ps
+SRAM clock pins to their read registers  100 ps              78 ps (ss), 34 ps (ff)  80 ps (ss), 35 ps (ff)
+Hold buffers                             600                 492                     180
+Spare sets, share and reach              about 1.5 %, 80 um  135, 1.41 %, 76.8 um    135, 1.44 %, 76.8 um
+Static IR drop                           2 %                 0.385 %                 0.384 %
+Routing violations                       0                   0                       0
+Utilization                              47.5 to 48.5 %      48.05 %                 47.92 %
+Mean insertion at ss                     4.13 ns (K4)        4.435 ns, missed        3.534 ns
+Skew at ss                               219 ps (K4)         396 ps, missed          202 ps
+First global-route overflow              112 tracks (K4)     35 tracks               34 tracks
+Clock energy a cycle                     128.6 pJ (M3)       126.4 pJ                125.5 pJ
+=======================================  ==================  ======================  ======================
 
-The tree stands 0.08 ns later than M3's when it is built (3.727 against
-3.647 ns in the flow's report) but 0.39 ns later once routed and repaired
-(4.024 against 3.632 ns). The routed tree repair evens the tree against
-one held subtree that it cannot touch, ``u_fft0_ram`` port 1, whose port
-buffer is fed from a leaf on the south edge 360 um away and whose leaves
-reach 430 um across the gap. It slows the rest of the tree to meet it: the
-pin buffer of ``core_clk`` goes from clkbuf_16 to clkbuf_8, and trunk
-cells from clkbuf_16 to buf_8 and from clkinv_16 to clkinv_8. The 32 read
-registers of that port still lie 0.23 to 0.31 ns after the mean, with the
-macro's clock pin among them, while the other 7,302 registers span 250 ps.
-Both misses stay open for revision E's closure.
+On layout E2 the placer had left twelve read registers on the far side of
+their macro from their data pins, because it prices the wire through the
+macro, and the clock subtree of ``u_fft0_ram`` port 1 reached four of them
+round the macro. Once routed, that subtree lay 0.2 ns after the mean, and
+the routed tree repair, which holds the SRAM port subtrees, slowed the
+trunk to meet it (the pin buffer of ``core_clk`` went from clkbuf_16 to
+clkbuf_8). Revision E's flow therefore moves each read register that lies
+across its macro beside its own pin before the tree is built, holds the
+trunk at its built strength in the routed tree repair, and then sizes the
+upper cells of each SRAM port subtree, on the slow corner's extraction,
+towards the median arrival, which moves the port's clock pin and its
+registers together.

@@ -199,9 +199,6 @@ reve-equivalence``: 7,670 registers in the RTL, 7,726 in the netlist,
 (utilization, spares, clock tree with the SRAM balance at ss and ff, scan
 chains, reset simulation).
 
-.. image:: ../doc/images/dcc_reve_routed.png
-   :width: 600
-
 The figures of E2 are listed below against M3's. Cells are counted by
 ``scripts/cell_kinds.py``, insertion and skew by the project's clock check.
 
@@ -285,7 +282,115 @@ us, 1,727 more core cycles at 10.0 ns. The other 1,105 are not broken down
 by the runs' files, and no run measured how long the clock gates stay
 closed in them.
 
-6 Function
+6 Clock tree at its cause: layouts E3 to E5
+============================================
+
+The late subtree of ``u_fft0_ram`` port 1 on E2 was traced to the
+placement. The port's read-data pins (``dout1``) lie on the macro's west
+edge, but the placer had left four of its read registers east of the
+macro, pulled towards their loads, because it prices the data wire as a
+straight line through the macro. The port's clock subtree reached them
+round the macro, and once routed its branches ran about 0.2 ns late. The
+same held for eight read registers of ``u_avg_re_ram`` port 1, south of a
+macro whose pins face north. On E2 the port buffer was also fed over 589
+um from a chain of tree cells that legalization had pushed under the
+macro to the south edge.
+
+Three changes followed, each tried on E2's placement with the build
+folder copied, and each kept in the next:
+
+- E3: ``flow/reve/clock_tree.tcl`` moves each read register that lies
+  across its macro from its own pin to 16 um outside the macro edge beside
+  the pin, before the SRAM port buffers are placed and the tree is built
+  (12 registers moved). The builder then fed the port buffer from a leaf 3
+  um away. The routed repair still slowed the trunk.
+- E4: ``flow/reve/eco.tcl``, revision E's copy of the routed repair, holds
+  the trunk (156 cells that drive no register) at its built strength in the
+  tree repair and holds only the leaves of each SRAM port subtree. The
+  repair then kept no round, and the mean insertion fell, but the port's
+  subtree still lay 0.18 ns late.
+- E5: the same script sizes the upper cells of each SRAM port subtree, from
+  the port buffer down, on the slow corner's extraction, for the least
+  distance of the port's registers from the median arrival, before the
+  leaf cells are sized. That moved ``u_fft0_ram`` port 1 from +0.115 to
+  +0.040 ns from the median and ``u_fft1_ram`` port 0 from -0.152 to
+  -0.027 ns, and brought the registers within 204 ps in the flow's report.
+
+The figures of each layout are listed below. Insertion, skew and SRAM pins
+are the project's clock check at ss on the routed repair's extraction.
+Setup and hold are the routed repair's own for E3 and E4 and sign-off's for
+E2 and E5. The project's clock check was also run on E3's tree database,
+but with no parasitics it reads the platform's stock wire values, and its
+figures (mean 1.988 ns, skew 613 ps) do not compare with the routed ones,
+so the tree was judged by the flow's estimate and then routed.
+
+==============================  ==================  ==================  ==================  =======================
+Layout                          E2                  E3                  E4                  E5
+==============================  ==================  ==================  ==================  =======================
+Change                          --                  registers moved     and trunk held      and port subtrees sized
+Tree database, flow's estimate  3.647 to 3.837,     3.217 to 3.364,     as E3               as E3
+(registers, mean, ns)           3.727               3.302
+Mean insertion at ss            4.435 ns            3.750 ns            3.533 ns            3.534 ns
+Skew at ss                      396 ps              324 ps              332 ps              202 ps
+Latest registers at ss          u_fft0_ram port 1,  u_fft0_ram port 1,  u_fft0_ram port 1,  south-west leaves,
+(above the mean)                +0.23 to +0.31 ns   +0.18 to +0.22 ns   +0.18 to +0.21 ns   +0.11 ns
+SRAM clock pins, worst at ss    78 ps               88 ps               82 ps               80 ps
+Setup at ss, hold at ff         +0.139, +0.083 ns   +0.232, +0.060 ns   +0.349, +0.070 ns   +0.350, +0.065 ns
+Hold buffers                    492                 180                 180                 180
+Utilization                     48.05 %             47.85 %             47.94 %             47.92 %
+First global-route overflow     35                  34                  34                  34
+==============================  ==================  ==================  ==================  =======================
+
+E5 was rebuilt in ``build/dcc_e`` by ``make reve-final`` from the committed
+flow, and its DEF and routed netlist equal the trial's byte for byte. A
+``--record`` run wrote revision E's rows (run E5R), and the release bars
+passed on it (run RE)::
+
+    SIGNOFF PASS dcc_reve: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The routed netlist is proved equal to revision E's RTL (``make
+reve-equivalence``: EQUIVALENT, 7,670 registers in the RTL and 7,726 in
+the netlist, 9.8 s), every own check passed, and the hand-off check passed
+on its views. Its routed layout is shown below (``make reve-image``), and
+its figures are listed against E2's after it.
+
+.. image:: ../doc/images/dcc_reve_routed.png
+   :width: 600
+
+=============================  =================  =================
+Figure                         E2, E2S            E5, E5R and RE
+=============================  =================  =================
+Clock buffers                  730                696
+Hold buffers                   492                180
+Other repair buffers           7,215              6,700
+Placed cells                   47,769             46,856
+Utilization                    48.05 %            47.92 %
+Spares (sets, share, reach)    135, 1.41 %,       135, 1.44 %,
+                               76.8 um            76.8 um
+Mean insertion, skew at ss     4.435 ns, 396 ps   3.534 ns, 202 ps
+Mean insertion, skew at ff     1.628 ns, 188 ps   1.343 ns, 115 ps
+Overflow, first global route   35                 34
+Setup slack at ss, func        +0.139 ns          +0.350 ns
+Setup slack at ss, shift       +1.807 ns          +1.368 ns
+Hold slack at ff, func, shift  +0.083, +0.106 ns  +0.065, +0.065 ns
+Port-register skew at ss       295 ps             102 ps
+Clock-pin slew at tt           128.1 ps           126.2 ps
+Wire length                    2.32 m             2.32 m
+Static IR drop                 0.385 %            0.384 %
+Power, workload at tt          106.20 mW          106.12 mW
+Clock network                  12.64 mW           12.55 mW
+Clock energy a cycle           126.4 pJ           125.5 pJ
+Registers                      17.48 mW           17.51 mW
+Combinational                  5.43 mW            5.41 mW
+Macros                         70.65 mW           70.64 mW
+=============================  =================  =================
+
+Every target of revision E is met on E5 (Wenatchee-DCC Specification,
+section 19.8). The clock network draws 12.55 mW on the workload, so over
+the whole workload it takes 7,979 nJ against M3's 7,810.6 nJ. That is not
+the target (section 5).
+
+7 Function
 ==========
 
 Run TE1 is the locked testbench (its twelve runs) on revision D's RTL at
@@ -306,7 +411,7 @@ reve-multiplier-compare`` compares both on 50,009,800 operand sets and
 fails at vector 2 on the bad input of its self-test. A SAT-based proof did
 not decide within 30 minutes and is not counted.
 
-7 Findings of revision D's review
+8 Findings of revision D's review
 =================================
 
 The two survivors in revision D's rotator remain.
@@ -367,11 +472,9 @@ Revisions C and D were rebuilt from synthesis with the committed flow of
 The source entries of ``make check-frozen`` all match. Its built-file
 entries need revisions A and B built, which this job did not do.
 
-8 Open
+9 Open
 ======
 
-- Mean insertion and skew at ss on E2 (4.435 ns and 396 ps against 4.13 ns
-  and 219 ps).
 - The multiplier's proof is the project's own algebra on the open
   synthesis tool's netlists, not an equivalence tool's.
 - Survivors 90 and 92 of revision D's rotator, neither caught nor proved.

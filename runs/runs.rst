@@ -125,6 +125,15 @@ E2S   616018f     sign-off E2, record  +0.139    0.000     +0.083   --          
 CI20  1b17fed     CI, clean clone      --        --        --       --          --     --          `revision-e`_
 CI21  c40d46c     CI, clean clone      --        --        --       --          --     --          `revision-e`_
 BB1   2de2a56     rebuild K4 and M3    --        --        --       --          --     --          `revision-e`_
+RA6   c721cbb     release bars, A      +0.125    0.000     +0.105   --          0      512,603     `revision-e`_
+E3    (scratch)   GDS, clock trial     +0.232    0.000     +0.060   34          --     --          `revision-e`_
+E4    (scratch)   GDS, clock trial     +0.349    0.000     +0.070   34          --     --          `revision-e`_
+E5    a478b44     GDS, released E      +0.350    0.000     +0.065   34          0      528,899     `revision-e`_
+RB6   54adfc8     release bars, B      +0.125    0.000     +0.105   --          0      512,603     `revision-e`_
+E5R   54adfc8     record, E5           +0.350    0.000     +0.065   --          0      528,899     `revision-e`_
+RE    54adfc8     release bars, E      +0.350    0.000     +0.065   --          0      528,899     `revision-e`_
+RC3   54adfc8     release bars, C      +0.265    0.000     +0.045   --          0      512,938     `revision-e`_
+RD2   54adfc8     release bars, D      +0.213    0.000     +0.067   --          0      511,390     `revision-e`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -191,6 +200,15 @@ E2S its whole sign-off after them. TE1 and TE3 are the locked testbench at
 design. CP1 is the clock power by gated domain on power runs PK4 and PM3
 of layouts K4 and M3. CI20 and CI21 are CI on a clean clone with an empty
 home folder, and BB1 the rebuild of K4 and M3 from synthesis. Area is the sign-off command's cell area for RE1 and E0 to E2S.
+
+RA6, RB6, RC3 and RD2 are the release bars of revisions A to D on the
+workspace during revision E's closure, on layouts R8, B1, K4 and M3
+unchanged. E3 to E5 are the clock-tree changes of revision E, tried on
+E2's placement in copies of its build folder (the routed repair's own
+slack and hold for E3 and E4). E5 is the last of them rebuilt from the
+committed flow, revision E's released layout, E5R the ``--record`` run of
+its figures and RE its release bars. Area is the sign-off command's cell
+area for RA6 to RD2.
 
 .. _revision-d: revision-d.rst
 .. _revision-e: revision-e.rst
