@@ -414,23 +414,50 @@ not decide within 30 minutes and is not counted.
 8 Findings of revision D's review
 =================================
 
-The two survivors in revision D's rotator remain.
+The two survivors in revision D's rotator were first argued and probed at
+the block's ports.
 
 - ``inverse_pass && token_valid[6]`` stuck at 1 (survivor 90) reloads the
   held upper bin in cycles where no value is read from it. A probe over
   the twelve locked runs counted about 203,000 extra loads and no read of
-  a wrong value, and the only loads near bin 0 of the inverse split see
-  the wrapped indices of the rotate pass that always precedes it. No test
-  can show it, and none was added.
+  a wrong value.
 - ``launch`` inverted for ``band_low_q`` (survivor 92) follows the
-  sequencer's copy of ``BAND``, which changes only while the rotator is
-  idle. A probe saw no difference over about 83,000 reads.
+  sequencer's copy of ``BAND``. A probe saw no difference over about 83,000
+  reads.
 
 The equivalence tool was run on each mutant against revision D's RTL at
 the ports from reset (``tools/mutant_equivalence.sh``). Neither ended
-within its budget (1,200 s and 1,041 s), so neither is proved. On a known
-difference (the ring node's identifier) the same job reported a difference
-at ``ring_out_data[0]`` in 109 s.
+within its budget (1,200 s and 1,041 s). On a known difference (the ring
+node's identifier) the same job reported a difference at
+``ring_out_data[0]`` in 109 s.
+
+Both are now decided by model checking with the rotator alone and its
+ports as the boundary (run RS1, ``make -f checks/rotator/rotator.mk
+rotator-survivors``, 2 min 13 s, and ``checks/rotator/README.rst``).
+
+- Survivor 90 differs at the rotator's ports from free inputs (step 12):
+  after a split launched and cut short by a reset, an inverse split
+  launched with no rotate pass before it writes word 128 of bank 0 as
+  0x00000000 in place of 0x7fff8000. The driving logic never launches an
+  inverse split unless the last launch since reset was a rotate pass,
+  which is proved on the sequencer, rotator and correlator with every
+  other unit free (PDR, 64 s), and under that rule the mutant is proved
+  equal at every port of the rotator (16 s). It is equivalent in the
+  block.
+- Survivor 92 differs at the rotator's ``band_width`` port, and the block
+  does reach that case (cover, step 13): the enable or a recursion start
+  loads a new band while the rotator's clock is stopped, and the next
+  launch leaves the mutant on the old band for one rotator cycle. The
+  correlator reads ``band_width`` only while the rotator waits in its
+  divide state (proved, 5 s), and there the mutant is proved equal (20
+  s). It is equivalent at the block's ports.
+
+Every search and rule fails on its bad input (run RS2, ``make -f
+checks/rotator/rotator.mk rotator-survivors-selftest``: seven bad rotators,
+sequencers and correlators, failing at steps 5 to 480). The reduction of
+each mutant to one register rests on a list of the register's reads taken
+from the RTL and compared once with the fan-out that the open synthesis
+tool lists, and no proof on two whole rotators ended.
 
 Revision D's clock power was traced by gated domain (run CP1, ``make
 clock-power-domains`` on power runs PK4 and PM3 of layouts K4 and M3,
@@ -477,7 +504,9 @@ entries need revisions A and B built, which this job did not do.
 
 - The multiplier's proof is the project's own algebra on the open
   synthesis tool's netlists, not an equivalence tool's.
-- Survivors 90 and 92 of revision D's rotator, neither caught nor proved.
+- Survivors 90 and 92 of revision D's rotator are proved equivalent at the
+  block's ports, but the proofs rest on a hand-made list of each
+  register's reads, and no test can catch either.
 - The extra testbench binds in coverage and mutants only, since sign-off's
   bench check and release bars do not run it.
 - The locked testbench reads its vectors from ``build/dcc_d``, so revision

@@ -134,6 +134,8 @@ E5R   54adfc8     record, E5           +0.350    0.000     +0.065   --          
 RE    54adfc8     release bars, E      +0.350    0.000     +0.065   --          0      528,899     `revision-e`_
 RC3   54adfc8     release bars, C      +0.265    0.000     +0.045   --          0      512,938     `revision-e`_
 RD2   54adfc8     release bars, D      +0.213    0.000     +0.067   --          0      511,390     `revision-e`_
+RS1   68e4ee4     rotator survivors    --        --        --       --          --     --          `revision-e`_
+RS2   68e4ee4     rotator self-tests   --        --        --       --          --     --          `revision-e`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -208,7 +210,8 @@ E2's placement in copies of its build folder (the routed repair's own
 slack and hold for E3 and E4). E5 is the last of them rebuilt from the
 committed flow, revision E's released layout, E5R the ``--record`` run of
 its figures and RE its release bars. Area is the sign-off command's cell
-area for RA6 to RD2.
+area for RA6 to RD2. RS1 and RS2 are the model checks of revision D's two
+rotator survivors and their self-tests (``checks/rotator``).
 
 .. _revision-d: revision-d.rst
 .. _revision-e: revision-e.rst
