@@ -342,7 +342,9 @@ First global-route overflow     35                  34                  34      
 ==============================  ==================  ==================  ==================  =======================
 
 E5 was rebuilt in ``build/dcc_e`` by ``make reve-final`` from the committed
-flow, and its DEF and routed netlist equal the trial's byte for byte. A
+flow, and its DEF and routed netlist equal the trial's byte for byte. The
+clean ``make signoff`` of release 1.3 (run H7) built it again from
+synthesis, byte for byte (``runs/release-1.3/README.rst``). A
 ``--record`` run wrote revision E's rows (run E5R), and the release bars
 passed on it (run RE)::
 

@@ -136,6 +136,8 @@ RC3   54adfc8     release bars, C      +0.265    0.000     +0.045   --          
 RD2   54adfc8     release bars, D      +0.213    0.000     +0.067   --          0      511,390     `revision-e`_
 RS1   68e4ee4     rotator survivors    --        --        --       --          --     --          `revision-e`_
 RS2   68e4ee4     rotator self-tests   --        --        --       --          --     --          `revision-e`_
+H7    8d9a1d1     clean make signoff   +0.350    0.000     +0.065   34          0      528,899     `release-1.3`_
+CI22  a3ab0e6     CI, clean clone      --        --        --       --          --     --          `release-1.3`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -211,10 +213,13 @@ slack and hold for E3 and E4). E5 is the last of them rebuilt from the
 committed flow, revision E's released layout, E5R the ``--record`` run of
 its figures and RE its release bars. Area is the sign-off command's cell
 area for RA6 to RD2. RS1 and RS2 are the model checks of revision D's two
-rotator survivors and their self-tests (``checks/rotator``).
+rotator survivors and their self-tests (``checks/rotator``). H7 is a clean ``make
+signoff`` of the release 1.3 commit from a fresh clone beside the locked
+folder (revision E's figures shown), and CI22 CI on a clean clone.
 
 .. _revision-d: revision-d.rst
 .. _revision-e: revision-e.rst
+.. _release-1.3: release-1.3/README.rst
 .. _synthesis-lanes: synthesis-lanes.rst
 .. _placement-trial: placement-trial.rst
 .. _first-pass: first-pass.rst
