@@ -138,6 +138,7 @@ RS1   68e4ee4     rotator survivors    --        --        --       --          
 RS2   68e4ee4     rotator self-tests   --        --        --       --          --     --          `revision-e`_
 H7    8d9a1d1     clean make signoff   +0.350    0.000     +0.065   34          0      528,899     `release-1.3`_
 CI22  a3ab0e6     CI, clean clone      --        --        --       --          --     --          `release-1.3`_
+CI23  9f5f4f6     CI, clean clone      --        --        --       --          --     --          `release-1.3`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -215,7 +216,8 @@ its figures and RE its release bars. Area is the sign-off command's cell
 area for RA6 to RD2. RS1 and RS2 are the model checks of revision D's two
 rotator survivors and their self-tests (``checks/rotator``). H7 is a clean ``make
 signoff`` of the release 1.3 commit from a fresh clone beside the locked
-folder (revision E's figures shown), and CI22 CI on a clean clone.
+folder (revision E's figures shown), and CI22 and CI23 CI on clean
+clones.
 
 .. _revision-d: revision-d.rst
 .. _revision-e: revision-e.rst

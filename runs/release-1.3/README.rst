@@ -62,4 +62,5 @@ minutes and ended with exit 0.
 
 CI (``.ci/run``) passed on a clean clone of a3ab0e6, which adds the
 rotator survivors' checks and documents to the release commit, with an
-empty home folder, in 9 minutes (run CI22).
+empty home folder, in 9 minutes (run CI22), and again on 9f5f4f6, which
+adds this record, in 8 minutes (run CI23).
