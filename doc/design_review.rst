@@ -823,3 +823,95 @@ the 2.5 ns loss on every register path, the class table of RE1, the
 multiplier's row widths, signs, conjugate and 35-bit sum (largest
 magnitude 2^33), the 144 added flops, the schedule, the power and IR-drop
 scaling and the outline rule.
+
+6 Revision F
+============
+
+The plan of revision F, power recovery of revision E by gating the SRAM
+port clocks (Wenatchee-DCC Architecture, section 14), was reviewed
+independently of its writing before the RTL was changed. The review read
+the requirements and section 14 against sections 1 to 13, the released
+SRAM wrappers, the clock gate and the memory clients, revision E's
+clock-tree scripts and records, the locked macro models and the SRAM and
+clock-gate views. It worked the cases below
+by arithmetic and cycle traces and ran nothing. Its three findings, RF1 to
+RF3, changed the plan, and the fixes stand in section 14 of the plan and
+in the Wenatchee-DCC Specification, section 20, whose subsections the
+table cites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF1
+     - The plan took the enable's reset term from the synchronized core
+       reset, which reaches the average memories at the east end through
+       the die-wide reset tree. R8's recovery path to the east port
+       registers had +3.458 ns at 12.5 ns, about +0.96 ns at 10 ns. A
+       gate's enable needs about 1.7 ns more than a flop's recovery (the
+       gate's lead of about 0.75 ns, its setup of about +0.46 ns against
+       a flop's recovery of -0.33 ns, and an OR gate), so the east gates
+       would miss setup by about 0.7 ns at ss.
+     - medium
+     - The reset term comes from a flop in each wrapper
+       (``reset_open``) that the core reset sets and the free clock
+       clears. The gate stays open for one edge after reset, which the
+       macro takes deselected (sections 20.2 and 20.4).
+     - The clock-gating checks of all fourteen gates at ss and ff in both
+       modes on revision F's routed layout, and a reset run of the
+       testbench with an access in the first cycle after reset.
+   * - RF2
+     - Port 0 of the template and of both FFT banks is write-only and has
+       no read registers, and revision E balances those pins against their
+       address registers. An isolated write requested in cycle 0 needs its
+       address registers loaded at the edge that ends cycle 0, which the
+       gate, opened by the select low in cycle 1, does not pass, so they
+       cannot hang on the gated net. The tree scripts that put them on the
+       port buffer, measure the gate leads and size the port subtrees
+       would then stop or steer nothing, and the clock check skips ports
+       without read registers. On R8 the worst register-to-SRAM hold lay
+       on such a port (``u_template_ram`` ``din0``, +0.141 ns at ff), and a
+       gate stage above the pin delays it by about 0.12 to 0.18 ns at ff.
+     - medium
+     - For these three ports the gated pin must lie within 100 ps of its
+       request registers at ss and ff, and the flow steers the gate's tap
+       point towards them, so that all fourteen pins are judged and
+       steered (section 20.6).
+     - The project's clock check on revision F's routed layout, listing
+       all fourteen pins against their registers at ss and ff, and hold at
+       the macros' input pins at ff.
+   * - RF3
+     - The macro's clock pin (6.9 fF) and 32 read-register clock pins
+       (1.77 fF each) load a gate with 63.5 fF before wire. sdlclkp_4, the
+       largest gate, gives a 0.200 ns rise at tt with 65 fF, over the
+       150 ps clock-pin slew limit, which it meets only up to about 47 fF.
+     - low
+     - The port buffer stays below the gate, the gate's lead is the gate
+       and the buffer (about 0.75 ns at ss, estimate), and the port's
+       subtree is sized from the port buffer down (section 20.6).
+     - The clock-pin slew at tt in revision F's sign-off.
+
+The review found sound the cycle trace of isolated, back-to-back and
+alternating accesses on both ports (N accesses pass N + 1 edges), write
+then read and read then write, table writes over the ring, the spectrum
+read-out under a random ``spec_tready``, and the macro model's collision
+rule, since the input registers are deselected after each access and
+unknown data appears only where revision E gives it. It also found sound
+reset entry in mid-access and exit with an access in the first cycle,
+both planted faults failing the locked testbench, the select term's timing
+(about 7 ns of setup at ss, with the gating hold positive by the lead),
+the area (about 650 um2, +0.06 % of utilization) and the power goal. For
+the goal it took a clock-pin energy of 285.4 pJ a cycle and a saving of at
+least 19.4 mW from upper bounds on the gate-open shares, so at most
+86.7 mW against 92.0 mW. The review noted that the first run must measure
+the gate-open share and not the select duty (run GS1, section 20.7), and
+that the equality of revision F's RTL with revision E's cannot be proved
+with the macros as black boxes (section 20.5). E5's recovery and hold
+reports were not in the records, so RF1 and RF2 rest on R8's figures. The
+review did not read the interface document, the sequencer and rotator RTL
+in detail or the constraints.

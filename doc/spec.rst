@@ -2249,3 +2249,403 @@ trunk at its built strength in the routed tree repair, and then sizes the
 upper cells of each SRAM port subtree, on the slow corner's extraction,
 towards the median arrival, which moves the port's clock pin and its
 registers together.
+
+20 Revision F, power recovery of revision E
+===========================================
+
+Revision F is revision E at 100 MHz (10.0 ns) with the clock of each of the
+fourteen SRAM macro ports gated by the port's use. The interfaces,
+memories, modes, scan chains, recursion schedule, spare grid and outline
+are revision E's, and each macro port sees the same cycles as in revision
+E, so revision E's model, vectors and testbench serve revision F
+unchanged. The SRAM clocks, which sections 10.1 and 11.4 leave free, are
+the one change. Everything that this section does not name works as in
+revision E, and revisions A to E stay exactly as released. The power
+figures below were measured on revision E's released layout E5 before
+revision F's RTL was written.
+
+20.1 Where the power goes
+-------------------------
+
+On layout E5 the workload draws 106.12 mW at tt (sign-off run E5R), split
+into the power groups below.
+
+=======================  ==========
+Group                    E5R (mW)
+=======================  ==========
+Macros                   70.64
+Registers                17.51
+Clock network            12.55
+Combinational cells      5.41
+Total                    106.12
+=======================  ==========
+
+Of the macros' figure, 42 mW is the 6 mW a macro that the locked limits
+add for the arrays. The rest is almost all clock-pin energy. The SRAM views
+charge 9.589 pJ on each rising and each falling edge of a 256 x 32 port's
+clock pin and 13.808 pJ on the 512 x 32 port's, whatever the chip select,
+so a free-running pin draws 1.918 mW or 2.762 mW at 100 MHz and the
+fourteen pins draw 28.54 mW (285.4 pJ a cycle). The figure of each macro
+in run E5R lies within 0.022 mW of the clock-pin power of its two ports.
+The chip selects of revision A therefore save nothing on these pins. The
+macro pins hang on the free ``core_clk`` tree, but their energy is counted
+with the macros and not in the clock network's 12.55 mW.
+
+20.2 Port clock gates
+---------------------
+
+Each macro port has a clock gate of its own, a ``dcc_clock_gate`` inside
+the SRAM wrapper (``u_port0_clock_gate`` and ``u_port1_clock_gate``). The
+gate drives the port's clock buffer, and the buffer drives the macro's
+clock pin and the port's read data registers. The other wrapper
+registers stay on the free ``core_clk``, as listed below.
+
+=============================================  ====================  ==========================
+Registers or pin                               Clock                 Note
+=============================================  ====================  ==========================
+Macro clock pins ``clk0``, ``clk1``            gated, through the
+                                               port buffer
+Read data ``port0_rdata``, ``port1_rdata``     gated, through the    loaded only in the cycle
+                                               port buffer           after a read
+Selects ``select0_n``, ``select1_n``           free                  make the enable
+``select0_n_last``, ``select1_n_last``         free                  new, the select one cycle
+                                                                     earlier
+``reset_open``                                 free                  new, one a wrapper
+Read pending and ready                         free
+Request (address, data, mask, write)           free                  section 20.8
+=============================================  ====================  ==========================
+
+The enable of port p is::
+
+    portp_enable = ~selectp_n | ~selectp_n_last | reset_open
+
+``selectp_n`` is the port's registered select, which the macro takes at
+the edge that ends the cycle, and ``selectp_n_last`` is the same select
+one cycle earlier. ``reset_open`` is set by the core reset (the wrapper's
+``rst_n``) and cleared by the first edge of the free clock after it. The reset term
+comes from this flop and not from the reset net, because the synchronized
+core reset reaches the average memories at the east end too late for a
+gate's setup at ss (review finding RF1). The test enable of each gate is
+``scan_mode``, so the gates are open throughout ``shift``. The new flops
+are scan flops on the free clock and sit in the chains, as every wrapper
+register does (section 11.3). The fourteen gates, the 21 flops and the OR
+gates add about 650 um2, 0.06 % of utilization (estimate).
+
+20.3 Cycles at the ports
+------------------------
+
+A request in cycle t is registered at the edge that ends t, so the select
+is low in cycle t + 1 and the macro takes the request at the edge that
+ends t + 1. Read data leaves the macro after the falling edge in cycle
+t + 2 and is taken by the read data register at the edge that ends t + 2,
+for use in cycle t + 3 as in section 10.1. The gate passes the edge that
+ends cycle c when the enable is high in c. The two select terms of the
+enable then pass the edges below.
+
+* The first term passes the edge that ends t + 1, which takes the request.
+* The second term passes the edge that ends t + 2. It takes the deselect,
+  so the macro's input registers return to deselected and are not left
+  selected under a stopped clock. After a read the same edge loads the
+  read data register.
+
+N accesses in consecutive cycles pass N + 1 edges, and accesses one cycle
+apart keep the gate open throughout. The terms do not depend on whether
+an access reads or writes.
+
+An edge is stopped only when the select is high in the cycle that it ends
+and in the cycle before, with ``reset_open`` low. The last edge passed
+before it was a deselect edge or an edge in reset, and took a high select.
+The macro therefore holds a high registered select at each stopped edge,
+which is what revision E's free clock would load there, and the registered
+selects of the macro's simulation model equal revision E's after each
+edge. The model's registered address, data, mask and write can differ from
+revision E's only while its registered select is high, when it neither
+writes nor gives read data, and its data outputs are then unknown as in
+revision E. The collision rule of the model (a read on port 1 of the
+address that port 0 writes at the same edge gives unknown data) compares
+the registered selects of the two ports and so sees revision E's values.
+The read data registers load only in the cycle after a read, whose edge
+the second term passes, so they hold the values of revision E.
+
+20.4 Reset and scan
+-------------------
+
+While the core is in reset ``reset_open`` holds both gates of a wrapper
+open, as the unit gates of section 11.4 are, so each macro takes the reset
+selects (high) and leaves reset deselected. The first edge after reset
+clears ``reset_open`` and still passes, because the enable was high before
+it. The gate thus stays open in reset and for one edge after it, which the
+macro takes deselected. An access requested in the first cycle after
+reset sets its select low at that edge, and the first term passes the
+next edge as for any access. A core reset asserted in mid-access sets the
+selects and ``reset_open`` at once. The gate's latch follows the enable
+while the clock is low, so the gate opens for the next edge, and the
+macro takes the deselect there as in revision E. Section 10.3 still holds
+for the contents. A ring reset alone does not touch the gates. In
+``shift``, ``scan_mode`` holds each gate open, so the read data registers
+shift with their chains.
+
+20.5 Equality with revision E
+-----------------------------
+
+The routed netlist is proved equal to revision F's RTL as for every
+revision. Revision F's RTL cannot be proved equal to revision E's with
+the macros as black boxes, because the macros' clock pins are driven by
+different nets in the two. The equality at the block's ports is argued
+from the macro's simulation model and the enable rule (section 20.3). The
+gate passes each edge at which a macro takes a low select and the edge
+after it, the model's registered selects equal revision E's after each
+edge, its other inputs differ only while it is deselected, and the read
+data registers load only at edges that pass. Each wrapper's outputs, and
+with them the block's ports, are therefore those of revision E in each
+cycle. The argument is checked on one wrapper with the macro's model in
+place where the tools allow it, and the record of revision F states
+whether that check ran.
+
+20.6 Timing and clock tree
+--------------------------
+
+The enable is an OR of three flops placed beside the gate. The gate sits
+above the port buffer, so its clock pin leads the macro pin and the read
+data registers by the gate and the buffer, about 0.75 ns at ss
+(estimate). The enable path has that much less time than a register path,
+about 7 ns of setup slack at ss (estimate), and the gating hold is
+positive by the same lead. The clock-gating checks of the fourteen gates
+are timed at ss and ff in both modes. The gate alone cannot drive the
+macro pin and 32 read data registers (63.5 fF before wire) within the
+150 ps clock-pin slew limit at tt, so the port buffer stays below it and
+the port's subtree is sized from the port buffer down (review finding
+RF3).
+
+The SRAM balance of section 14 is kept inside each port's gated subtree,
+with the pin within 100 ps of its read data registers at ss and ff. The
+subtree must land at the median arrival of ``core_clk``, because the
+macro's input pins are launched from registers on the free clock and keep
+their hold at ff only if the pin is not late. Port 0 of the template and
+of both FFT banks is write-only and has no read data registers. Revision
+E balances these pins against their request registers. Those registers
+stay on the free clock, because the address of an isolated write is
+loaded at the edge before the gate opens, so they cannot hang on the gated
+net. For these three ports the gated pin must lie within 100 ps of its
+request registers at ss and ff, and the flow steers the gate's tap point
+towards them, so that the project's clock check and the tree scripts
+judge and steer all fourteen pins (review finding RF2).
+Revision E's clock-tree changes of section 19.8 carry over, adapted to the
+gate. Read data registers that lie across their macro are moved beside
+their pin before the tree is built, the trunk is held at its built
+strength in the routed repair, and the upper cells of each port subtree
+are sized towards the median arrival.
+
+20.7 Gate-open shares and expected power
+----------------------------------------
+
+Each port's gate-open share was measured on revision E's workload before
+revision F's RTL was written (run GS1, ``make -f
+checks/gate_share/gate_share.mk revf-gate-shares``). The run simulates
+revision E's RTL with the locked testbench unchanged, in the ``workload``
+run at ``+period_ns=10.0`` with seed 1, and a monitor beside the testbench
+counts at each rising edge of ``core_clk`` the select of each port as it
+stood in the cycle that the edge ends. The testbench passed.
+
+The window is the whole workload run, from time 0 to its end at
+635,602.81 ns, which is the span of sign-off's power activity for layout
+E5 (``workload_ns`` of run E5R) and holds 63,560 rising edges of
+``core_clk`` at 10.0 ns (5 ns to 635,595 ns). The run fails unless it ends
+at that time, counts half the activity's ``core_clk`` toggles as edges,
+and finds each port's low count within one cycle of the low time that the
+activity gives for the select register's output. All fourteen low counts
+are equal to the activity's. The simulator's random stream differs from
+that of the power run's simulation, so ``spec_tready`` differs, and the
+select of port 0 of the average memories has 975 separate low runs
+against 1,006 in the activity. Their open share is 0.0798 against the
+activity's 0.0803, less than 1 uW a port. The monitor reads the RTL, and
+the activity comes from the routed netlist.
+
+The shares and the clock-pin power of each port are listed below. Duty is
+the share of the 63,560 cycles with the select low, and the open share is
+that of the cycles with the select low or low one cycle earlier, the
+gate's enable outside reset. Free power is the pin's rise and fall energy
+at 100 MHz (section 20.1), and gated power is free power times the open
+share.
+
+==================  ====  ========  ======  ======  =======  ========  =========
+Instance            Port  Macro     Duty    Open    Free mW  Gated mW  Saving mW
+==================  ====  ========  ======  ======  =======  ========  =========
+``u_capture_ram``   0     512 x 32  0.4700  0.4702  2.762    1.299     1.463
+``u_capture_ram``   1     512 x 32  0.1141  0.2282  2.762    0.630     2.131
+``u_template_ram``  0     256 x 32  0.0322  0.0323  1.918    0.062     1.856
+``u_template_ram``  1     256 x 32  0.1128  0.2256  1.918    0.433     1.485
+``u_fft0_ram``      0     256 x 32  0.3061  0.3432  1.918    0.658     1.260
+``u_fft0_ram``      1     256 x 32  0.3264  0.3771  1.918    0.723     1.195
+``u_fft1_ram``      0     256 x 32  0.3061  0.3431  1.918    0.658     1.260
+``u_fft1_ram``      1     256 x 32  0.3261  0.3761  1.918    0.721     1.196
+``u_avg_re_ram``    0     256 x 32  0.0644  0.0798  1.918    0.153     1.765
+``u_avg_re_ram``    1     256 x 32  0.1006  0.1014  1.918    0.195     1.723
+``u_avg_im_ram``    0     256 x 32  0.0644  0.0798  1.918    0.153     1.765
+``u_avg_im_ram``    1     256 x 32  0.1006  0.1014  1.918    0.195     1.723
+``u_table_ram``     0     256 x 32  0.1413  0.1625  1.918    0.312     1.606
+``u_table_ram``     1     256 x 32  0.2578  0.2598  1.918    0.498     1.420
+Total                                               28.538   6.689     21.849
+==================  ====  ========  ======  ======  =======  ========  =========
+
+Where reads are isolated, as on port 1 of the capture ring and of the
+template, the open share is twice the duty. Gating the macro pins saves
+21.85 mW, so the workload is expected to draw 106.12 - 21.85 = 84.27 mW
+at tt against the goal of 92.0 mW. The port buffers and the read
+data registers' clock pins follow the gate as well and save about
+1.54 mW more, about 82.7 mW in all (estimate, because the tree cells
+between a port buffer and its sinks were not traced). The new gates, the
+21 flops, the OR gates and any buffering added to the port subtrees are
+not subtracted, about 0.1 to 0.2 mW (estimate, not measured).
+
+Every milliwatt figure of sections 20.1, 20.7 and 20.8 rests on the macros' typical-only
+views and a zero-delay activity, so it is an estimate, as sign-off's power
+figure is. The saving shows in sign-off's figure only if the power run
+takes the activity of the gated pin nets from the simulation, as run E5R
+took that of every net. A run that carried the clock's rate through the
+gates would show none of it.
+
+20.8 Clock and wrapper registers on E5
+--------------------------------------
+
+E5's clock power was traced by gated domain on the power run E5R at
+10.0 ns (run CP2, ``make clock-power-domains``) and is listed below.
+Edges is the share of the 63,560 rising edges of ``core_clk`` that the
+domain's clock passes (for ``ring_clk``, its own edges over them). The
+tree column sums to 12.554 mW, which equals sign-off's clock network
+figure. The register column is the part of the registers' power drawn at
+their clock pins.
+
+=============================  ==========  =========  ==========  ============  ============
+Domain                         Edges       Registers  Tree cells  Tree (mW)     Register
+                                                                                pins (mW)
+=============================  ==========  =========  ==========  ============  ============
+free ``core_clk``              1.0000      2,567      318         10.241        11.878
+free ``ring_clk``              0.1994      382        36          0.223         0.362
+``u_rotator``                  0.1794      1,639      115         0.774         1.280
+``u_fft``                      0.2752      735        56          0.598         0.844
+``u_average``                  0.0677      721        52          0.147         0.205
+lanes 0 to 5, each             0.2305      205 to     12 to 15    0.088 to      0.197 to
+                                           217                    0.103         0.215
+``u_tracker``                  0.0026      418        39          0.007         0.005
+Sum                            --          7,716      696         12.554        15.813
+=============================  ==========  =========  ==========  ============  ============
+
+On the free ``core_clk`` tree the 119 trunk cells draw 4.420 mW and the
+199 leaf drivers 5.821 mW. Each macro port has its own port buffer on the
+free tree (0.015 to 0.043 mW each), which drives one to four more tree
+cells ahead of the pin and the read data registers.
+
+The wrapper registers that stay on the free clock (select, read pending
+and ready, request) draw the power below in run E5R, with the clock-pin
+part taken from run CP2. The select is one register a port (about
+0.004 mW) and the read control two (about 0.010 mW). Synthesis removes the
+read control of the write-only ports in E5. The read data registers' clock pins,
+which move behind the gate, draw 0.118 to 0.158 mW a read port.
+
+==================  =========  ==========  ==============
+Instance            Registers  Total (mW)  Clock pin (mW)
+==================  =========  ==========  ==============
+``u_capture_ram``   61         0.2975      0.2457
+``u_template_ram``  57         0.2392      0.2286
+``u_fft0_ram``      57         0.2682      0.2285
+``u_fft1_ram``      57         0.2671      0.2285
+``u_avg_re_ram``    59         0.2445      0.2380
+``u_avg_im_ram``    59         0.2459      0.2379
+``u_table_ram``     59         0.2437      0.2376
+Total               409        1.8061      1.6448
+==================  =========  ==========  ==============
+
+The request registers (address, data, mask and write) load the same
+values in each cycle that matters whether their clock is gated or not, and
+could be gated by the request enable. They are gated only where that
+saves at least 0.5 mW a port. Gated, they would keep their clock only in
+the cycles with the select low, so their saving is at most their clock-pin
+power times the share of cycles without a select, as listed below.
+
+==================  ====  =========  ==============  ======  ===============
+Instance            Port  Registers  Clock pin (mW)  Duty    Saving at most
+                                                             (mW)
+==================  ====  =========  ==============  ======  ===============
+``u_capture_ram``   0     46         0.1829          0.4700  0.097
+``u_capture_ram``   1     9          0.0358          0.1141  0.032
+``u_template_ram``  0     45         0.1792          0.0322  0.173
+``u_template_ram``  1     8          0.0318          0.1128  0.028
+``u_fft0_ram``      0     45         0.1791          0.3061  0.124
+``u_fft0_ram``      1     8          0.0318          0.3264  0.021
+``u_fft1_ram``      0     45         0.1790          0.3061  0.124
+``u_fft1_ram``      1     8          0.0318          0.3261  0.021
+``u_avg_re_ram``    0     45         0.1790          0.0644  0.167
+``u_avg_re_ram``    1     8          0.0319          0.1006  0.029
+``u_avg_im_ram``    0     45         0.1791          0.0644  0.168
+``u_avg_im_ram``    1     8          0.0318          0.1006  0.029
+``u_table_ram``     0     45         0.1788          0.1413  0.154
+``u_table_ram``     1     8          0.0318          0.2578  0.024
+Total                     373                                1.191
+==================  ====  =========  ==============  ======  ===============
+
+No port reaches 0.5 mW. Port 0 saves at most 0.10 to 0.17 mW and port 1
+0.02 to 0.03 mW, 1.19 mW over all fourteen, so the request registers stay
+on the free clock.
+
+20.9 Verification
+-----------------
+
+Revision E's testbench must pass unchanged on revision F's RTL and
+netlists, with the twelve locked runs at 10.0 ns and revision E's extra
+run. An assertion in each wrapper checks that the macro's clock pin pulses
+in each cycle in which the macro takes a low select and in the cycle
+after. Two planted faults must make the testbench fail, an enable without
+its second term and an enable one cycle late. The reset term needs a
+reset run of the testbench with an SRAM access in the first cycle after
+the core reset (review finding RF1). Mutants and coverage run on revision
+F's RTL with revision A's bars.
+
+20.10 Layout and targets
+------------------------
+
+Revision F uses revision E's flow and settings on its own build folder and
+settings file (``flow/revf``), on revision E's outline. Its locked limits
+are revision E's, with revision E's die goal and a goal of 92.0 mW on the
+workload's power at tt. The targets that layout E5 met carry over at
+10 ns, and the gates add the clock-gating checks and the balance of the
+write-only port pins. All are listed below with E5's figures.
+
+===========================================  ========================  ======================
+Target                                       Bound                     Layout E5
+===========================================  ========================  ======================
+Setup at ss, ``func`` and ``shift``          0 ns                      +0.350 ns, +1.368 ns
+Hold at ff, ``func`` and ``shift``           0 ns                      +0.065 ns, +0.065 ns
+Clock-gating checks of the port gates        0 ns, fourteen gates at   --
+                                             ss and ff, both modes
+Port-register skew                           300 ps                    102 ps
+SRAM clock pins to read data registers       100 ps, at ss and ff      80 ps (ss), 35 ps (ff)
+Write-only port pins to request registers    100 ps, at ss and ff      --
+Clock-pin slew at tt                         150 ps                    126.2 ps
+Hold buffers                                 600                       180
+Spare sets, share and reach                  revision E's grid,        135, 1.44 %, 76.8 um
+                                             about 1.5 %, 80 um
+Static IR drop                               2 %                       0.384 %
+Layers                                       signals met1 to met4,     passed
+                                             power met4 and met5
+Scan chains                                  eight, chains 0 to 6      passed
+                                             within one flop
+Utilization                                  47.5 to 48.5 %            47.92 %
+Routing violations                           0                         0
+Mean insertion at ss                         4.13 ns (K4)              3.534 ns
+Skew at ss                                   219 ps (K4)               202 ps
+First global-route overflow                  112 tracks (K4)           34 tracks
+Clock energy a cycle                         128.6 pJ (M3)             125.5 pJ
+Recursion                                    5,600 cycles a burst      4,973 cycles
+Die area (goal)                              2,637,970 um2             2,637,970 um2
+Workload power at tt (goal)                  92.0 mW                   106.12 mW
+===========================================  ========================  ======================
+
+The write-only ports are port 0 of the template and of both FFT banks
+(section 20.6). E5 has no port gates, and its clock check skips ports
+without read data registers, so those two rows have no figure for it.
+
+Revision F is signed off with SIGNOFF PASS on its own configuration,
+``--release`` passes on all six configurations, and revisions A to E are
+rebuilt unchanged by the same ``make signoff``. The record of revision F
+compares its layout with E5 by power group and by port.
