@@ -19,6 +19,7 @@ include checks/frozen.mk
 -include flow/revc.mk
 -include flow/revd.mk
 -include flow/reve.mk
+-include flow/revf.mk
 
 CHECK_DIR = $(DCC_ROOT)/build/check
 
