@@ -127,8 +127,10 @@ REVF_OUTLINE      = $(REVF_WORK)/outline.mk
 REVF_CTS_SCRIPTS = $(DCC_ROOT)/flow/revf/clock_tree.tcl $(DCC_ROOT)/flow/revf/after_clock_tree.tcl
 REVF_ECO_SCRIPT  = $(DCC_ROOT)/flow/revf/eco.tcl
 
-# The clock check also holds each SRAM pin whose data is not read within
-# 100 ps of its request registers (SKEW_REQUEST_PORTS).
+# Revision F's clock check also holds each SRAM pin whose data no register
+# reads within 100 ps of its request registers.
+REVF_CLOCK_TREE = $(OPENROAD) -no_splash -exit $(DCC_ROOT)/scripts/revf_check_clock_tree.tcl
+
 REVF_MAKE = $(MAKE) --no-print-directory -C $(DCC_ROOT) -f Makefile \
             REVC_REVISION=f REVC_DIR=$(REVF_DIR) REVC_CONFIG=$(REVF_CONFIG) \
             REVC_SOURCE_DESIGN= REVC_FILE_LIST=$(REVF_FILE_LIST) REVC_NETLIST_RULE=no \
@@ -138,15 +140,38 @@ REVF_MAKE = $(MAKE) --no-print-directory -C $(DCC_ROOT) -f Makefile \
             REVC_ECO_SCRIPT=$(REVF_ECO_SCRIPT) \
             REVC_LAYOUT_SDC=$(DCC_ROOT)/constraints/reve/dcc_layout.sdc \
             REVC_CHECKS_WORK=$(DCC_ROOT)/build/checks_f SKEW_SDC=$(DCC_ROOT)/constraints/reve/dcc_func.sdc \
-            SKEW_REQUEST_PORTS=1 \
+            CLOCK_TREE="$(REVF_CLOCK_TREE)" \
             REVC_SIGNOFF_CONFIG=signoff/dcc_revf.toml REVC_SIGNOFF_DIR=$(DCC_ROOT)/build/signoff/dcc_revf
 
 REVF_TARGETS = floorplan place check-floorplan early cts global-route route eco final image \
-               own-checks cell-kinds placement-report signoff equivalence equivalence-selftest
+               cell-kinds placement-report equivalence equivalence-selftest
 
 .PHONY: $(REVF_TARGETS:%=revf-%)
 $(REVF_TARGETS:%=revf-%): revf-%: revf-design
 	$(REVF_MAKE) revc-$*
+
+# Revision C's own checks with revision F's clock check, whose self-test on
+# revision A's bad block runs among them, and its own self-test on a block
+# with a write-only pin behind its request register.
+.PHONY: revf-own-checks revf-signoff revf-check-skew-selftest
+revf-own-checks: revf-design
+	@status=0; \
+	$(REVF_MAKE) revc-own-checks || status=1; \
+	$(MAKE) --no-print-directory revf-check-skew-selftest || status=1; \
+	exit $$status
+
+revf-signoff: revf-design
+	@status=0; \
+	$(REVF_MAKE) revc-signoff || status=1; \
+	$(MAKE) --no-print-directory revf-check-skew-selftest || status=1; \
+	exit $$status
+
+revf-check-skew-selftest:
+	$(call expect_failure,check_clock_tree,env CLOCK_CORNER=slow \
+	    CLOCK_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(BAD_BLOCK_LIB)" \
+	    CLOCK_LEFS=$(BAD_BLOCK_LEF) CLOCK_DEF=$(DCC_ROOT)/tests/cases/revf_bad_request.def \
+	    CLOCK_SDC=$(DCC_ROOT)/tests/cases/bad_block.sdc \
+	    $(REVF_CLOCK_TREE),$(CHECKS_WORK)/selftest/revf_skew.log,ns from a request register)
 
 # -----------------------------------------------------------------------------
 # Function
@@ -191,3 +216,6 @@ revf-gate-leads: $(REVF_GATE_REPORT)
 revf-placed-timing: revf-place $(REVF_GATE_REPORT)
 	$(REVF_ORFS) run RUN_SCRIPT=$(DCC_ROOT)/flow/reve/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
 	    DCC_GATE_REPORT=$(REVF_GATE_REPORT)
+
+# Revision F's planted faults and wrapper equality (eco/revf/check).
+-include $(DCC_ROOT)/eco/revf/check/check.mk
