@@ -151,19 +151,20 @@ $(REVF_TARGETS:%=revf-%): revf-%: revf-design
 	$(REVF_MAKE) revc-$*
 
 # Revision C's own checks with revision F's clock check, whose self-test on
-# revision A's bad block runs among them, and its own self-test on a block
-# with a write-only pin behind its request register.
+# revision A's bad block runs among them, its own self-test on a block with
+# a write-only pin behind its request register, and the port gates'
+# clock-gating checks with their self-test.
 .PHONY: revf-own-checks revf-signoff revf-check-skew-selftest
 revf-own-checks: revf-design
 	@status=0; \
 	$(REVF_MAKE) revc-own-checks || status=1; \
-	$(MAKE) --no-print-directory revf-check-skew-selftest || status=1; \
+	$(MAKE) --no-print-directory revf-check-skew-selftest revf-gate-checks revf-gate-checks-selftest || status=1; \
 	exit $$status
 
 revf-signoff: revf-design
 	@status=0; \
 	$(REVF_MAKE) revc-signoff || status=1; \
-	$(MAKE) --no-print-directory revf-check-skew-selftest || status=1; \
+	$(MAKE) --no-print-directory revf-check-skew-selftest revf-gate-checks revf-gate-checks-selftest || status=1; \
 	exit $$status
 
 revf-check-skew-selftest:
@@ -216,6 +217,42 @@ revf-gate-leads: $(REVF_GATE_REPORT)
 revf-placed-timing: revf-place $(REVF_GATE_REPORT)
 	$(REVF_ORFS) run RUN_SCRIPT=$(DCC_ROOT)/flow/reve/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
 	    DCC_GATE_REPORT=$(REVF_GATE_REPORT)
+
+# -----------------------------------------------------------------------------
+# Clock-gating checks of the port gates
+# -----------------------------------------------------------------------------
+
+# The fourteen port gates' clock-gating setup and hold at ss and ff in both
+# modes, on the routed DEF and the routed repair's extraction, one session
+# a corner and mode; the self-test fails on a gating margin that no gate
+# meets.
+REVF_GATE_CHECKS = $(OPENROAD) -no_splash -exit $(DCC_ROOT)/scripts/revf_gate_checks.tcl
+REVF_VIEWS       = $(SRAM_NAMES:%=$(REVF_WORK)/views/%_TT_1p8V_25C.lib)
+REVF_VIEW_LEFS   = $(SRAM_NAMES:%=$(REVF_WORK)/views/%.lef)
+REVF_GATE_DEF   ?= $(REVF_DIR)/final/dcc.def
+REVF_GATE_WORK   = $(DCC_ROOT)/build/checks_f/gating
+
+.PHONY: revf-gate-checks revf-gate-checks-selftest
+revf-gate-checks:
+	@mkdir -p $(REVF_GATE_WORK)
+	@cd $(DCC_ROOT); status=0; \
+	for corner in slow fast; do for mode in func shift; do \
+	    if [ $$corner = slow ]; then lib=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib; \
+	    else lib=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib; fi; \
+	    GATE_CORNER=$$corner GATE_MODE=$$mode GATE_LIBS="$$lib $(REVF_VIEWS)" GATE_LEFS="$(REVF_VIEW_LEFS)" \
+	    GATE_DEF=$(REVF_GATE_DEF) GATE_SDC=constraints/reve/dcc_$$mode.sdc GATE_COUNT=14 \
+	    GATE_SPEF=$(REVF_WORK)/results/sky130hd/dcc/base/5_4_eco_after_$$corner.spef \
+	        $(REVF_GATE_CHECKS) > $(REVF_GATE_WORK)/$${corner}_$$mode.log 2>&1 || status=1; \
+	    grep -v '^\[INFO ODB' $(REVF_GATE_WORK)/$${corner}_$$mode.log | grep -v '^read\|^source'; \
+	done; done; \
+	exit $$status
+
+revf-gate-checks-selftest:
+	$(call expect_failure,revf_gate_checks,env GATE_CORNER=slow GATE_MODE=func \
+	    GATE_LIBS="$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(REVF_VIEWS)" GATE_LEFS="$(REVF_VIEW_LEFS)" \
+	    GATE_DEF=$(REVF_GATE_DEF) GATE_SDC=tests/cases/revf_bad_gating.sdc GATE_COUNT=14 \
+	    GATE_SPEF=$(REVF_WORK)/results/sky130hd/dcc/base/5_4_eco_after_slow.spef \
+	    $(REVF_GATE_CHECKS),$(REVF_GATE_WORK)/selftest.log,clock-gating checks violated)
 
 # Revision F's planted faults and wrapper equality (eco/revf/check).
 -include $(DCC_ROOT)/eco/revf/check/check.mk
