@@ -145,7 +145,11 @@ proc main {} {
                     set register_clock [get_pins -quiet $cell/CLK]
                     if {[llength $register_clock]} { dict set registers $cell [arrival $register_clock] }
                 }
-                if {![dict size $registers]} { fail "$macro/clk$port has neither read nor request registers" }
+                if {![dict size $registers]} {
+                    puts [format "%-24s %4s %8.3f %9d %9s %9s %8s %s" $macro $port $pin_arrival 0 - - - none]
+                    lappend misses "$macro/clk$port has neither read nor request registers"
+                    continue
+                }
             }
             if {![dict size $registers]} {
                 puts [format "%-24s %4s %8.3f %9d %9s %9s %8s" $macro $port $pin_arrival 0 - - -]
