@@ -100,16 +100,17 @@ any step and rises only while the clock is low. The wrappers' own
 concurrent assertions are dropped from the proof copies, because the
 reader takes none of them.
 
-The tasks ran as run FV3, and the 48-step task as run FV4.
+The tasks ran as run FV3, on a machine shared with layout runs, and the
+48-step task as run FV4, which was not repeated.
 
 ===============================  ==================================  ==========
 Task                             Result                              Time
 ===============================  ==================================  ==========
-Bounded, 20 steps                pass                                2 min 1 s
-Bounded, 48 steps                undecided (time-out at step 21)     30 min
-Unbounded (PDR)                  pass                                14 s
-Self-test, bounded               fail at step 14, as it must         1 s
-Self-test, unbounded             fail at step 19, as it must         under 1 min
+Bounded, 20 steps                pass                                6 min 31 s
+Bounded, 48 steps (FV4)          undecided (time-out at step 21)     30 min
+Unbounded (PDR)                  pass                                26 s
+Self-test, bounded               fail at step 14, as it must         2 s
+Self-test, unbounded             fail at step 16, as it must         3 s
 ===============================  ==================================  ==========
 
 Not proved: the 512x32 wrapper, more than one client a port, the full
