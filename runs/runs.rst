@@ -139,6 +139,19 @@ RS2   68e4ee4     rotator self-tests   --        --        --       --          
 H7    8d9a1d1     clean make signoff   +0.350    0.000     +0.065   34          0      528,899     `release-1.3`_
 CI22  a3ab0e6     CI, clean clone      --        --        --       --          --     --          `release-1.3`_
 CI23  9f5f4f6     CI, clean clone      --        --        --       --          --     --          `release-1.3`_
+GS1   56a4db3     gate-open shares     --        --        --       --          --     --          `revision-f`_
+CP2   56a4db3     clock power, E5      --        --        --       --          --     --          `revision-f`_
+FV1   65467f0     planted faults, F    --        --        --       --          --     --          `revision-f`_
+FV2   65467f0     wrapper compare, F   --        --        --       --          --     --          `revision-f`_
+FV3   65467f0     wrapper proof, F     --        --        --       --          --     --          `revision-f`_
+F4    (scratch)   GDS, clock trial     +0.023    0.000     +0.059   38          --     --          `revision-f`_
+F5    (scratch)   GDS, clock trial     +0.110    0.000     +0.062   21          --     --          `revision-f`_
+F7    9e84d77     GDS, clock trial     +0.365    0.000     +0.059   22          --     --          `revision-f`_
+RA7   e690450     release bars, A      +0.125    0.000     +0.105   --          0      512,603     `revision-f`_
+RB7   e690450     release bars, B      --        --        --       --          --     --          `revision-f`_
+RC4   e690450     release bars, C      +0.265    0.000     +0.045   --          0      512,938     `revision-f`_
+RD3   e690450     release bars, D      +0.213    0.000     +0.067   --          0      511,394     `revision-f`_
+RE2   e690450     release bars, E      +0.350    0.000     +0.065   --          0      528,899     `revision-f`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -217,9 +230,14 @@ area for RA6 to RD2. RS1 and RS2 are the model checks of revision D's two
 rotator survivors and their self-tests (``checks/rotator``). H7 is a clean ``make
 signoff`` of the release 1.3 commit from a fresh clone beside the locked
 folder (revision E's figures shown), and CI22 and CI23 CI on clean
-clones.
+clones. GS1 and CP2 are revision F's measurements on E5's workload, FV1 to
+FV3 its function checks, F4, F5 and F7 its routed layout trials (the
+flow's own figures; the project's clock check fails all three on skew),
+and RA7 to RE2 the release bars of A to E on the workspace at e690450,
+where RB7 failed for a synthesized netlist that had not been rebuilt.
 
 .. _revision-d: revision-d.rst
+.. _revision-f: revision-f.rst
 .. _revision-e: revision-e.rst
 .. _release-1.3: release-1.3/README.rst
 .. _synthesis-lanes: synthesis-lanes.rst

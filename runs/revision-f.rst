@@ -1,0 +1,176 @@
+.. ============================================================================
+.. revision-f.rst : revision F, SRAM port clocks gated by their use
+.. ============================================================================
+
+=========================================================
+Revision F: SRAM port clock gating, measure, RTL, layouts
+=========================================================
+
+Revision F is revision E with the clock of each of the fourteen SRAM macro
+ports gated by its use (Wenatchee-DCC Specification, section 20). This
+record lists the runs that decided something, failed ones included. Its
+layout is not closed: the best routed layout, F7, misses the project's
+clock check on ``core_clk`` skew and on two SRAM pins (section 4), so
+revision F is not released and release 1.4 has not been made.
+
+1 Measurement
+=============
+
+Run GS1 (``make -f checks/gate_share/gate_share.mk revf-gate-shares``)
+measured each port's gate-open share on revision E's workload before the
+RTL was written, and run CP2 (``make clock-power-domains``) traced layout
+E5's clock power by gated domain. Their figures stand in the
+specification, section 20.7 and 20.8: the fourteen clock pins draw
+28.54 mW free and 6.69 mW gated, a saving of 21.85 mW, so the workload is
+expected at 84.27 mW at tt against the goal of 92.0 mW. The address,
+data, mask and write registers would save at most 0.17 mW a port and stay
+on the free clock.
+
+2 Function
+==========
+
+The RTL (``eco/revf/rtl``, commit ef7bb9c) is revision E's with one gate a
+port, the enable ``~select_n | ~select_n_last | reset_open``, and an
+assertion in each wrapper that the macro's clock pin pulses in every cycle
+in which the macro takes a low select and in the cycle after.
+
+==========  =================================================  ==================================
+Run         What                                               Result
+==========  =================================================  ==================================
+FV1         ``make revf-planted-faults``: the locked bench on  each fault fails 11 of 12 runs,
+            the enable without its second term and the         all on the port clock assertion;
+            enable one cycle late                              ``handshake`` passes (165 s)
+FV2         ``make revf-wrapper-compare``: E's and F's         PASS on 8 of 8 (4 seeds, both
+            wrappers side by side, 5,000,000 cycles a seed     sizes); self-test fails at
+                                                               cycle 26, as it must
+FV3         ``make revf-wrapper-proof`` and its unbounded      20-step BMC pass, PDR pass;
+            task, 256 x 32 miter, 4 addresses, one client      self-tests fail at steps 14
+            a port, ``test_enable`` low                        and 16, as they must
+FV4         the same miter to 48 steps                         undecided, not counted
+==========  =================================================  ==================================
+
+The locked testbench, coverage and mutants on revision F's RTL were run
+(``make revf-function``) before this record's layouts: all twelve locked
+runs and revision E's extra run passed with ``FIGURE burst_cycles 4973``
+and no assertion, lines 99.218 % and branches 98.176 %, and 26 of 30
+general and 17 of 20 control mutants caught (the bars are 26 and 14).
+That run's output was not kept, and it was not repeated for this record.
+``eco/revf/check/README.rst`` gives the planted faults and the wrapper
+checks in full, and what was not proved (the 512 x 32 wrapper, more than
+one client a port, the full address range, ``test_enable`` high).
+
+Weaknesses found by reasoning and not covered by the locked testbench:
+
+- The locked ``core_reset`` run makes no SRAM access in the first cycle
+  after reset, so the reset term of the enable is checked only by FV2 and
+  FV3.
+- A gate stuck open changes no function and is seen by no functional
+  check; only the power figure would show it.
+
+3 Layout trials
+===============
+
+Every trial is revision E's flow and outline with revision F's netlist
+(38,864 synthesized cells) and the settings under ``flow/revf``. Figures
+marked "flow" are the flow's own final report (its estimate of arrivals on
+the final extraction), and "check" is the project's clock check on the
+routed repair's extraction, which is the judge of the targets.
+
+=====  ==============================================  ====================================================
+Trial  Change                                          Result
+=====  ==============================================  ====================================================
+F0     gates left on the root net for the builder      the builder padded every other sink to the gates'
+                                                       lead: tree mean 3.961 ns against E's 3.302 (CTS)
+F1     gates on the tree, port nets held               routed; 282 ps skew at ss and 4 SRAM pins missed
+F2     the builder with a smaller gate lead            tree mean 3.911 ns (CTS), not routed
+F3     gates off the tree while it is built, then      tree mean 3.282 ns (CTS); routed, the port buffer
+       hung on tree nets directly or by a tap buffer   alone drove its registers with 0.59 ns slews
+F4     own leaves of 8 registers under each port       routed: setup +0.023 ns, hold +0.059 ns (flow),
+       buffer, pin aimed at the median                 spread 0.483 ns (flow); a leaf with one register
+                                                       430 um away from its other seven reached 0.82 ns
+                                                       slew
+F5     leaves no wider than 150 um; the read           routed: setup +0.110 ns, hold +0.062 ns (flow);
+       registers' mean, not the pin, aimed at the      check at ss: mean 3.608 ns, skew 536 ps, three
+       median                                          pins out (capture 1 -140 ps, template 0 +102 ps,
+                                                       template 1 -105 ps); ff passes
+F6     a tap may not slow its tree net's loads by      most taps slow their net by 9 to 23 ps, so the
+       more than 10 ps; tap buffer sized in the        cap left far nets: spread 1.005 ns at CTS; stopped
+       routed repair
+F7     the same cap at 25 ps                           routed: setup +0.365 ns, hold +0.059 ns (flow);
+                                                       check at ss: mean 3.594 ns, skew 585 ps, two pins
+                                                       out (template 1 -202 ps, FFT1 0 +185 ps); ff
+                                                       passes (skew 214 ps, every pin within 60 ps)
+=====  ==============================================  ====================================================
+
+F0 to F3 ran on an earlier build folder that was not kept; their figures
+are those read from their logs at the time. F4, F5 and F7 were built by
+``make revf-final`` with ``DCC_THREADS=6``; F7's settings are those of
+commit 9e84d77, and F4's and F5's differ from them as the table says.
+
+The cause of the skew, read on F5 with the check's extraction: the free
+tree itself spreads from 3.475 to 3.786 ns, since the subtree below a
+``clkinv_2`` of the trunk on the east edge, which also fed two tap
+buffers, runs 0.18 ns after the median, and the routed repair holds the
+trunk at its built strength, as revision E's does. The gated subtrees add
+the ends: port 1 of the capture memory lands 0.25 ns early and port 1 of
+the average (real) memory 0.2 ns late, because their tap nets, chosen on
+the placement estimate, move differently from the trunk once routed. F6
+and F7 add the cap on a tap's slowing of its net and size the tap buffer
+in the routed repair, which moved the ports that had room (for example
+port 1 of the FFT1 memory from -0.144 to +0.029 ns from the median) but
+not the ports whose tap buffer was already at the end of its range. The
+three attempts on the skew target (F4, F5 and F6/F7) are spent; the
+target stays in ``signoff/pending`` with F5's 536 ps as the best figure.
+
+4 Layout F7
+===========
+
+The figures below are from layout F7 (``make revf-final revf-image`` and
+``make revf-own-checks``, flow of 9e84d77).
+
+==============================  ==================================
+Figure                          F7
+==============================  ==================================
+Setup slack at ss, func (flow)  +0.365 ns
+Hold slack at ff (flow)         +0.059 ns
+Mean insertion at ss (check)    3.594 ns (target 4.13)
+Skew at ss (check)              585 ps (target 219), missed
+Skew at ff (check)              214 ps
+SRAM pins at ss (check)         12 of 14 within 100 ps; template
+                                port 1 -202 ps, FFT1 port 0
+                                +185 ps (its request registers)
+SRAM pins at ff (check)         14 of 14, worst 60 ps
+Port-gate checks, ss            setup +4.520 ns, hold +1.837 ns
+Port-gate checks, ff            setup +7.891 ns, hold +0.603 ns
+Utilization                     47.85 %
+Spares (share, reach)           1.41 %, 78.8 um
+First global-route overflow     22 tracks
+Scan chains, reset simulation   pass, pass
+==============================  ==================================
+
+The port-gate checks are ``make revf-gate-checks`` (``library setup`` and
+``library hold`` of each ``sdlclkp_4``'s enable, func and shift at ss and
+ff, all fourteen gates timed), and its self-test fails on a 7.0 ns setup
+uncertainty. The overflow is read as for E5 (the last overflow of the
+first global route before its incremental passes, 34 on E5).
+
+The routed layout is shown below (``make revf-image``).
+
+.. image:: ../doc/images/dcc_revf_routed.png
+   :width: 600
+
+5 Sign-off
+==========
+
+Section 6 gives the sign-off command's verdict on F7, run as
+``signoff run signoff/dcc_revf.toml`` (run F7S).
+
+6 Open
+======
+
+- The skew at ss (best 536 ps on F5, 585 ps on F7, target 219 ps) and the
+  SRAM pins at ss (two on F7) by the project's clock check.
+- The workload power at tt, the clock energy a cycle and the comparison
+  with E5 by power group and by port await a layout that closes.
+- Release bars on revision F, its hand-off views, ``make check-frozen``
+  on its layout, the clean ``make signoff`` and release 1.4.
