@@ -162,15 +162,33 @@ The routed layout is shown below (``make revf-image``).
 5 Sign-off
 ==========
 
-Section 6 gives the sign-off command's verdict on F7, run as
-``signoff run signoff/dcc_revf.toml`` (run F7S).
+Run F7S is ``signoff run signoff/dcc_revf.toml`` on layout F7. At the
+time of this record it had not ended; the checks that had ended all passed:
+lock, design, size, structure, equivalence (routed netlist against
+revision F's RTL, with 920 of 23,351 compare points resting on 20,000
+random cycles, as the command notes), placement, power, parasitics,
+electrical, slack (45 items: setup and hold at every corner in both
+modes), corners, rtl, lvs, bench (16 of 16: the twelve locked runs and
+revision E's extra run at 10.0 ns), coverage (lines 99.2 %, branches
+98.2 %) and mutants (the same survivors as revision E's). Its verdict is
+not recorded here.
+
+The power check's instance table (``build/signoff/dcc_revf/power``) sums
+to 39.89 mW for the standard cells and the SRAM views' clock pins on the
+workload at tt, of which the seven macros' views draw 6.81 mW against the
+6.69 mW that section 20.7 of the specification expects from the gate-open
+shares (capture 1.95, FFT0 1.40, FFT1 1.40, table 0.83, template 0.51,
+each average memory 0.36 mW). With the limits' 6 mW a macro for the arrays
+the workload comes to about 81.9 mW against E5's 106.12 mW and the goal
+of 92.0 mW. That figure is summed from the table, not read from the
+command's report, and no record row has been written.
 
 6 Open
 ======
 
 - The skew at ss (best 536 ps on F5, 585 ps on F7, target 219 ps) and the
   SRAM pins at ss (two on F7) by the project's clock check.
-- The workload power at tt, the clock energy a cycle and the comparison
-  with E5 by power group and by port await a layout that closes.
+- F7S's verdict, its record rows, the clock energy a cycle and the
+  comparison with E5 by power group and by port.
 - Release bars on revision F, its hand-off views, ``make check-frozen``
   on its layout, the clean ``make signoff`` and release 1.4.
