@@ -162,33 +162,55 @@ The routed layout is shown below (``make revf-image``).
 5 Sign-off
 ==========
 
-Run F7S is ``signoff run signoff/dcc_revf.toml`` on layout F7. At the
-time of this record it had not ended; the checks that had ended all passed:
-lock, design, size, structure, equivalence (routed netlist against
-revision F's RTL, with 920 of 23,351 compare points resting on 20,000
-random cycles, as the command notes), placement, power, parasitics,
-electrical, slack (45 items: setup and hold at every corner in both
-modes), corners, rtl, lvs, bench (16 of 16: the twelve locked runs and
-revision E's extra run at 10.0 ns), coverage (lines 99.2 %, branches
-98.2 %) and mutants (the same survivors as revision E's). Its verdict is
-not recorded here.
+Run F7S is ``signoff run signoff/dcc_revf.toml`` on layout F7::
 
-The power check's instance table (``build/signoff/dcc_revf/power``) sums
-to 39.89 mW for the standard cells and the SRAM views' clock pins on the
-workload at tt, of which the seven macros' views draw 6.81 mW against the
-6.69 mW that section 20.7 of the specification expects from the gate-open
-shares (capture 1.95, FFT0 1.40, FFT1 1.40, table 0.83, template 0.51,
-each average memory 0.36 mW). With the limits' 6 mW a macro for the arrays
-the workload comes to about 81.9 mW against E5's 106.12 mW and the goal
-of 92.0 mW. That figure is summed from the table, not read from the
-command's report, and no record row has been written.
+    SIGNOFF FAIL dcc_revf (not signed off): 29 passed; failed: record
+
+Its one failure is the record check, since ``runs/signoff.csv`` had no
+row for revision F yet. Every other check passed: timing at every corner
+in both modes, the equivalence of the routed netlist to revision F's RTL
+(920 of 23,351 compare points resting on 20,000 random cycles, as the
+command notes), LVS, DRC, IR drop, the bench (16 of 16: the twelve locked
+runs and revision E's extra run at 10.0 ns, 4,973 burst cycles), coverage
+(lines 99.2 %, branches 98.2 %) and mutants (26 of 30 general, 17 of 20
+control, the same survivors as revision E's). Its figures against E5's:
+
+==============================  ==============  ==============
+Figure                          E5 (E5R)        F7 (F7S)
+==============================  ==============  ==============
+Setup slack at ss, func, shift  +0.350, +1.368  +0.639, +1.466
+Hold slack at ff                +0.065 ns       +0.052 ns
+Placed cells                    46,856          47,884
+Port-register skew at ss        102 ps          311 ps
+Sign-off's clock skew at ss     --              557 ps
+Clock-pin slew at tt            126.2 ps        129.0 ps
+Static IR drop                  0.384 %         0.285 %
+Power, workload at tt           106.12 mW       81.89 mW
+Clock network                   12.55 mW        11.32 mW
+Clock energy a cycle            125.5 pJ        113.2 pJ
+Registers                       17.51 mW        16.29 mW
+Combinational                   5.41 mW         5.47 mW
+Macros                          70.64 mW        48.81 mW
+==============================  ==============  ==============
+
+The workload power, 81.89 mW, meets the goal of 92.0 mW and lies 2.38 mW
+under the 84.27 mW that section 20.7 of the specification expects from
+the macro pins alone. The macros draw 21.83 mW less than on E5, against
+21.85 mW expected: the SRAM views' pins draw 6.81 mW against 6.69 mW
+expected (capture 1.95, FFT0 1.40, FFT1 1.40, table 0.83, template 0.51,
+each average memory 0.36 mW, by the power check's instance table). The
+rest of the gap is the clock network, 1.23 mW under E5's, and the
+registers, 1.22 mW under, which the specification put at about 1.54 mW
+for the port buffers and read data registers behind the gates. The port-
+register skew, 311 ps against 300 ps, is a further miss of the same tree
+(``signoff/pending``, ``revf-clock-skew``).
 
 6 Open
 ======
 
 - The skew at ss (best 536 ps on F5, 585 ps on F7, target 219 ps) and the
   SRAM pins at ss (two on F7) by the project's clock check.
-- F7S's verdict, its record rows, the clock energy a cycle and the
-  comparison with E5 by power group and by port.
+- Revision F's record rows and a passing sign-off run on F7, and the
+  comparison with E5 by port beyond the macros' totals.
 - Release bars on revision F, its hand-off views, ``make check-frozen``
   on its layout, the clean ``make signoff`` and release 1.4.

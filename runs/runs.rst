@@ -147,6 +147,7 @@ FV3   65467f0     wrapper proof, F     --        --        --       --          
 F4    (scratch)   GDS, clock trial     +0.023    0.000     +0.059   38          --     --          `revision-f`_
 F5    (scratch)   GDS, clock trial     +0.110    0.000     +0.062   21          --     --          `revision-f`_
 F7    9e84d77     GDS, clock trial     +0.365    0.000     +0.059   22          --     --          `revision-f`_
+F7S   9e84d77     sign-off, F7         +0.639    0.000     +0.052   --          0      528,112     `revision-f`_
 RA7   e690450     release bars, A      +0.125    0.000     +0.105   --          0      512,603     `revision-f`_
 RB7   e690450     release bars, B      --        --        --       --          --     --          `revision-f`_
 RC4   e690450     release bars, C      +0.265    0.000     +0.045   --          0      512,938     `revision-f`_
@@ -233,6 +234,7 @@ folder (revision E's figures shown), and CI22 and CI23 CI on clean
 clones. GS1 and CP2 are revision F's measurements on E5's workload, FV1 to
 FV3 its function checks, F4, F5 and F7 its routed layout trials (the
 flow's own figures; the project's clock check fails all three on skew),
+F7S sign-off's run on F7, which failed only on its missing record rows,
 and RA7 to RE2 the release bars of A to E on the workspace at e690450,
 where RB7 failed for a synthesized netlist that had not been rebuilt.
 
