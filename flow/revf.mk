@@ -254,5 +254,30 @@ revf-gate-checks-selftest:
 	    GATE_SPEF=$(REVF_WORK)/results/sky130hd/dcc/base/5_4_eco_after_slow.spef \
 	    $(REVF_GATE_CHECKS),$(REVF_GATE_WORK)/selftest.log,clock-gating checks violated)
 
+# -----------------------------------------------------------------------------
+# Hand-off
+# -----------------------------------------------------------------------------
+
+# Revision C's hand-off rules on revision F's layout, with revision E's
+# constraints at 10.0 ns, as revision E's views are written.
+REVF_HANDOFF_OUT     ?= $(HANDOFF_ROOT)/rev_f
+REVF_HANDOFF_WORK    ?= $(HANDOFF_ROOT)/work/rev_f
+REVF_HANDOFF_SOURCES  = constraints eco/revd eco/reve eco/revf flow/revc flow/reve flow/revf flow/revc.mk \
+                        flow/revd.mk flow/reve.mk flow/revf.mk \
+                        flow/handoff.tcl flow/handoff_clocks.tcl scripts/handoff_sdc.py scripts/reve_handoff_sdc.py \
+                        scripts/handoff_clocks.py scripts/handoff_pins.py scripts/handoff_spares.py
+
+REVF_HANDOFF_MAKE = $(REVF_MAKE) REVC_HANDOFF_OUT=$(REVF_HANDOFF_OUT) REVC_HANDOFF_WORK=$(REVF_HANDOFF_WORK) \
+                    REVC_HANDOFF_SDC_SCRIPT=$(REVE_HANDOFF_SDC) REVC_HANDOFF_SDC_OPTIONS="--constraints constraints/reve" \
+                    REVC_HANDOFF_SCRIPTS="$(HANDOFF_SCRIPTS) $(REVE_HANDOFF_SDC)" \
+                    REVC_HANDOFF_SOURCES="$(REVF_HANDOFF_SOURCES)"
+
+.PHONY: revf-handoff
+revf-handoff: revf-design
+	$(REVF_HANDOFF_MAKE) revc-handoff
+
+# make handoff-all writes revision F's views too.
+handoff-all: revf-handoff
+
 # Revision F's planted faults and wrapper equality (eco/revf/check).
 -include $(DCC_ROOT)/eco/revf/check/check.mk
