@@ -153,6 +153,7 @@ RB7   e690450     release bars, B      --        --        --       --          
 RC4   e690450     release bars, C      +0.265    0.000     +0.045   --          0      512,938     `revision-f`_
 RD3   e690450     release bars, D      +0.213    0.000     +0.067   --          0      511,394     `revision-f`_
 RE2   e690450     release bars, E      +0.350    0.000     +0.065   --          0      528,899     `revision-f`_
+RB8   e55bc09     release bars, B      +0.125    0.000     +0.105   --          0      512,603     `revision-f`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -236,7 +237,8 @@ FV3 its function checks, F4, F5 and F7 its routed layout trials (the
 flow's own figures; the project's clock check fails all three on skew),
 F7S sign-off's run on F7, which failed only on its missing record rows,
 and RA7 to RE2 the release bars of A to E on the workspace at e690450,
-where RB7 failed for a synthesized netlist that had not been rebuilt.
+where RB7 failed for a synthesized netlist that had not been rebuilt,
+and RB8 B's release bars once it was (``make revb-design revb-synth``).
 
 .. _revision-d: revision-d.rst
 .. _revision-f: revision-f.rst
