@@ -62,13 +62,18 @@ mutants:
 # then the flow through global placement with its own rules, equivalence
 # and the early sign-off, and revision E's testbench, coverage and mutants
 # with its multiplier proved and compared against revision D's, and its flow
-# through placement with its early sign-off. Revisions C and D are released,
+# through placement with its early sign-off, and revision F's clock check
+# self-test and its wrapper comparison and proofs with their self-tests.
+# Revisions C and D are released,
 # and make signoff and check-frozen hold them.
 .PHONY: check
 check: docs model mutants revb-bench place check-placed check-placed-selftest check-floorplan \
        check-floorplan-fails equivalence equivalence-selftest early checks-selftest \
        reve-function reve-multiplier-proof reve-multiplier-compare reve-multiplier-compare-selftest \
-       reve-place reve-check-floorplan reve-early
+       reve-place reve-check-floorplan reve-early \
+       revf-design revf-check-skew-selftest revf-wrapper-compare revf-wrapper-compare-selftest \
+       revf-wrapper-proof revf-wrapper-proof-selftest revf-wrapper-proof-unbounded \
+       revf-wrapper-proof-unbounded-selftest
 
 # -----------------------------------------------------------------------------
 # Sign-off
