@@ -9,9 +9,9 @@ Revision F: SRAM port clock gating, measure, RTL, layouts
 Revision F is revision E with the clock of each of the fourteen SRAM macro
 ports gated by its use (Wenatchee-DCC Specification, section 20). This
 record lists the runs that decided something, failed ones included. Its
-layout is not closed: the best routed layout, F7, misses the project's
-clock check on ``core_clk`` skew and on two SRAM pins (section 4), so
-revision F is not released and release 1.4 has not been made.
+best routed layout, F7, passes sign-off and its release bars but misses
+the project's clock check on ``core_clk`` skew and on two SRAM pins
+(section 4), and release 1.4 has not been made.
 
 1 Measurement
 =============
@@ -205,12 +205,29 @@ for the port buffers and read data registers behind the gates. The port-
 register skew, 311 ps against 300 ps, is a further miss of the same tree
 (``signoff/pending``, ``revf-clock-skew``).
 
+Run F7R (``signoff run signoff/dcc_revf.toml --record --only
+bench,size,placement,routing,slack,power,constrained,exceptions``) wrote
+revision F's rows into ``runs/signoff.csv``. The release bars then passed
+on F7 at f9e0175 (run RF)::
+
+    signoff run signoff/dcc_revf.toml --release   SIGNOFF PASS dcc_revf: 30 passed
+
+``make revf-equivalence`` proved F7's routed netlist equal to revision F's
+RTL (EQUIVALENT, 7,705 registers in the RTL and 7,761 in the netlist,
+17 s, scan inputs held at 0 and scan outputs left out, as for revision E).
+``make revf-handoff`` wrote the views of section 2 of the integration
+guide into ``build/handoff/rev_f`` and its check passed (F7's DEF sha256
+ba1ec3d4...). CI (``.ci/run``, with revision F's clock-check self-test
+and wrapper checks added to ``make check``) passed on a clean clone of
+f9e0175 with an empty home folder in 28 minutes, on a machine that ran
+run RF beside it (run CI24).
+
 6 Open
 ======
 
 - The skew at ss (best 536 ps on F5, 585 ps on F7, target 219 ps) and the
   SRAM pins at ss (two on F7) by the project's clock check.
-- Revision F's record rows and a passing sign-off run on F7, and the
-  comparison with E5 by port beyond the macros' totals.
-- Release bars on revision F, its hand-off views, ``make check-frozen``
-  on its layout, the clean ``make signoff`` and release 1.4.
+- The comparison with E5 by port beyond the macros' totals.
+- ``make check-frozen`` on revision F's layout, ``make signoff`` with
+  revision F in it, the clean ``make signoff`` of a release commit from a
+  fresh clone, and release 1.4.

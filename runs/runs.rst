@@ -154,6 +154,9 @@ RC4   e690450     release bars, C      +0.265    0.000     +0.045   --          
 RD3   e690450     release bars, D      +0.213    0.000     +0.067   --          0      511,394     `revision-f`_
 RE2   e690450     release bars, E      +0.350    0.000     +0.065   --          0      528,899     `revision-f`_
 RB8   e55bc09     release bars, B      +0.125    0.000     +0.105   --          0      512,603     `revision-f`_
+F7R   3467e7c     record, F7           +0.639    0.000     +0.052   --          0      528,112     `revision-f`_
+RF    f9e0175     release bars, F      +0.639    0.000     +0.052   --          0      528,112     `revision-f`_
+CI24  f9e0175     CI, clean clone      --        --        --       --          --     --          `revision-f`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -239,6 +242,8 @@ F7S sign-off's run on F7, which failed only on its missing record rows,
 and RA7 to RE2 the release bars of A to E on the workspace at e690450,
 where RB7 failed for a synthesized netlist that had not been rebuilt,
 and RB8 B's release bars once it was (``make revb-design revb-synth``).
+F7R is revision F's record run on F7, RF its release bars and CI24 CI on
+a clean clone with revision F's checks in ``make check``.
 
 .. _revision-d: revision-d.rst
 .. _revision-f: revision-f.rst
