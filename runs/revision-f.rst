@@ -222,6 +222,12 @@ and wrapper checks added to ``make check``) passed on a clean clone of
 f9e0175 with an empty home folder in 28 minutes, on a machine that ran
 run RF beside it (run CI24).
 
+Run FB1 rebuilt F7 from synthesis in a second build folder
+(``make revf-final REVF_DIR=build/dcc_f_repro DCC_THREADS=6``, commit
+905a6de, 11 minutes): its synthesized netlist, final DEF and routed
+netlist equal F7's byte for byte, the first line with the tool's version
+aside.
+
 6 Open
 ======
 

@@ -157,6 +157,7 @@ RB8   e55bc09     release bars, B      +0.125    0.000     +0.105   --          
 F7R   3467e7c     record, F7           +0.639    0.000     +0.052   --          0      528,112     `revision-f`_
 RF    f9e0175     release bars, F      +0.639    0.000     +0.052   --          0      528,112     `revision-f`_
 CI24  f9e0175     CI, clean clone      --        --        --       --          --     --          `revision-f`_
+FB1   905a6de     rebuild F7           +0.365    0.000     +0.059   22          --     --          `revision-f`_
 ====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -242,8 +243,9 @@ F7S sign-off's run on F7, which failed only on its missing record rows,
 and RA7 to RE2 the release bars of A to E on the workspace at e690450,
 where RB7 failed for a synthesized netlist that had not been rebuilt,
 and RB8 B's release bars once it was (``make revb-design revb-synth``).
-F7R is revision F's record run on F7, RF its release bars and CI24 CI on
-a clean clone with revision F's checks in ``make check``.
+F7R is revision F's record run on F7, RF its release bars, CI24 CI on
+a clean clone with revision F's checks in ``make check``, and FB1 F7
+rebuilt from synthesis byte for byte (the flow's own figures).
 
 .. _revision-d: revision-d.rst
 .. _revision-f: revision-f.rst
