@@ -20,10 +20,13 @@ REVF_WORK      = $(REVF_DIR)/flow
 
 # The copy starts from revision E's patched design, whose testbench, vectors
 # and clocks it keeps. Left empty, revision E's copy is read as it stands.
+# Revision F's own testbench in eco/revf/tb is copied into tb/ after the
+# patches.
 REVF_SOURCE_DESIGN ?= $(REVE_DESIGN)
 
 REVF_PATCHES = $(sort $(wildcard $(DCC_ROOT)/eco/revf/rtl/*.patch))
-REVF_INPUTS  = $(REVF_PATCHES:$(DCC_ROOT)/%=%) flow/revf.mk
+REVF_BENCHES = $(sort $(wildcard $(DCC_ROOT)/eco/revf/tb/*.sv))
+REVF_INPUTS  = $(REVF_PATCHES:$(DCC_ROOT)/%=%) $(REVF_BENCHES:$(DCC_ROOT)/%=%) flow/revf.mk
 
 $(REVF_DIR)/inputs.sum: $(REVF_SOURCE_DESIGN) FORCE
 	@mkdir -p $(REVF_DIR)
@@ -46,6 +49,7 @@ $(REVF_DESIGN): $(REVF_DIR)/inputs.sum
 	    patch -d $(REVF_STAGING) -p1 --batch --forward --fuzz=0 --reject-file=- \
 	        --no-backup-if-mismatch < $$patch || { echo "revf-design: $${patch#$(DCC_ROOT)/} does not apply"; exit 1; }; \
 	done
+	$(if $(REVF_BENCHES),cp $(REVF_BENCHES) $(REVF_STAGING)/tb/)
 	@cd $(REVF_STAGING) && $(PYTHON) -c 'import json, sys; \
 	    listed = [line.strip() for line in open("rtl/files.f") if line.strip()]; \
 	    named = json.load(open("design.json"))["files"]; \
@@ -57,7 +61,7 @@ $(REVF_DESIGN): $(REVF_DIR)/inputs.sum
 	    design = json.load(open("design.json")); \
 	    clocks = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]; \
 	    len(clocks) == 1 and clocks[0]["period_ns"] == 10.0 or sys.exit("revf-design: core_clk is not at 10.0 ns"); \
-	    design["flow"] = {"config": "flow/revf/config.mk", "sdc": ["constraints/reve/dcc_func.sdc"]}; \
+	    design["flow"] = {"config": "flow/revf/config.mk", "sdc": ["constraints/revf/dcc_func.sdc"]}; \
 	    open("design.json", "w").write(json.dumps(design, indent=2) + "\n")'
 	@grep -q '"flow/revf/config.mk"' $(REVF_STAGING)/design.json || { echo "revf-design: no flow settings"; exit 1; }
 	rm -rf $(REVF_DIR)/rtl $(REVF_DIR)/tb $(REVF_DIR)/tests
@@ -76,8 +80,8 @@ revf-design: $(REVF_DESIGN)
 # registers and constraints.
 REVF_SYNTH_DIR   = $(REVF_DIR)/synth
 REVF_NETLIST     = $(REVF_SYNTH_DIR)/dcc.v
-REVF_SYNTH_SDC   = constraints/reve/dcc_func.sdc
-REVF_CONSTRAINTS = $(REVE_CONSTRAINTS)
+REVF_SYNTH_SDC   = constraints/revf/dcc_func.sdc
+REVF_CONSTRAINTS = $(wildcard $(DCC_ROOT)/constraints/revf/*.sdc) $(DCC_ROOT)/constraints/reve/dcc_scan.sdc
 REVF_SYNTH_LIBS  = $(SRAM_NAMES:%=$(REVF_SYNTH_DIR)/work/views/%_TT_1p8V_25C.lib)
 REVF_SYNTH_LEFS  = $(SRAM_NAMES:%=$(REVF_SYNTH_DIR)/work/views/%.lef)
 
@@ -138,8 +142,8 @@ REVF_MAKE = $(MAKE) --no-print-directory -C $(DCC_ROOT) -f Makefile \
             REVC_CELL_AREA=$(REVF_CELL_AREA) REVC_UTILIZATION=$(REVF_UTILIZATION) \
             REVC_CONSTRAINTS="$(REVF_CONSTRAINTS)" REVC_EXTRA_CTS_SCRIPTS="$(REVF_CTS_SCRIPTS)" \
             REVC_ECO_SCRIPT=$(REVF_ECO_SCRIPT) \
-            REVC_LAYOUT_SDC=$(DCC_ROOT)/constraints/reve/dcc_layout.sdc \
-            REVC_CHECKS_WORK=$(DCC_ROOT)/build/checks_f SKEW_SDC=$(DCC_ROOT)/constraints/reve/dcc_func.sdc \
+            REVC_LAYOUT_SDC=$(DCC_ROOT)/constraints/revf/dcc_layout.sdc \
+            REVC_CHECKS_WORK=$(DCC_ROOT)/build/checks_f SKEW_SDC=$(DCC_ROOT)/constraints/revf/dcc_func.sdc \
             CLOCK_TREE="$(REVF_CLOCK_TREE)" \
             REVC_SIGNOFF_CONFIG=signoff/dcc_revf.toml REVC_SIGNOFF_DIR=$(DCC_ROOT)/build/signoff/dcc_revf
 
@@ -240,7 +244,7 @@ revf-gate-checks:
 	    if [ $$corner = slow ]; then lib=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib; \
 	    else lib=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib; fi; \
 	    GATE_CORNER=$$corner GATE_MODE=$$mode GATE_LIBS="$$lib $(REVF_VIEWS)" GATE_LEFS="$(REVF_VIEW_LEFS)" \
-	    GATE_DEF=$(REVF_GATE_DEF) GATE_SDC=constraints/reve/dcc_$$mode.sdc GATE_COUNT=14 \
+	    GATE_DEF=$(REVF_GATE_DEF) GATE_SDC=constraints/revf/dcc_$$mode.sdc GATE_COUNT=14 \
 	    GATE_SPEF=$(REVF_WORK)/results/sky130hd/dcc/base/5_4_eco_after_$$corner.spef \
 	        $(REVF_GATE_CHECKS) > $(REVF_GATE_WORK)/$${corner}_$$mode.log 2>&1 || status=1; \
 	    grep -v '^\[INFO ODB' $(REVF_GATE_WORK)/$${corner}_$$mode.log | grep -v '^read\|^source'; \
@@ -258,7 +262,7 @@ revf-gate-checks-selftest:
 # Hand-off
 # -----------------------------------------------------------------------------
 
-# Revision C's hand-off rules on revision F's layout, with revision E's
+# Revision C's hand-off rules on revision F's layout, with revision F's
 # constraints at 10.0 ns, as revision E's views are written.
 REVF_HANDOFF_OUT     ?= $(HANDOFF_ROOT)/rev_f
 REVF_HANDOFF_WORK    ?= $(HANDOFF_ROOT)/work/rev_f
@@ -268,7 +272,7 @@ REVF_HANDOFF_SOURCES  = constraints eco/revd eco/reve eco/revf flow/revc flow/re
                         scripts/handoff_clocks.py scripts/handoff_pins.py scripts/handoff_spares.py
 
 REVF_HANDOFF_MAKE = $(REVF_MAKE) REVC_HANDOFF_OUT=$(REVF_HANDOFF_OUT) REVC_HANDOFF_WORK=$(REVF_HANDOFF_WORK) \
-                    REVC_HANDOFF_SDC_SCRIPT=$(REVE_HANDOFF_SDC) REVC_HANDOFF_SDC_OPTIONS="--constraints constraints/reve" \
+                    REVC_HANDOFF_SDC_SCRIPT=$(REVE_HANDOFF_SDC) REVC_HANDOFF_SDC_OPTIONS="--constraints constraints/revf" \
                     REVC_HANDOFF_SCRIPTS="$(HANDOFF_SCRIPTS) $(REVE_HANDOFF_SDC)" \
                     REVC_HANDOFF_SOURCES="$(REVF_HANDOFF_SOURCES)"
 

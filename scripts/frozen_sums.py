@@ -65,6 +65,7 @@ LEFT_OUT = [
     ("model/reve*",                  "revision E"),
     ("tests/cases/reve_*",           "revision E"),
     ("scripts/reve_*",               "revision E"),
+    ("constraints/revf/*",           "revision F"),
     ("flow/revf.mk",                 "revision F"),
     ("flow/revf/*",                  "revision F"),
     ("eco/revf/*",                   "revision F"),

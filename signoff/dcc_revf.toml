@@ -22,11 +22,11 @@ gds   = "$revision_f/final/dcc.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/reve/dcc_func.sdc"]
+sdc  = ["constraints/revf/dcc_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/reve/dcc_shift.sdc"]
+sdc  = ["constraints/revf/dcc_shift.sdc"]
 
 # -----------------------------------------------------------------------------
 # Macros

@@ -48,8 +48,8 @@ export FAST_LIB_FILES = $(DCC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(DCC_S
 
 # Hooks read the constraints again after steps that rebuild registers, and
 # the flow unsets SDC_FILE after synthesis, so the path has a name of its own.
-export SDC_FILE     = $(DCC_ROOT)/constraints/reve/dcc_layout.sdc
-export DCC_SDC_FILE = $(DCC_ROOT)/constraints/reve/dcc_layout.sdc
+export SDC_FILE     = $(DCC_ROOT)/constraints/revf/dcc_layout.sdc
+export DCC_SDC_FILE = $(DCC_ROOT)/constraints/revf/dcc_layout.sdc
 
 # -----------------------------------------------------------------------------
 # Floorplan
