@@ -265,6 +265,8 @@ stored. ``core_in_reset`` rises within three ring cycles of ``core_rst_n``
 falling and falls within three ring cycles of the core leaving reset. The
 host must see it low before it writes to the core again. After its reset the
 core ignores the request until it has seen it low, so no write is replayed.
+A request that rises while the core is in reset may be taken once the core
+is out of reset, or dropped, and which of the two is free.
 
 A ring reset loses the packets in flight, clears ``RING_STATUS`` and holds
 ``ring_out_valid`` and ``ring_out_data`` low. Bytes that arrive during the
@@ -448,8 +450,8 @@ cleared, and an event in the cycle of the clear or later is counted.
 It is set by the fit of a burst whose correlation peak lies at either end of
 the lag search span (p = 0 or p = 23, Wenatchee-DCC Specification, section
 4.2), and stays set through later bursts whose peak lies inside the span.
-The fit ends 443 core cycles before that burst's ``est_valid`` pulse
-(Wenatchee-DCC Specification, section 9.2), and the bit is set in the core
+The fit ends at least 400 core cycles before that burst's ``est_valid``
+pulse (Wenatchee-DCC Specification, sections 9.2 and 18.5), and the bit is set in the core
 cycle after the fit ends. A read of ``STATUS`` sees the bit as it stood at
 the start of the cycle in which the core takes the read, so a read taken in
 the cycle of the ``est_valid`` pulse or later returns 1.
@@ -489,6 +491,10 @@ listed below. Where the order is free, the table says so.
      - The recursion parks before the accumulate pass until the last beat
        is accepted. Windows that start while it is parked are skipped and
        counted in ``SKIP_COUNT``.
+   * - Last beat of the frame that parks a recursion accepted at the edge
+       that takes a window's first sample
+     - The window is skipped. A window whose first sample is taken at the
+       next edge is captured.
    * - Window armed after its start has passed (late window)
      - The window is skipped and counted in ``SKIP_COUNT``, and the tracker
        predicts through it (Wenatchee-DCC Specification, section 3.3).

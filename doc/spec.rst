@@ -587,7 +587,9 @@ At enable, W0 is ``WINDOW_START`` with bit 0 cleared, and::
 
     tau_pred = (W0 + 256) * 256      rho = 0      phi_pred = 0      W = W0
 
-The capture is armed with S = W0 - 12. The first window processed after the
+The capture is armed with S = W0 - 12 in the fifth core cycle after the
+one in which the core takes the enable, and section 3.3 judges the start
+against ``sample_count`` in that cycle. The first window processed after the
 enable initializes the average and the template. It has no correlation and
 no cross-power, its update gives ``est_valid`` with the values above, and
 correlation starts from the second burst.
@@ -831,8 +833,9 @@ recursion is parked. The capture is disarmed, a held ring is released, and a
 parked recursion is abandoned before its accumulate write, so the average
 and the template keep their previous contents. A frame in flight is sent to
 its end. While a recursion runs, the disable takes effect at the end of its
-template write, and only if ``CONTROL.enable`` is still 0 then. Writing 1
-before that cancels the disable. A running recursion that has to park while
+template write, and only if ``CONTROL.enable`` is still 0 then. A held ring
+is then released at the end of the cycle after the template write ends.
+Writing 1 before that cancels the disable. A running recursion that has to park while
 the disable is pending is abandoned when it parks.
 
 ``STATUS.busy`` is 1 while a recursion runs or is parked, and
@@ -1774,7 +1777,8 @@ the template never takes the phase of a window that is skipped afterwards.
 
 The wait can last for ever, as with ``BURST_PERIOD`` 0 and a sample stream
 that has stopped, where the same late window is skipped again and again. A
-disable that arrives during the wait takes effect at once, as for a parked
+disable that arrives during the wait, or is pending when it begins, takes
+effect at once, as for a parked
 recursion (section 9.4): the recursion is abandoned before its inverse
 split, the average keeps this burst and the template the previous one, the
 capture is disarmed and ``STATUS.busy`` falls. The next enable starts the
@@ -1800,11 +1804,12 @@ register of the fit, idle by then, while the upper half accumulates.
 
 The steps after the fit are listed below at 6 lanes with ``BAND`` 60 to
 180 (N = 121), as measured on the RTL in the workload run. A halves pass
-takes 7 cycles to set up (the start angle LO o 2^7 is built by shift and
-add, one bit of LO a cycle), issues the lower half, drains 10 cycles,
-pauses 2 cycles so that the CORDIC has read the lower sum before it is
-cleared, issues and drains the upper half, runs the CORDIC on it (the lower
-half's run overlaps the upper half) and divides in 19 cycles. The full pass
+takes 1 + bitlength(LO) cycles to set up (7 at LO = 60), as the start angle
+LO o 2^7 is built by shift and add, one bit of LO a cycle. It then issues
+the lower half, drains 10 cycles, pauses 2 cycles so that the CORDIC has
+read the lower sum before it is cleared, issues and drains the upper half,
+runs the CORDIC on it (the lower half's run overlaps the upper half) and
+divides in 19 cycles. The full pass
 has the same set-up and drain and one CORDIC run.
 
 ===============================================  ==============  ========
@@ -1823,9 +1828,12 @@ Template write                                   263             4,973
 ===============================================  ==============  ========
 
 A recursion therefore takes 4,973 cycles at 6 lanes and 4,464 at 8, with
-``BAND`` 60 to 180, under the limit of 5,600. With ``BAND`` 1 to 255 the
-passes take 3 N + 200 = 965 cycles and the recursion about 5,340 at 6
-lanes. The first recursion after an enable runs no pass over the band and
+``BAND`` 60 to 180, under the limit of 5,600. The passes take
+3 N + 182 + 3 bitlength(LO) cycles, 950 with ``BAND`` 1 to 255 for a
+recursion of 5,360 at 6 lanes. A band of 1 to 31 bins runs the full pass
+alone in N + 40 + bitlength(LO) cycles, and an empty band takes
+30 + bitlength(LO). Every band keeps the recursion under 5,600 cycles. The
+first recursion after an enable runs no pass over the band and
 takes 3,664 cycles, 5 fewer than revision B's, because the split drains 7
 cycles sooner without its cross-power and the inverse split takes 2 more.
 The next window is armed in cycle 3,080 of a recursion, 528 cycles later
