@@ -244,7 +244,9 @@ A packet whose transfer becomes due while another transfer is already
 waiting finds the handshake busy. It is dropped and sets
 ``RING_STATUS.overrun``. A dropped write is not applied, and a dropped read
 passes with its data bytes unchanged. This happens only when packets come
-closer than three idle cycles apart.
+closer than three idle cycles apart. Every read that is accepted at such a
+spacing returns its own register's value, but revisions A to E can answer
+it with another read's data there.
 
 While ``RING_STATUS.core_in_reset`` is high, the ring side never waits. A
 transfer to a core register that becomes due then is not started, and a
