@@ -128,3 +128,10 @@ reason = "the macros' 0.04 ns transition limit on address and mask pins lies bel
 top      = "dcc_reve_tb"
 files    = ["$revision_f/tb/dcc_tb_reve.sv"]
 plusargs = ["+test=turn_limit +cases=$revision_f/tests/cases"]
+
+# Revision F's own runs: reads of the ring node at the closest spacing that
+# it accepts.
+[[extra_bench]]
+top      = "dcc_revf_tb"
+files    = ["$revision_f/tb/dcc_tb_revf.sv"]
+plusargs = ["+test=reply_local", "+test=reply_core"]
