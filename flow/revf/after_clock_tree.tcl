@@ -91,6 +91,8 @@ puts [format "core_clk registers at ss %.3f to %.3f ns, median %.3f; %d tree net
 # tap buffer of its own beside the net's driver, on one within
 # DCC_GATE_FAR_REACH um, since the nets early enough for a gate's lead lie
 # in the trunk, up to 650 um from the macros at the die's edges (layout F3).
+# Within 700 um three gates of layout F8 found only nets that left them
+# 0.55 ns late or more.
 # A tap buffer keeps the long wire off the trunk net.
 proc hang {clock gate net x y buffered} {
     set block [ord::get_db_block]
@@ -194,43 +196,76 @@ dict for {wrapper macro} [dcc_macro_rows] {
         foreach candidate $candidates {
             lassign $candidate net x y distance arrival buffered
             if {$arrival eq ""} {
-                set score 0.0
+                set guess $want
             } else {
                 set um [expr {$distance / double($dbu)}]
                 set guess [expr {$arrival + ($buffered ? $::env(DCC_GATE_TAP_BUFFER_DELAY) + 1e-4 * $um : 2e-4 * $um)}]
-                set score [expr {abs($guess - $want) + ($buffered ? 0.02 : 0.0)}]
             }
-            lappend ranked [list $score {*}$candidate]
+            lappend ranked [list $guess {*}$candidate]
         }
+
         # A tap may not slow the tree it hangs on: the load that it adds
         # to the net's driver delays every register below that net. On
         # layout F5 two tap buffers on the net of a clkinv_2 in the trunk,
         # which the routed repair holds at its built strength, took the
-        # 1,100 registers below it 0.18 ns past the median. A candidate that
-        # delays the net's own loads by more than DCC_GATE_TAP_SLOWDOWN ns is
-        # taken only if every candidate does, and then the one that delays
-        # them least.
-        set ranked [lsort -real -index 0 $ranked]
-        set best ""
-        set least ""
-        foreach candidate [lrange $ranked 0 $::env(DCC_GATE_TAP_TRIALS)] {
-            lassign $candidate score net x y distance arrival buffered
-            set loads [tap_loads $net]
-            set base [slow_arrival $loads]
-            hang $clock $gate $net $x $y $buffered
-            estimate_parasitics -placement
-            set offset [expr {[slow_arrival $steered] - $aim}]
-            set slowdown [expr {$base eq "" ? 0.0 : [slow_arrival $loads] - $base}]
-            unhang $clock $gate
-            estimate_parasitics -placement
-            set entry [list $net $offset [expr {$distance / double($dbu)}] $x $y $buffered $slowdown]
-            if {$slowdown <= $::env(DCC_GATE_TAP_SLOWDOWN) &&
-                ($best eq "" || abs($offset) < abs([lindex $best 1]))} {
-                set best $entry
+        # 1,100 registers below it 0.18 ns past the median. Of the trials
+        # that slow their net's own loads by at most DCC_GATE_TAP_SLOWDOWN
+        # ns, the one nearest the aim is kept if it lies within
+        # DCC_GATE_TAP_OFFSET ns, which the routed repair's sizes can still
+        # take up. Otherwise every trial is judged by its offset plus its
+        # slowing beyond that bound.
+        #
+        # The guess leaves out most of a long tap wire's delay, and for
+        # three gates of layout F8 all trials came out 0.55 to 1.3 ns late.
+        # Where no trial lies within DCC_GATE_TAP_OFFSET ns, the guesses are
+        # corrected by the trials' median error and the next candidates by
+        # the corrected guess are tried as well.
+        set trials {}
+        set errors {}
+        set correction 0.0
+        for {set round 0} {$round < 2} {incr round} {
+            set order [lsort -real -index 0 [lmap candidate $ranked {
+                list [expr {abs([lindex $candidate 0] + $correction - $want) + ([lindex $candidate 6] ? 0.02 : 0.0)}] {*}$candidate
+            }]]
+            set tried 0
+            foreach candidate $order {
+                if {$tried > $::env(DCC_GATE_TAP_TRIALS)} break
+                lassign $candidate score guess net x y distance arrival buffered
+                if {[dict exists $trials [list [$net getName] $buffered]]} continue
+                incr tried
+                set loads [tap_loads $net]
+                set base [slow_arrival $loads]
+                hang $clock $gate $net $x $y $buffered
+                estimate_parasitics -placement
+                set offset [expr {[slow_arrival $steered] - $aim}]
+                set slowdown [expr {$base eq "" ? 0.0 : [slow_arrival $loads] - $base}]
+                unhang $clock $gate
+                estimate_parasitics -placement
+                if {$arrival ne ""} { lappend errors [expr {$offset - ($guess - $want)}] }
+                dict set trials [list [$net getName] $buffered] \
+                    [list $net $offset [expr {$distance / double($dbu)}] $x $y $buffered $slowdown]
+                puts [format "  trial %s%s: %s %+.3f ns, tree net's loads %+.3f ns" [$net getName] \
+                    [expr {$buffered ? " (tap buffer)" : ""}] $what $offset $slowdown]
             }
-            if {$least eq "" || $slowdown < [lindex $least 6]} { set least $entry }
+            set best ""
+            dict for {key entry} $trials {
+                if {[lindex $entry 6] > $::env(DCC_GATE_TAP_SLOWDOWN)} continue
+                if {$best eq "" || abs([lindex $entry 1]) < abs([lindex $best 1])} { set best $entry }
+            }
+            if {$best ne "" && abs([lindex $best 1]) <= $::env(DCC_GATE_TAP_OFFSET)} break
+            set best ""
+            set least ""
+            dict for {key entry} $trials {
+                set cost [expr {abs([lindex $entry 1]) + max(0.0, [lindex $entry 6] - $::env(DCC_GATE_TAP_SLOWDOWN))}]
+                if {$best eq "" || $cost < $least} {
+                    set best $entry
+                    set least $cost
+                }
+            }
+            if {$round || $least <= $::env(DCC_GATE_TAP_OFFSET) || ![llength $errors]} break
+            set correction [lindex [lsort -real $errors] [expr {[llength $errors] / 2}]]
+            puts [format "  guesses corrected by %+.3f ns" $correction]
         }
-        if {$best eq ""} { set best $least }
         lassign $best net offset distance x y buffered slowdown
         if {!$buffered} { drop_tap_buffer $gate }
         hang $clock $gate $net $x $y $buffered

@@ -196,9 +196,12 @@ export DCC_CLOCK_TREE_CELLS   = sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sk
 # buffer (DCC_SRAM_CLOCK_CELL), with leaves of DCC_PORT_LEAF_CELL below it,
 # and hangs on a tree net within DCC_GATE_TAP_REACH um, or through a tap
 # buffer (DCC_GATE_TAP_BUFFER, about DCC_GATE_TAP_BUFFER_DELAY ns) on one
-# within DCC_GATE_FAR_REACH um; the best of DCC_GATE_TAP_TRIALS candidates
-# by estimated arrival is kept, among those that delay the tree net's own
-# loads by at most DCC_GATE_TAP_SLOWDOWN ns.
+# within DCC_GATE_FAR_REACH um. Of the DCC_GATE_TAP_TRIALS candidates first
+# by estimated arrival, the one nearest its aim is kept among those that
+# delay the tree net's own loads by at most DCC_GATE_TAP_SLOWDOWN ns, if it
+# lies within DCC_GATE_TAP_OFFSET ns; otherwise a second set is tried on
+# corrected estimates, and the least offset plus slowing beyond the bound
+# is kept.
 export DCC_SRAM_CLOCK_CELL    = sky130_fd_sc_hd__clkbuf_16
 export DCC_PORT_BUFFER_CELL   = sky130_fd_sc_hd__buf_4
 export DCC_BUFFER_INPUTS      = 1
@@ -210,10 +213,11 @@ export DCC_PORT_GATES_OFF_TREE = 1
 export DCC_PORT_LEAF_SINKS    = 8
 export DCC_PORT_LEAF_CELL     = sky130_fd_sc_hd__clkbuf_4
 export DCC_PORT_LEAF_SPAN     = 150
-export DCC_GATE_FAR_REACH     = 700
+export DCC_GATE_FAR_REACH     = 1000
 export DCC_GATE_TAP_BUFFER    = sky130_fd_sc_hd__clkbuf_16
 export DCC_GATE_TAP_BUFFER_DELAY = 0.2
 export DCC_GATE_TAP_SLOWDOWN  = 0.025
+export DCC_GATE_TAP_OFFSET    = 0.15
 export DCC_SRAM_DELAY_CELLS   = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
                                 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1
 
@@ -282,4 +286,14 @@ export DCC_CLOCK_LEAF_CELLS   = sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sk
                                 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 \
                                 sky130_fd_sc_hd__clkinvlp_2 sky130_fd_sc_hd__clkinvlp_4
 export DCC_CLOCK_LEAF_SLEW    = 0.2
+
+# After the second repair round, an SRAM pin more than DCC_SRAM_TRIM_BAND ns
+# from the farthest of its registers gets one of DCC_SRAM_TRIM_CELLS ahead
+# of its driver if it is early, or its driver sized if it is late. The band
+# is the clock check's own, since a band of 0.08 ns moved a pin that met it
+# out of it (layout F10).
+export DCC_SRAM_TRIM_BAND     = 0.1
+export DCC_SRAM_TRIM_CELLS    = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1 \
+                                sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 \
+                                sky130_fd_sc_hd__clkdlybuf4s25_1
 export DCC_CLOCK_LEAF_BAND    = 0.05

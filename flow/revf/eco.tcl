@@ -529,6 +529,71 @@ utl::info FLW 997 "$resized clock leaf cells sized on extracted wires."
 if {$resized || [hold_or_setup_missed]} {
     repair_round second $route_args
 }
+
+# -----------------------------------------------------------------------------
+# SRAM pins on the rerouted wires
+# -----------------------------------------------------------------------------
+
+# The second round reroutes the sized cells, and on layout F9 five pins then
+# lay 0.11 to 0.23 ns from a register that they must meet: read pins whose
+# leaf could be slowed no further within the slew bound, and write-only pins
+# driven by their port buffer alone. On the extraction after that round, a
+# pin more than DCC_SRAM_TRIM_BAND ns from the farthest of its registers is
+# trimmed towards their middle. An early pin gets a delay cell of
+# DCC_SRAM_TRIM_CELLS ahead of the cell that drives it, which keeps that
+# cell's edge at the pin, and a late pin's driver is sized among faster
+# cells.
+proc trim_delay {driver pin registers} {
+    set db [ord::get_db]
+    set input [[$driver findITerm A] getNet]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {[[$driver getBBox] xMin] / double($dbu)}] [expr {[[$driver getBBox] yMin] / double($dbu)}]]
+    set cells $::env(DCC_SRAM_TRIM_CELLS)
+    set name [$driver getName]_trim
+    set delay [insert_buffer -net [$input getName] -load_pins [get_pins [$driver getName]/A] \
+        -buffer_cell [lindex $cells 0] -location $location -buffer_name $name -net_name ${name}_clk]
+    set ::slew_only_pins [get_pins [$driver getName]/A]
+    set best ""
+    foreach cell $cells {
+        $delay swapMaster [$db findMaster $cell]
+        set cost [leaf_cost $pin middle $registers]
+        if {$best eq "" || $cost < [lindex $best 1]} { set best [list $cell $cost] }
+    }
+    set ::slew_only_pins {}
+    $delay swapMaster [$db findMaster [lindex $best 0]]
+    set_dont_touch [get_cells [$delay getName]]
+}
+
+set trimmed 0
+if {$::env(DCC_SRAM_TRIM_CELLS) ne ""} {
+    extract_corners 5_4_eco_trim
+    dict for {wrapper macro} [dcc_macro_rows] {
+        foreach port {0 1} {
+            set registers [dcc_read_registers $macro $port]
+            if {![llength $registers]} { set registers [dcc_sram_port_registers $macro $port] }
+            set pin [dcc_macro_pins $macro clk$port]
+            set times [lmap register $registers { late_arrival $register }]
+            set low  [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            set arrival [late_arrival $pin]
+            if {max($arrival - $low, $high - $arrival) <= $::env(DCC_SRAM_TRIM_BAND)} continue
+            set before [port_spread $pin $registers]
+            set driver [[[[$macro findITerm clk$port] getNet] getFirstOutput] getInst]
+            if {$arrival < ($low + $high) / 2.0} {
+                trim_delay $driver $pin $registers
+            } else {
+                size_leaf $driver $pin middle $registers
+                set_dont_touch [get_cells [$driver getName]]
+            }
+            incr trimmed
+            puts "[$macro getName]/clk$port $before; trimmed [port_spread $pin $registers]."
+        }
+    }
+}
+utl::info FLW 994 "$trimmed SRAM clock pins trimmed on extracted wires."
+if {$trimmed} {
+    repair_round trim $route_args
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
