@@ -58,22 +58,39 @@ mutants:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# The landing check: model, testbench and mutants, revision B's testbench,
-# then the flow through global placement with its own rules, equivalence
-# and the early sign-off, and revision E's testbench, coverage and mutants
-# with its multiplier proved and compared against revision D's, and its flow
-# through placement with its early sign-off, and revision F's clock check
-# self-test and its wrapper comparison and proofs with their self-tests.
-# Revisions C and D are released,
-# and make signoff and check-frozen hold them.
-.PHONY: check
-check: docs model mutants revb-bench place check-placed check-placed-selftest check-floorplan \
-       check-floorplan-fails equivalence equivalence-selftest early checks-selftest \
+# The landing check. Revision A runs its model, testbench and mutants, its
+# flow through global placement with the placed-design and floorplan rules,
+# equivalence and the early sign-off, and revision B's testbench. Revision E
+# runs its testbench, coverage and mutants, its multiplier checks, and its
+# placement with the floorplan rules and the early sign-off. Revision F runs
+# its testbench, coverage and mutants, its clock-check self-test, its wrapper
+# comparison and proofs, and its placement with the floorplan rules, a proof
+# of the placed netlist and the early sign-off. The three share no build
+# folder, so they can run side by side under make -j. Revisions C and D are
+# released, and make signoff and check-frozen hold them.
+.PHONY: check check-revision-f place-checks reve-place-checks
+check: docs model mutants revb-bench place-checks checks-selftest \
        reve-function reve-multiplier-proof reve-multiplier-compare reve-multiplier-compare-selftest \
-       reve-place reve-check-floorplan reve-early \
-       revf-design revf-check-skew-selftest revf-wrapper-compare revf-wrapper-compare-selftest \
-       revf-wrapper-proof revf-wrapper-proof-selftest revf-wrapper-proof-unbounded \
-       revf-wrapper-proof-unbounded-selftest
+       reve-place-checks check-revision-f
+
+# The wrapper checks name files of revision E's copy, which make looks for
+# as soon as it reads their rules, so they run in a make of their own once
+# the copies exist.
+check-revision-f: revf-design
+	$(MAKE) --no-print-directory revf-function revf-check-skew-selftest \
+	    revf-wrapper-compare revf-wrapper-compare-selftest revf-wrapper-proof \
+	    revf-wrapper-proof-selftest revf-wrapper-proof-unbounded \
+	    revf-wrapper-proof-unbounded-selftest revf-place-checks
+
+# Placement and the checks on it run in a make of their own with one job,
+# for each revision. The flow's makefile leaves some files to the recipes of
+# others and fails under -j, and two makes on one build folder would race.
+place-checks:
+	$(MAKE) --no-print-directory -j1 place check-placed check-placed-selftest check-floorplan \
+	    check-floorplan-fails equivalence equivalence-selftest early
+
+reve-place-checks: reve-design
+	$(REVE_MAKE) -j1 REVE_SOURCE_DESIGN= revc-place revc-check-floorplan revc-early
 
 # -----------------------------------------------------------------------------
 # Sign-off

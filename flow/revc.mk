@@ -258,6 +258,18 @@ REVC_PROVE = cd $(DCC_ROOT) && $(PYTHON) $(DCC_TOOLS)/equivalence.py \
 revc-equivalence: $(REVC_RESULTS)/6_final.def $(REVC_DESIGN)
 	$(REVC_PROVE) --sources $(REVC_FILE_LIST) --netlist $(REVC_ROUTED_NETLIST) --work $(REVC_DIR)/equivalence
 
+# The placed netlist, with its scan chains, for the landing check. The scan
+# ports and their hold values come from the sign-off configuration.
+REVC_PLACED_NETLIST = $(REVC_RESULTS)/3_place.v
+
+$(REVC_PLACED_NETLIST): $(REVC_RESULTS)/3_place.odb
+	ODB_FILE=$< VERILOG_FILE=$@.partial $(LAYOUT) $(FLOW_HOME)/scripts/write_verilog.tcl
+	mv $@.partial $@
+
+.PHONY: revc-place-equivalence
+revc-place-equivalence: $(REVC_PLACED_NETLIST) $(REVC_DESIGN) $(REVC_VIEW_LIBS)
+	$(REVC_PROVE) --sources $(REVC_FILE_LIST) --netlist $(REVC_PLACED_NETLIST) --work $(REVC_DIR)/equivalence_placed
+
 # The wrong netlist is the synthesized one with the outputs of u_round_tie
 # swapped, which turns revision B's template rounding off. The proof must
 # not pass on it. As for revision B, no answer within the budget counts as

@@ -285,3 +285,18 @@ handoff-all: revf-handoff
 
 # Revision F's planted faults and wrapper equality (eco/revf/check).
 -include $(DCC_ROOT)/eco/revf/check/check.mk
+
+# -----------------------------------------------------------------------------
+# Landing check
+# -----------------------------------------------------------------------------
+
+# The placed netlist against revision F's RTL, scan held off.
+.PHONY: revf-place-equivalence revf-place-checks
+revf-place-equivalence: revf-design
+	$(REVF_MAKE) revc-place-equivalence
+
+# Placement and the checks on it in one make with one job, as make check
+# runs every revision's. Revision E's copy is read as it stands, so that
+# this make leaves the earlier revisions' stamps to the make that called it.
+revf-place-checks: revf-design
+	$(REVF_MAKE) -j1 REVF_SOURCE_DESIGN= revc-place revc-check-floorplan revc-place-equivalence revc-early
