@@ -2267,8 +2267,10 @@ memories, modes, scan chains, recursion schedule, spare grid and outline
 are revision E's, and each macro port sees the same cycles as in revision
 E, so revision E's model, vectors and testbench serve revision F
 unchanged. The SRAM clocks, which sections 10.1 and 11.4 leave free, are
-the one change. Everything that this section does not name works as in
-revision E, and revisions A to E stay exactly as released. The power
+the main change. The ring node also keeps five reply slots in place of
+three, so that every read that it accepts is answered with its own
+register's value at any spacing (Wenatchee-DCC Interface, section 5.5).
+Everything that this section does not name works as in revision E, and revisions A to E stay exactly as released. The power
 figures below were measured on revision E's released layout E5 before
 revision F's RTL was written.
 

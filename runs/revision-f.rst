@@ -8,10 +8,11 @@ Revision F: SRAM port clock gating, measure, RTL, layouts
 
 Revision F is revision E with the clock of each of the fourteen SRAM macro
 ports gated by its use (Wenatchee-DCC Specification, section 20). This
-record lists the runs that decided something, failed ones included. Its
-best routed layout, F7, passes sign-off and its release bars but misses
-the project's clock check on ``core_clk`` skew and on two SRAM pins
-(section 4), and release 1.4 has not been made.
+record lists the runs that decided something, failed ones included.
+Layout F7 (section 4) was its layout until the ring node's mend. Layout
+F11, built on the mended RTL, is its layout now: it passes sign-off but
+misses the project's clock check on ``core_clk`` skew, mean insertion and
+three SRAM pins (section 6), and release 1.4 has not been made.
 
 1 Measurement
 =============
@@ -154,10 +155,7 @@ ff, all fourteen gates timed), and its self-test fails on a 7.0 ns setup
 uncertainty. The overflow is read as for E5 (the last overflow of the
 first global route before its incremental passes, 34 on E5).
 
-The routed layout is shown below (``make revf-image``).
-
-.. image:: ../doc/images/dcc_revf_routed.png
-   :width: 600
+The picture of F7 was replaced by that of F11 (section 6).
 
 5 Sign-off
 ==========
@@ -228,12 +226,147 @@ Run FB1 rebuilt F7 from synthesis in a second build folder
 netlist equal F7's byte for byte, the first line with the tool's version
 aside.
 
-6 Open
+6 Ring node mend and layout F11
+===============================
+
+Revision F's RTL gained a second patch, ``02-ring-node-reply-slots.patch``:
+the ring node keeps five reply slots in turn instead of three. With three,
+a fourth read decoded within the 15 cycles that an earlier read keeps its
+slot overwrote that read's answer, which two-byte reads one idle cycle
+apart reach. The testbench ``dcc_tb_revf.sv`` fails on the old node and
+passes on the new one (runs TF1 to TF5, ``eco/revf/tb/README.rst``). The
+constraints moved to ``constraints/revf``, where ``shift`` gives the reset
+ports' hold exception its own reason (the tester changes a reset only
+with both clocks stopped, integration notes section 7) and ``func`` keeps
+the synchronizers' reason.
+
+The new RTL moved placement, and the clock tree's port gates came out
+differently. The layouts below were built in turn with
+``make revf-final revf-image DCC_THREADS=6``, and the clock figures are the
+project's clock check at ss on the routed repair's extraction.
+
+=====  ==========================================  ==========  ==========  ==========  ==========
+Run    Change                                      Flow setup  Insertion   Skew        SRAM pins
+                                                   at ss                               out at ss
+=====  ==========================================  ==========  ==========  ==========  ==========
+F8     RTL and constraints alone (flow of          -0.408 ns   4.2 ns      --          --
+       9e84d77)
+F9     trial guesses corrected, reach 1,000 um,    -0.361 ns   4.169 ns    282 ps      5
+       offset plus excess slowing
+F10    pin trim after the second round, band       -0.361 ns   4.169 ns    282 ps      4
+       0.08 ns
+F11    pin trim band 0.1 ns (flow of 5b5dd68)      -0.361 ns   4.169 ns    282 ps      3
+F12    trim judged on the check's request          -0.361 ns   4.168 ns    282 ps      3
+       registers, port buffer bypass (not kept)
+=====  ==========================================  ==========  ==========  ==========  ==========
+
+On F8 three port gates hung 0.55 to 0.83 ns late at the clock tree: every
+trial that the arrival guess ranked first lay 0.55 to 1.3 ns late, and
+when every trial slowed its tree net beyond the 0.025 ns bound the script
+took the least slowing alone. The routed tree repair then slowed the rest
+of the tree towards the late subtrees, and the mean insertion rose to
+4.2 ns. The flow's own setup figure is negative on every layout here for
+one reason: the layout constraints time ``scan_en``, which they count from
+``core_clk``'s mean arrival, into the ring node's registers within one core
+period, and with 4.2 ns of insertion that path lacks 0.46 ns. Sign-off
+holds ``scan_en`` low in ``func`` and times it at 50 ns in ``shift``, so it
+does not see the path.
+
+F9 corrects the guesses by the trials' median error and tries a second
+set where no trial lies within 0.15 ns, widens the reach of a tap to
+1,000 um and weighs the slowing beyond the bound against the offset. Every
+gate then hung within 0.15 ns of its aim at placement. F10 and F11 trim
+the SRAM pins on the extraction after the second repair round: an early
+pin gets a delay cell ahead of its driver, a late pin's driver is sized.
+The trim brought capture port 1 from +0.216 to +0.092 ns and FFT0 port 1
+from +0.229 to +0.094 ns. With a band of 0.08 ns it also moved average
+(real) port 1 from 0.093 ns out to 0.135 ns, so F11 trims only pins outside
+the check's own 0.1 ns. F12 judged the write-only pins on every register
+that drives their inputs, as the check does, and overshot port 0 of the
+FFT1 memory from +0.136 to -0.243 ns, since a delay cell is kept even
+where every size is worse. It was not kept, and F11 is revision F's
+layout.
+
+Run F11S is ``signoff run signoff/dcc_revf.toml`` on F11::
+
+    FAIL  record       14 of 16 items passed, 0 s
+            fail excepted_endpoints: 7230, recorded as 6820 (within 0.02)
+            fail exceptions: 10, recorded as 9 (within 0.02)
+    SIGNOFF FAIL dcc_revf (not signed off): 29 passed; failed: record
+
+The recorded rows were F7's, and ``shift``'s own reset exception adds one
+exception. Run F11R wrote F11's rows, and run F11S2 repeated the whole
+sign-off. F11's figures against F7's are listed below.
+
+==============================  ==============  ==============
+Figure                          F7 (F7S)        F11 (F11S)
+==============================  ==============  ==============
+Setup slack at ss, func, shift  +0.639, +1.466  +0.615, +1.913
+Hold slack at ff                +0.052 ns       +0.110 ns
+Synthesized cells               38,864          39,064
+Placed cells                    47,884          48,379
+Port-register skew at ss        311 ps          167 ps
+Sign-off's clock skew at ss     557 ps          268 ps
+Mean clock arrival at ss        3.42 ns         3.97 ns
+Clock-pin slew at tt            129.0 ps        123.8 ps
+Static IR drop                  0.285 %         0.286 %
+Power, workload at tt           81.89 mW        82.72 mW
+Clock network                   11.32 mW        12.14 mW
+Macros                          48.81 mW        48.81 mW
+Utilization (own check)         47.85 %         48.41 %
+Spares (own check)              1.41 %, 78.8    1.40 %, 78.2
+                                um              um
+First global-route overflow     22              56
+Port gates, ss setup, ff hold   +4.520, +0.603  +5.054, +0.497
+==============================  ==============  ==============
+
+The clock network draws 0.82 mW more than on F7 for a tree 0.55 ns
+deeper, and the workload stays 9.3 mW under the goal of 92.0 mW. The
+project's own checks on F11 (``make revf-own-checks``) pass utilization,
+spares, scan, the reset simulation and the port gates' checks. The clock
+check passes at ff and fails at ss on three SRAM pins (capture port 0
+-0.107 ns, FFT0 port 0 -0.126 ns, FFT1 port 0 +0.135 ns), with a skew of
+282 ps against 219 ps and a mean insertion of 4.169 ns against 4.13 ns
+(``signoff/pending``). ``make revf-equivalence`` proved F11's routed
+netlist equal to the mended RTL (EQUIVALENT, 7,784 registers in the RTL
+and 7,840 in the netlist, 9.6 s), and ``make revf-handoff`` wrote its
+views with ``constraints/revf`` and its check passed.
+
+Run FB2 built F11's flow again from synthesis in a second build folder
+(``REVF_DIR=build/dcc_f12``): its synthesized netlist, final DEF (sha256
+d8a983c7...) and routed netlist equal F11's byte for byte, the first line
+with the tool's version aside. Run FZ1, ``make check-frozen`` on a replaced
+machine, found A to E rebuilt byte for byte against releases 1.0 and 1.3.
+
+``make check`` now runs revision F's testbench with coverage and mutants,
+its placement with the floorplan and scan check, an equivalence proof of
+its placed netlist and its early sign-off, beside revision A's and E's
+chains under ``make -j``. Run CI25, ``.ci/run`` on a clean clone of
+b38df8c with those changes and an empty home folder, passed in 7 min 20 s
+(load 4 to 21 during the run): the placed proof EQUIVALENT with 7,784
+registers in the RTL and 7,840 in the netlist, 0 floorplan and scan rules
+missed, the early sign-off SIGNOFF PARTIAL with 5 checks passed, and the
+function run with 16 of 16 bench runs, 99.2 % of lines, 98.2 % of
+branches and 26 of 30 and 17 of 20 mutants. The same proof on the placed
+netlist with one gate before ``est_valid`` inverted ended NOT-EQUIVALENT
+(``differs at est_valid after 5 clocks``); that bad input was run once and
+is not in ``make check``, where revision A's ``equivalence-selftest``
+holds the same script to a wrong netlist.
+
+The routed layout F11 is shown below (``make revf-image``).
+
+.. image:: ../doc/images/dcc_revf_routed.png
+   :width: 600
+
+7 Open
 ======
 
-- The skew at ss (best 536 ps on F5, 585 ps on F7, target 219 ps) and the
-  SRAM pins at ss (two on F7) by the project's clock check.
+- The skew at ss (282 ps on F11, target 219 ps), the mean insertion
+  (4.169 ns on F11, target 4.13 ns) and three SRAM pins at ss on F11, by
+  the project's clock check.
+- The flow's own setup figure on F11 is -0.361 ns for a ``scan_en`` path
+  into the ring node that only the layout constraints time.
 - The comparison with E5 by port beyond the macros' totals.
-- ``make check-frozen`` on revision F's layout, ``make signoff`` with
-  revision F in it, the clean ``make signoff`` of a release commit from a
-  fresh clone, and release 1.4.
+- Revision F's mutants are caught at 26 of 30, the bar itself, so a
+  mutant proof that runs out of time under load would fail the landing
+  check.
