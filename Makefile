@@ -99,10 +99,11 @@ reve-place-checks: reve-design
 # Revision A's routed layout, the sign-off command on it, and then the
 # project's own checks of what the command does not measure, followed by the
 # same for revision B (flow/revb.mk), revision C (flow/revc.mk), revision D
-# (flow/revd.mk) and revision E (flow/reve.mk), and last the comparison of A
-# and B with release 1.0 and of the layouts of C, D and E with release 1.3. Every part runs to the end, and the target fails if any
-# failed. The clock check reads the parasitics that the routed-design repair
-# extracted, before metal fill.
+# (flow/revd.mk), revision E (flow/reve.mk) and revision F (flow/revf.mk),
+# and last the comparison of A and B with release 1.0 and of the layouts of
+# C, D, E and F with release 1.4. Every part runs to the end, and the target
+# fails if any failed. The clock check reads the parasitics that the
+# routed-design repair extracted, before metal fill.
 SIGNOFF_DIR   = $(DCC_ROOT)/build/signoff/dcc
 FINAL_DEF     = $(FINAL_DIR)/dcc.def
 OWN_CHECK_ARGS = UTILIZATION_DEF=$(FINAL_DEF) SPARES_DEF=$(FINAL_DEF) SCAN_DEF=$(FINAL_DEF) \
@@ -119,6 +120,7 @@ signoff: final layout-image
 	$(MAKE) --no-print-directory revc-signoff || status=1; \
 	$(MAKE) --no-print-directory revd-signoff || status=1; \
 	$(MAKE) --no-print-directory reve-signoff || status=1; \
+	$(MAKE) --no-print-directory revf-signoff || status=1; \
 	$(MAKE) --no-print-directory check-frozen check-frozen-selftest || status=1; \
 	exit $$status
 

@@ -1,5 +1,5 @@
 # =============================================================================
-# frozen_sums.py : checksums of the released revisions A to E
+# frozen_sums.py : checksums of the released revisions A to F
 # =============================================================================
 
 import argparse
@@ -19,11 +19,11 @@ RELEASE_COMMIT = "0140ef7"
 FILES_LIST = "runs/release-1.0/files.sha256"
 BUILT_LIST = "runs/release-1.0/built.sha256"
 
-# The released layouts of revisions C, D and E (K4, M3 and E5), held byte for
-# byte since release 1.3. A revision's files are read where its rules leave
-# them.
-LAYOUTS_RELEASE = "1.3"
-LAYOUTS_LIST = "runs/release-1.3/layouts.sha256"
+# The released layouts of revisions C, D, E and F (K4, M3, E5 and F11), held
+# byte for byte since release 1.4. A revision's files are read where its
+# rules leave them.
+LAYOUTS_RELEASE = "1.4"
+LAYOUTS_LIST = "runs/release-1.4/layouts.sha256"
 LAYOUT_FILES = [
     "build/dcc_c/synth/dcc.v",
     "build/dcc_c/final/dcc.def",
@@ -34,6 +34,9 @@ LAYOUT_FILES = [
     "build/dcc_e/synth/dcc.v",
     "build/dcc_e/final/dcc.def",
     "build/dcc_e/flow/results/sky130hd/dcc/base/6_final.v",
+    "build/dcc_f/synth/dcc.v",
+    "build/dcc_f/final/dcc.def",
+    "build/dcc_f/flow/results/sky130hd/dcc/base/6_final.v",
 ]
 
 FROZEN_FOLDERS = ["checks", "constraints", "eco", "flow", "model", "rtl", "scripts", "tb", "tests", "tools"]
@@ -321,11 +324,11 @@ def check(root, instead):
         else:
             print(f"equal     {path}")
 
-    # Released layouts of revisions C, D and E
+    # Released layouts of revisions C, D, E and F
     for path, recorded, _ in layouts:
         source = instead.get(path, os.path.join(root, path))
         if not os.path.isfile(source):
-            changed.append(f"{path} is missing (build revisions C, D and E first)")
+            changed.append(f"{path} is missing (build revisions C, D, E and F first)")
             continue
         actual = built_digest(source)
         if actual != recorded:
