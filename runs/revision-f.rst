@@ -296,7 +296,12 @@ Run F11S is ``signoff run signoff/dcc_revf.toml`` on F11::
 
 The recorded rows were F7's, and ``shift``'s own reset exception adds one
 exception. Run F11R wrote F11's rows, and run F11S2 repeated the whole
-sign-off. F11's figures against F7's are listed below.
+sign-off, and run RF2 ran the release bars at 6f8d297::
+
+    signoff run signoff/dcc_revf.toml                SIGNOFF PASS dcc_revf: 30 passed   (run F11S2)
+    signoff run signoff/dcc_revf.toml --release      SIGNOFF PASS dcc_revf: 30 passed   (run RF2)
+
+F11's figures against F7's are listed below.
 
 ==============================  ==============  ==============
 Figure                          F7 (F7S)        F11 (F11S)
@@ -351,7 +356,9 @@ branches and 26 of 30 and 17 of 20 mutants. The same proof on the placed
 netlist with one gate before ``est_valid`` inverted ended NOT-EQUIVALENT
 (``differs at est_valid after 5 clocks``); that bad input was run once and
 is not in ``make check``, where revision A's ``equivalence-selftest``
-holds the same script to a wrong netlist.
+holds the same script to a wrong netlist. Run CI26, ``.ci/run`` on a
+clean clone of 6f8d297 with an empty home folder, passed in 8 minutes
+beside run RF2.
 
 The routed layout F11 is shown below (``make revf-image``).
 

@@ -172,6 +172,10 @@ TF4    f8ff5d1     coverage, E node     --        --        --       --         
 TF5    f8ff5d1     mutants, F           --        --        --       --          --     --          `revision-f`_
 FZ1    4a404fe     check-frozen, A-E    --        --        --       --          --     --          `revision-f`_
 CI25   b38df8c     CI, clean clone      --        --        --       --          --     --          `revision-f`_
+F11S2  d91ea3b     sign-off, F11        +0.615    0.000     +0.110   --          0      534,450     `revision-f`_
+FB2    5b5dd68     rebuild F11          -0.361    -128.292  +0.111   56          --     --          `revision-f`_
+CI26   6f8d297     CI, clean clone      --        --        --       --          --     --          `revision-f`_
+RF2    6f8d297     release bars, F      +0.615    0.000     +0.110   --          0      534,450     `revision-f`_
 =====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -263,10 +267,13 @@ rebuilt from synthesis byte for byte (the flow's own figures). F8 to F12
 are revision F's layouts after the ring node mend, F11 the one kept (the
 flow's own figures, whose setup is lost on a ``scan_en`` path that only
 the layout constraints time), F11S sign-off's run on F11, which failed
-only on its record rows, and F11R its record run. TF1 to TF5 are revision
+only on its record rows, F11R its record run, F11S2 the whole sign-off again, FB2 F11 rebuilt from
+synthesis byte for byte, and RF2 revision F's release bars on F11. TF1 to TF5 are revision
 F's extra testbench on the mended and the old ring node, FZ1 ``make
 check-frozen`` on A to E rebuilt on a replaced machine, and CI25 CI with
-revision F's placement, proof and early sign-off in ``make check``.
+revision F's placement, proof and early sign-off in ``make check``, and
+CI26 CI on a clean clone of the commit that adds F11 to ``make signoff``
+and ``make check-frozen``.
 
 .. _revision-d: revision-d.rst
 .. _revision-f: revision-f.rst
