@@ -12,7 +12,8 @@ record lists the runs that decided something, failed ones included.
 Layout F7 (section 4) was its layout until the ring node's mend. Layout
 F11, built on the mended RTL, is its layout now: it passes sign-off but
 misses the project's clock check on ``core_clk`` skew, mean insertion and
-three SRAM pins (section 6), and release 1.4 has not been made.
+three SRAM pins (section 6). It is released in release 1.4 and is not
+signed off (``runs/release-1.4/README.rst``).
 
 1 Measurement
 =============

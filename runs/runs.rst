@@ -176,6 +176,7 @@ F11S2  d91ea3b     sign-off, F11        +0.615    0.000     +0.110   --         
 FB2    5b5dd68     rebuild F11          -0.361    -128.292  +0.111   56          --     --          `revision-f`_
 CI26   6f8d297     CI, clean clone      --        --        --       --          --     --          `revision-f`_
 RF2    6f8d297     release bars, F      +0.615    0.000     +0.110   --          0      534,450     `revision-f`_
+H8     6f8d297     clean make signoff   +0.615    0.000     +0.110   56          0      534,450     `release-1.4`_
 =====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -273,12 +274,15 @@ F's extra testbench on the mended and the old ring node, FZ1 ``make
 check-frozen`` on A to E rebuilt on a replaced machine, and CI25 CI with
 revision F's placement, proof and early sign-off in ``make check``, and
 CI26 CI on a clean clone of the commit that adds F11 to ``make signoff``
-and ``make check-frozen``.
+and ``make check-frozen``. H8 is a clean ``make signoff`` of the release
+1.4 commit from a fresh clone (revision F's figures shown), which ended
+with exit 2 on revision F's clock check alone.
 
 .. _revision-d: revision-d.rst
 .. _revision-f: revision-f.rst
 .. _revision-e: revision-e.rst
 .. _release-1.3: release-1.3/README.rst
+.. _release-1.4: release-1.4/README.rst
 .. _synthesis-lanes: synthesis-lanes.rst
 .. _placement-trial: placement-trial.rst
 .. _first-pass: first-pass.rst
