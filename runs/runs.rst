@@ -177,6 +177,7 @@ FB2    5b5dd68     rebuild F11          -0.361    -128.292  +0.111   56         
 CI26   6f8d297     CI, clean clone      --        --        --       --          --     --          `revision-f`_
 RF2    6f8d297     release bars, F      +0.615    0.000     +0.110   --          0      534,450     `revision-f`_
 H8     6f8d297     clean make signoff   +0.615    0.000     +0.110   56          0      534,450     `release-1.4`_
+CI27   ae1bd7c     CI, clean clone      --        --        --       --          --     --          `release-1.4`_
 =====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -276,7 +277,8 @@ revision F's placement, proof and early sign-off in ``make check``, and
 CI26 CI on a clean clone of the commit that adds F11 to ``make signoff``
 and ``make check-frozen``. H8 is a clean ``make signoff`` of the release
 1.4 commit from a fresh clone (revision F's figures shown), which ended
-with exit 2 on revision F's clock check alone.
+with exit 2 on revision F's clock check alone, and CI27 CI on a clean
+clone of the commit that records it, passed in 6.5 minutes.
 
 .. _revision-d: revision-d.rst
 .. _revision-f: revision-f.rst

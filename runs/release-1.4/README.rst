@@ -80,4 +80,5 @@ and ended with exit 2, for revision F's clock check alone.
 Revision F's release bars passed on its layout in the workspace at the
 same commit (run RF2: SIGNOFF PASS dcc_revf, 30 checks), and CI
 (``.ci/run``) passed on a clean clone of it with an empty home folder in
-8 minutes (run CI26).
+8 minutes (run CI26), and again on ae1bd7c, which adds this record, in
+6.5 minutes (run CI27).
