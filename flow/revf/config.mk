@@ -297,3 +297,15 @@ export DCC_SRAM_TRIM_CELLS    = sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbu
                                 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 \
                                 sky130_fd_sc_hd__clkdlybuf4s25_1
 export DCC_CLOCK_LEAF_BAND    = 0.05
+
+# On the filled and extracted layout, each free subtree whose registers all
+# lie beyond DCC_CLOCK_LEAF_BAND from the median is sized towards it, and
+# each SRAM pin more than DCC_SRAM_BALANCE_BAND ns from the farthest of its
+# registers is balanced, a write-only pin with one of DCC_SRAM_BALANCE_CELLS
+# ahead of its port buffer where sizes are not enough. The band leaves
+# 0.02 ns of the clock check's 0.1 for the last repair round's reroute.
+export DCC_SRAM_BALANCE_BAND  = 0.08
+export DCC_SRAM_BALANCE_CELLS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 \
+                                sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_1 \
+                                sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 \
+                                sky130_fd_sc_hd__clkdlybuf4s25_1

@@ -601,11 +601,355 @@ global_connect
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
+# Balance on the final wires
+# -----------------------------------------------------------------------------
+
+# On layout F11 the trim left three SRAM pins outside the clock check's
+# 0.1 ns: a read pin whose leaves could not reach its pin within the slew
+# bound, and two write-only pins whose request registers hung under one
+# free subtree that lay 0.16 ns ahead of the median. With
+# DCC_SRAM_BALANCE_BAND set, the layout is filled and extracted as it
+# stands, and then:
+# - each cell of the free tree whose registers all lie more than
+#   DCC_CLOCK_LEAF_BAND ns to one side of the median is sized towards it,
+#   from the root down, for the least distance of the SRAM pins beyond the
+#   check's band first and of its registers from the median next, with no
+#   register's clock slew beyond DCC_CLOCK_LEAF_SLEW ns nor its own output
+#   slower than it was;
+# - each pin more than DCC_SRAM_BALANCE_BAND ns from the farthest of its
+#   registers is balanced: a read pin by its own leaf and its register
+#   leaves chosen together, a write-only pin by the sizes of its gate's tap
+#   buffer and of its port buffer and, if that is not enough, by one of
+#   DCC_SRAM_BALANCE_CELLS ahead of the port buffer;
+# and a change is kept only where it brings the pin nearer. A last repair
+# round then legalizes and routes what changed. The registers are those
+# that the clock check takes, read registers or, for a write-only pin, the
+# registers of all its request inputs.
+
+# Registers that each SRAM clock pin is held to, as the clock check takes
+# them: those that read its data or, for a write-only port, those that
+# drive its select, write, mask, address and data pins.
+proc balance_registers {macro port} {
+    set registers [dcc_read_registers $macro $port]
+    if {[llength $registers]} { return $registers }
+    set inputs {}
+    foreach pattern [list csb$port web$port "wmask${port}\\\[*" "addr${port}\\\[*" "din${port}\\\[*"] {
+        lappend inputs {*}[dcc_macro_pins $macro $pattern]
+    }
+    foreach start [get_fanin -to $inputs -startpoints_only] {
+        foreach cell [get_cells -quiet -of_objects $start] {
+            if {[get_property $cell is_macro]} continue
+            lappend registers {*}[get_pins -quiet -of_objects $cell -filter "is_clock"]
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+# Distance of a pin from the farthest of its registers.
+proc pin_worst {pin registers} {
+    set times [lmap register $registers { late_arrival $register }]
+    set arrival [late_arrival $pin]
+    return [expr {max($arrival - [tcl::mathfunc::min {*}$times], [tcl::mathfunc::max {*}$times] - $arrival)}]
+}
+
+# Sum of the distances beyond the band over all fourteen pins.
+proc pins_excess {} {
+    set excess 0.0
+    foreach entry $::balance_pins {
+        lassign $entry name pin registers
+        set excess [expr {$excess + max(0.0, [pin_worst $pin $registers] - $::env(DCC_SRAM_TRIM_BAND))}]
+    }
+    return $excess
+}
+
+proc balance_report {label} {
+    foreach entry $::balance_pins {
+        lassign $entry name pin registers
+        set times [lmap register $registers { late_arrival $register }]
+        puts [format "%-8s %-28s pin %.3f, %2d registers %.3f to %.3f, worst %.3f" $label $name \
+            [late_arrival $pin] [llength $registers] [tcl::mathfunc::min {*}$times] \
+            [tcl::mathfunc::max {*}$times] [pin_worst $pin $registers]]
+    }
+}
+
+# Register clock pins below a clock cell, through buffers, inverters and
+# clock gates; SRAM pins are left out.
+proc balance_cell_output {inst} {
+    foreach name {X Y GCLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    return NULL
+}
+
+proc balance_sinks {inst} {
+    set sinks {}
+    set nets [list [balance_cell_output $inst]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            set master [$load getMaster]
+            if {[$master isBlock]} continue
+            if {[regexp {__(clk)?(buf|inv|dlygate|clkdlybuf)|dlclkp} [$master getName]]} {
+                lappend nets [balance_cell_output $load]
+            } else {
+                lappend sinks [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Cost of a size: the pins' distance beyond the band first, then the
+# registers' farthest distance from the aim. Any register or input below
+# the cell past the slew bound rules the size out.
+proc output_slew {inst} {
+    set slew 0.0
+    foreach iterm [[balance_cell_output $inst] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set slew [expr {max($slew, [late_slew [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]])}]
+    }
+    return $slew
+}
+
+proc balance_cost {inst sinks aim bound} {
+    if {[output_slew $inst] > $bound} { return {1e9 1e9} }
+    set worst 0.0
+    foreach sink $sinks {
+        if {[late_slew $sink] > $::env(DCC_CLOCK_LEAF_SLEW)} { return {1e9 1e9} }
+        set worst [expr {max($worst, abs([late_arrival $sink] - $aim))}]
+    }
+    return [list [format %.4f [pins_excess]] $worst]
+}
+
+proc balance_size {inst sinks aim} {
+    set db [ord::get_db]
+    set master [[$inst getMaster] getName]
+    set inverting [regexp {__(clk)?inv} $master]
+    set bound [expr {max($::env(DCC_CLOCK_LEAF_SLEW), [output_slew $inst])}]
+    set best [list $master [balance_cost $inst $sinks $aim $bound]]
+    foreach cell $::env(DCC_CLOCK_LEAF_CELLS) {
+        if {$cell eq $master || [regexp {__(clk)?inv} $cell] != $inverting} continue
+        $inst swapMaster [$db findMaster $cell]
+        set cost [balance_cost $inst $sinks $aim $bound]
+        lassign $cost excess worst
+        lassign [lindex $best 1] best_excess best_worst
+        if {$excess < $best_excess || ($excess == $best_excess && $worst < $best_worst - 0.005)} {
+            set best [list $cell $cost]
+        }
+    }
+    $inst swapMaster [$db findMaster [lindex $best 0]]
+    return [expr {[lindex $best 0] ne $master}]
+}
+
+# A read port's pin leaf and register leaves are chosen together: for each
+# size of the pin's own leaf, each register leaf is sized towards the pin,
+# and the sizes with the least distance are kept if they are nearer than
+# the layout as found.
+proc swap_cell {inst cell} {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+}
+
+proc polarity_cells {inst} {
+    set master [[$inst getMaster] getName]
+    set inverting [regexp {__(clk)?inv} $master]
+    set cells [list $master]
+    foreach cell $::env(DCC_CLOCK_LEAF_CELLS) {
+        if {$cell ne $master && [regexp {__(clk)?inv} $cell] == $inverting} { lappend cells $cell }
+    }
+    return $cells
+}
+
+proc balance_read_port {name pin registers} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set pin_leaf [[$net getFirstOutput] getInst]
+    if {[llength [$net getITerms]] != 2 || ![regexp $::leaf_masters [[$pin_leaf getMaster] getName]]} {
+        return 0
+    }
+    set held [$pin_leaf isDoNotTouch]
+    if {$held} { unset_dont_touch [get_cells [$pin_leaf getName]] }
+    set leaves [leaf_loads $registers]
+    set bound [expr {max($::env(DCC_CLOCK_LEAF_SLEW), [late_slew $pin])}]
+    set found [list [pin_worst $pin $registers] [[$pin_leaf getMaster] getName] \
+                   [dict map {leaf loads} $leaves { [$leaf getMaster] getName }]]
+    set best $found
+    foreach cell [polarity_cells $pin_leaf] {
+        swap_cell $pin_leaf $cell
+        if {[late_slew $pin] > $bound} continue
+        set aim [late_arrival $pin]
+        dict for {leaf loads} $leaves {
+            size_leaf $leaf $loads $aim
+        }
+        set worst [pin_worst $pin $registers]
+        if {$worst < [lindex $best 0] - 0.002} {
+            set best [list $worst $cell [dict map {leaf loads} $leaves { [$leaf getMaster] getName }]]
+        }
+    }
+    lassign $best worst cell sizes
+    swap_cell $pin_leaf $cell
+    dict for {leaf master} $sizes { swap_cell $leaf $master }
+    if {$held} { set_dont_touch [get_cells [$pin_leaf getName]] }
+    return [expr {$best ne $found}]
+}
+
+# A write-only port's pin is moved by the sizes of the gate's tap buffer
+# and of the port buffer, and where that is not enough by a cell of
+# DCC_SRAM_BALANCE_CELLS ahead of the port buffer. A change is kept only if
+# the pin comes nearer the middle of its registers.
+proc balance_write_port {name pin registers} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set buffer [[$net getFirstOutput] getInst]
+    set chain {}
+    set gate_net [[$buffer findITerm A] getNet]
+    set gate [[$gate_net getFirstOutput] getInst]
+    if {[string match *dlclkp* [[$gate getMaster] getName]]} {
+        set tap [[ord::get_db_block] findInst [$gate getName]_tap]
+        if {$tap ne "NULL"} { lappend chain $tap }
+    }
+    lappend chain $buffer
+    set changed 0
+    foreach inst $chain {
+        set held [$inst isDoNotTouch]
+        if {$held} { unset_dont_touch [get_cells [$inst getName]] }
+        set bound [expr {max($::env(DCC_CLOCK_LEAF_SLEW), [late_slew $pin], [output_slew $inst])}]
+        set best [list [pin_worst $pin $registers] [[$inst getMaster] getName]]
+        set found $best
+        foreach cell [polarity_cells $inst] {
+            swap_cell $inst $cell
+            if {[late_slew $pin] > $bound || [output_slew $inst] > $bound} continue
+            set worst [pin_worst $pin $registers]
+            if {$worst < [lindex $best 0] - 0.002} { set best [list $worst $cell] }
+        }
+        swap_cell $inst [lindex $best 1]
+        if {$best ne $found} { incr changed }
+        if {$held} { set_dont_touch [get_cells [$inst getName]] }
+    }
+    if {[pin_worst $pin $registers] <= $::env(DCC_SRAM_BALANCE_BAND)} { return $changed }
+
+    # A cell in series ahead of the port buffer, kept only if nearer.
+    set before [pin_worst $pin $registers]
+    set bound [expr {max($::env(DCC_CLOCK_LEAF_SLEW), [late_slew $pin])}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [list [expr {[[$buffer getBBox] xMin] / double($dbu)}] [expr {[[$buffer getBBox] yMin] / double($dbu)}]]
+    set trim_name [$buffer getName]_trim
+    set delay [insert_buffer -net [$gate_net getName] -load_pins [get_pins [$buffer getName]/A] \
+        -buffer_cell [lindex $::env(DCC_SRAM_BALANCE_CELLS) 0] -location $location \
+        -buffer_name $trim_name -net_name ${trim_name}_clk]
+    set best [list $before ""]
+    foreach cell $::env(DCC_SRAM_BALANCE_CELLS) {
+        swap_cell $delay $cell
+        if {[late_slew $pin] > $bound || [output_slew $delay] > $::env(DCC_CLOCK_LEAF_SLEW)} continue
+        set worst [pin_worst $pin $registers]
+        if {$worst < [lindex $best 0] - 0.002} { set best [list $worst $cell] }
+    }
+    if {[lindex $best 1] eq ""} {
+        # No cell brings the pin nearer: the port buffer takes the gate's
+        # net again.
+        set inner [[$delay findITerm X] getNet]
+        [$buffer findITerm A] disconnect
+        foreach iterm [$delay getITerms] { $iterm disconnect }
+        [$buffer findITerm A] connect $gate_net
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $inner
+        return $changed
+    }
+    swap_cell $delay [lindex $best 1]
+    set_dont_touch [get_cells [$delay getName]]
+    return [incr changed]
+}
+
+if {$::env(DCC_SRAM_BALANCE_BAND) ne ""} {
+    extract_corners 5_4_eco_balance
+    set ::balance_pins {}
+    dict for {wrapper macro} [dcc_macro_rows] {
+        foreach port {0 1} {
+            lappend ::balance_pins [list [$macro getName]/clk$port [dcc_macro_pins $macro clk$port] \
+                                         [balance_registers $macro $port]]
+        }
+    }
+
+    balance_report start
+
+    set pins {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {![get_property [get_cells -of_objects $pin] is_macro]} { lappend pins $pin }
+    }
+    set times [lsort -real [lmap pin $pins { late_arrival $pin }]]
+    set median [lindex $times [expr {[llength $times] / 2}]]
+    puts [format "core_clk registers %.3f to %.3f, median %.3f ns" [lindex $times 0] [lindex $times end] $median]
+
+    # Subtrees of the free tree whose registers all lie beyond the band on one
+    # side of the median, from the root down.
+    set balanced 0
+    set root [get_property [lindex [get_property [get_clocks core_clk] sources] 0] full_name]
+    set nets [list [[$block findBTerm $root] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![clock_cell $inst]} continue
+            set out [balance_cell_output $inst]
+            if {$out eq "NULL"} continue
+            lappend nets $out
+            if {[$inst isDoNotTouch] || [string match u_*_ram_clk* [$inst getName]]} continue
+            set sinks [balance_sinks $inst]
+            if {![llength $sinks]} continue
+            set times [lmap sink $sinks { late_arrival $sink }]
+            set low [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            if {$high >= $median - $::env(DCC_CLOCK_LEAF_BAND) && $low <= $median + $::env(DCC_CLOCK_LEAF_BAND)} continue
+            set before [[$inst getMaster] getName]
+            if {[balance_size $inst $sinks $median]} {
+                incr balanced
+                set times [lmap sink $sinks { late_arrival $sink }]
+                puts [format "%s %s to %s: %d registers %.3f..%.3f, now %.3f..%.3f, excess %.4f" [$inst getName] \
+                    $before [[$inst getMaster] getName] [llength $sinks] $low $high \
+                    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [pins_excess]]
+            }
+        }
+    }
+    utl::info FLW 993 "$balanced subtrees of the free tree sized towards the median."
+    balance_report subtree
+
+    set balanced_pins 0
+    foreach entry $::balance_pins {
+        lassign $entry name pin registers
+        set before [pin_worst $pin $registers]
+        if {$before <= $::env(DCC_SRAM_BALANCE_BAND)} continue
+        set macro [$block findInst [lindex [split $name /] 0]]
+        set port [string index $name end]
+        if {[llength [dcc_read_registers $macro $port]]} {
+            incr balanced_pins [balance_read_port $name $pin $registers]
+        } else {
+            incr balanced_pins [balance_write_port $name $pin $registers]
+        }
+        puts [format "%s %.3f from its farthest register, now %.3f" $name $before [pin_worst $pin $registers]]
+    }
+    utl::info FLW 992 "$balanced_pins SRAM pins trimmed on the final wires."
+    balance_report pins
+    if {$balanced || $balanced_pins} {
+        remove_fillers
+        repair_round balance $route_args
+        check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_balance_antennas.log
+        filler_placement $::env(FILL_CELLS)
+        global_connect
+        check_placement -verbose
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Figures
 # -----------------------------------------------------------------------------
 
 extract_corners 5_4_eco_after
 eco_figures after
+if {$::env(DCC_SRAM_BALANCE_BAND) ne ""} {
+    balance_report after
+}
 unset_case_analysis [get_ports scan_mode]
 eco_figures free
 report_check_types -max_slew -max_capacitance -violators
