@@ -178,6 +178,10 @@ CI26   6f8d297     CI, clean clone      --        --        --       --         
 RF2    6f8d297     release bars, F      +0.615    0.000     +0.110   --          0      534,450     `revision-f`_
 H8     6f8d297     clean make signoff   +0.615    0.000     +0.110   56          0      534,450     `release-1.4`_
 CI27   ae1bd7c     CI, clean clone      --        --        --       --          --     --          `release-1.4`_
+F13P   (scratch)   ECO trial on F11     -0.356    -126.066  +0.111   --          --     --          `revision-f`_
+F13    79dae2a     GDS                  -0.361    -128.299  +0.111   56          0      --          `revision-f`_
+F13S   79dae2a     sign-off, F13        +0.615    0.000     +0.110   --          0      534,585     `revision-f`_
+F13R   79dae2a     record, F13          +0.615    0.000     +0.110   --          0      534,585     `revision-f`_
 =====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers

@@ -70,7 +70,7 @@ dcc_reve,synth_cells,38691
 dcc_reve,timed_endpoints,48078
 dcc_reve,wire_length_um,2.31544e+06
 dcc_revf,bench_burst_cycles,4973
-dcc_revf,cell_area_um2,534450
+dcc_revf,cell_area_um2,534585
 dcc_revf,core_area_um2,2.56779e+06
 dcc_revf,die_area_um2,2.63797e+06
 dcc_revf,excepted_endpoints,7230
@@ -78,8 +78,8 @@ dcc_revf,exceptions,10
 dcc_revf,hold_slack_ns,0.110438
 dcc_revf,max_delays_ns,10
 dcc_revf,period_ns,10
-dcc_revf,power_mw,82.7232
-dcc_revf,setup_slack_ns,0.614525
+dcc_revf,power_mw,82.7349
+dcc_revf,setup_slack_ns,0.615006
 dcc_revf,synth_cells,39064
 dcc_revf,timed_endpoints,48792
-dcc_revf,wire_length_um,2.34678e+06
+dcc_revf,wire_length_um,2.34684e+06
