@@ -101,7 +101,7 @@ reve-place-checks: reve-design
 # same for revision B (flow/revb.mk), revision C (flow/revc.mk), revision D
 # (flow/revd.mk), revision E (flow/reve.mk) and revision F (flow/revf.mk),
 # and last the comparison of A and B with release 1.0 and of the layouts of
-# C, D, E and F with release 1.4. Every part runs to the end, and the target
+# C, D, E and F with release 1.5. Every part runs to the end, and the target
 # fails if any failed. The clock check reads the parasitics that the
 # routed-design repair extracted, before metal fill.
 SIGNOFF_DIR   = $(DCC_ROOT)/build/signoff/dcc

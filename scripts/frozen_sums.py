@@ -19,11 +19,11 @@ RELEASE_COMMIT = "0140ef7"
 FILES_LIST = "runs/release-1.0/files.sha256"
 BUILT_LIST = "runs/release-1.0/built.sha256"
 
-# The released layouts of revisions C, D, E and F (K4, M3, E5 and F11), held
-# byte for byte since release 1.4. A revision's files are read where its
+# The released layouts of revisions C, D, E and F (K4, M3, E5 and F13), held
+# byte for byte since release 1.5. A revision's files are read where its
 # rules leave them.
-LAYOUTS_RELEASE = "1.4"
-LAYOUTS_LIST = "runs/release-1.4/layouts.sha256"
+LAYOUTS_RELEASE = "1.5"
+LAYOUTS_LIST = "runs/release-1.5/layouts.sha256"
 LAYOUT_FILES = [
     "build/dcc_c/synth/dcc.v",
     "build/dcc_c/final/dcc.def",
