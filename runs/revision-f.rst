@@ -449,7 +449,13 @@ dcc_revf, 30 checks, the record check passing against F11's rows
 (``--record --only bench,size,placement,routing,slack,power,constrained,exceptions``).
 ``make revf-equivalence`` proved F13's routed netlist equal to the RTL
 (EQUIVALENT, 7,784 registers in the RTL and 7,840 in the netlist), and
-``make revf-handoff`` wrote its views and its check passed.
+``make revf-handoff`` wrote its views and its check passed. Run RF3 ran
+the release bars on F13 in the workspace at 65be4fa::
+
+    signoff run signoff/dcc_revf.toml --release      SIGNOFF PASS dcc_revf: 30 passed   (run RF3)
+
+Its last minutes overlapped the first sign-off of run H9 (revision A's,
+on another clone), twelve threads on fifteen cores.
 
 ==============================  ==============  ==============
 Figure                          F11 (F11S)      F13 (F13S)

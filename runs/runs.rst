@@ -182,6 +182,7 @@ F13P   (scratch)   ECO trial on F11     -0.356    -126.066  +0.111   --         
 F13    79dae2a     GDS                  -0.361    -128.299  +0.111   56          0      --          `revision-f`_
 F13S   79dae2a     sign-off, F13        +0.615    0.000     +0.110   --          0      534,585     `revision-f`_
 F13R   79dae2a     record, F13          +0.615    0.000     +0.110   --          0      534,585     `revision-f`_
+RF3    65be4fa     release bars, F      +0.615    0.000     +0.110   --          0      534,585     `revision-f`_
 =====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
