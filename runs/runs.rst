@@ -183,6 +183,8 @@ F13    79dae2a     GDS                  -0.361    -128.299  +0.111   56         
 F13S   79dae2a     sign-off, F13        +0.615    0.000     +0.110   --          0      534,585     `revision-f`_
 F13R   79dae2a     record, F13          +0.615    0.000     +0.110   --          0      534,585     `revision-f`_
 RF3    65be4fa     release bars, F      +0.615    0.000     +0.110   --          0      534,585     `revision-f`_
+CI28   d05e779     CI, clean clone      --        --        --       --          --     --          `release-1.5`_
+H9     65be4fa     clean make signoff   +0.615    0.000     +0.110   56          0      534,585     `release-1.5`_
 =====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers
@@ -290,6 +292,7 @@ clone of the commit that records it, passed in 6.5 minutes.
 .. _revision-e: revision-e.rst
 .. _release-1.3: release-1.3/README.rst
 .. _release-1.4: release-1.4/README.rst
+.. _release-1.5: release-1.5/README.rst
 .. _synthesis-lanes: synthesis-lanes.rst
 .. _placement-trial: placement-trial.rst
 .. _first-pass: first-pass.rst
