@@ -185,6 +185,7 @@ F13R   79dae2a     record, F13          +0.615    0.000     +0.110   --         
 RF3    65be4fa     release bars, F      +0.615    0.000     +0.110   --          0      534,585     `revision-f`_
 CI28   d05e779     CI, clean clone      --        --        --       --          --     --          `release-1.5`_
 H9     65be4fa     clean make signoff   +0.615    0.000     +0.110   56          0      534,585     `release-1.5`_
+CI29   466910c     CI, clean clone      --        --        --       --          --     --          `release-1.5`_
 =====  ==========  ===================  ========  ========  =======  ==========  =====  ==========  ===================
 
 Area is the placed standard-cell area (taps, spares and repair buffers

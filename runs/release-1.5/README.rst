@@ -84,4 +84,5 @@ Revision F's release bars passed on F13 in the workspace at the same
 commit (run RF3: SIGNOFF PASS dcc_revf, 30 checks), and CI (``.ci/run``)
 passed on a clean clone of d05e779, which adds the release bars' record,
 with an empty home folder in 11.5 minutes, held to eight of the fifteen
-cores beside run H9 (run CI28).
+cores beside run H9 (run CI28), and again on 466910c, which adds this
+record, in 7.5 minutes with the machine to itself (run CI29).
